@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan,
+and who worked concrete cases through it. Each finding below gives the failing case, its severity,
+the fix now in the specification or the reason for none, and the test or run that covers it. A
+second reading of the plan found five more cases (S1 to S5). Each of them held for the plan as it
+stood and is settled in the specification.
+
+Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
+``+test=NAME``. The tone tests of the model are in model/tone_tests.py. The flow checks are
+flow/check_floorplan.tcl, which runs in CI on the placed design, and the trial run record under
+runs/.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - All band-rate logic was gated by one frame strobe, so a frame spent two cycles in each stage,
+       3 + 2 x 21 = 45 cycles against the bound of 28. During an ``adc_valid`` gap the frames inside
+       waited for new input.
+     - high
+     - A valid chain. Each stage is gated by the valid of the stage before and a frame moves one stage
+       per cycle. Only history registers step once per frame. Planned latency 25 cycles.
+     - ``test=workload`` (latency and samples per cycle against 28 and 4.0), ``test=gaps`` (every
+       frame drains)
+   * - R2
+     - The band samples already turn at f mod 562.5 MHz. A 400 MHz tone's square sits at 237.5 MHz in
+       band 0, where its 800 MHz harmonic sits in band 1. The planned (-1)^n rotation moved the
+       regressor to -43.75 MHz, and a model written from the plan would have agreed with the RTL.
+     - high
+     - No rotation. Only the folded square branches of bands 2 and 3 are conjugated.
+     - model/tone_tests.py (known second-order term added, residual at the harmonic falls over
+       passes), ``test=lms``
+   * - R3
+     - The plan updated tap t with E conj(P) W^(mt). With the kernel W = exp(-j2 pi/256) the delayed
+       regressor projects to W^(mt) P, so the loop diverged. At TAPS = 3 and bin 38 the loop gain was
+       -0.12 - 0.40j, and bins 33 to 42, 86 to 96 and their mirrors grew every pass.
+     - high
+     - Kernel stated, update h_t += 2^-s E conj(W^(mt) P).
+     - model/tone_tests.py (residual falls at bins across the range, 38 among them), ``test=lms``
+       (RTL taps equal the model's after several passes)
+   * - R4
+     - A band's square covers two bands around a band edge. A 100 MHz tone has its harmonic at
+       200 MHz in band 0, but band 0's square branch feeds band 1, so the harmonic stays and an image
+       appears in band 1.
+     - medium
+     - None possible with eight fixed branches. The specification states that tones in the upper half
+       of each band are covered and lists the lower half as a known limitation.
+     - model/tone_tests.py (uncovered case and its image measured), bench tones placed in covered
+       halves
+   * - R5
+     - Bank 5 active, ``agc_gain`` goes to 9 and back to 5 after four words of bank 9 are read.
+       Compared with the committed gain nothing reloads, and the next write-back stores bank 9's
+       branches 0 to 3 into bank 5.
+     - high
+     - Compare with the gain of the bank held in the wide set. A load restarts on a change and commits
+       only a whole bank of the current gain.
+     - ``test=bank`` (A to B to A at every cycle offset of a load)
+   * - R6
+     - With staggered stages, a commit timed by the input strobe could fall between the square and
+       cubic slots of one frame, which then used two tap sets.
+     - medium
+     - The commit is timed by the FIR stage's own frame boundary.
+     - ``test=bank`` and ``test=lms`` (bit-exact comparison across commits at every phase)
+   * - R7
+     - The write-back of bank 5 has written three words when the gain changes and the load takes the
+       port. Resumed, it writes bank 9's taps into bank 5. Dropped, it leaves bank 5 half updated.
+     - medium
+     - A started write-back finishes its eight words and commits first. A gain change before it
+       starts discards the pass.
+     - ``test=writeback`` (gain change in each cycle of the write-back)
+   * - R8
+     - With a toggle handshake an AXI reset alone makes the core perform a transfer nobody issued,
+       and a core reset alone repeats the last one. A tap write accepted just before ``core_rst_n``
+       falls can reach the SRAM, so "SLVERR and no effect" cannot hold.
+     - medium
+     - Level handshake with each side idle while the other's synchronized reset is active. OKAY if
+       the core performed the transfer before its reset took effect, otherwise SLVERR with no effect.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both`` (each reset in every cycle of a
+       transfer, an access in the first cycle after each reset)
+   * - R9
+     - Sixteen chains balanced within one flop cannot include a chain of the axi_clk flops alone,
+       about 110 flops against about 531 per chain.
+     - low
+     - One short axi_clk chain and 15 core_clk chains balanced within one flop.
+     - flow/check_floorplan.tcl (chain count and lengths), the scan shift simulation through every
+       chain once the chains are stitched
+   * - R10
+     - The fakeram pins are on the west edge in R0, so the tap store in the south-west corner faced
+       the filter bank instead of the loader.
+     - low
+     - Tap store mirrored (MY) between the analysis-bank column and slice 0, pins facing the loader
+       and the LMS strip. The ADC pins use the whole west edge.
+     - flow/check_floorplan.tcl (macro orientation and pin sides)
+   * - R11
+     - The 4,500 cells left for buffers go to hold alone, about five on each of about 430 SRAM inputs
+       and about 2,350 for shift-mode hold, before clock and port buffers. TAPS = 3 may land at
+       52,000 to 55,000 placed cells.
+     - low
+     - TAPS is chosen from the placed count, confirmed after the clock tree, not from the synthesis
+       count.
+     - trial run record under runs/ (synthesized, placed and post-tree cell counts for each TAPS
+       tried)
+
+.. list-table:: Cases from the second reading
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix now in the specification
+     - covered by
+   * - S1
+     - LMS is on at gain 5 and a pass is in its bins. Software writes new taps into bank 5 and gets
+       OKAY, and the pass ends before the reload. The write-back puts the old taps plus the update
+       over the new word and the reload fetches them, so software's data is lost without an error.
+       A write-back that overtook a reload did the same to words not yet read.
+     - high
+     - An AXI write to the held bank, or a reload, discards a pass that has not started its
+       write-back. The write sets stale, and no pass starts until a load has completed. A write that
+       meets a started write-back is performed after it, and a load waits for it.
+     - ``test=writeback`` (AXI write to the held bank and reload in each phase of a pass and each
+       cycle of the write-back)
+   * - S2
+     - The ADC streams and only ``axi_rst_n`` is pulsed, for 16 axi_clk cycles. The plan ignored
+       ``adc_valid`` and held ``chan_strobe`` low under either reset, so 128 samples were lost,
+       frames in the pipeline came out without a strobe, and the filter history joined samples from
+       both sides of the gap.
+     - high
+     - ``axi_rst_n`` clears only the AXI slave and its side of the crossing. The data path,
+       ``adc_valid`` and ``chan_strobe`` depend on ``core_rst_n`` alone.
+     - ``test=reset_axi`` (AXI reset while the ADC streams, every frame out and bit exact)
+   * - S3
+     - The held gain resets to 0, so with ``agc_gain`` at 0 no load starts after a core reset. The
+       taps stay at zero, and if LMS runs its write-back replaces the calibrated bank 0.
+     - high
+     - A held_valid bit cleared by core reset. While it is clear the bank of the current gain is
+       loaded and no pass starts.
+     - ``test=reset_core`` (core reset at gain 0 with a loaded store, bank 0 loads at once)
+   * - S4
+     - Freeze had no defined effect on a running pass. Software sets freeze at cycle 1,000 of a pass
+       and reads a buffer that LMS is scanning, so LMS accumulates a word from the wrong address. With
+       a tone of amplitude A one wrong sample can add 2A to the projection, while a -60 dBc harmonic
+       contributes 0.256A over 256 samples.
+     - medium
+     - STATUS.frozen is set only when freeze is requested and no pass runs. CAP_CMD is allowed only
+       while frozen, otherwise SLVERR with no effect, and no pass starts while frozen.
+     - ``test=lms_timer`` (freeze in mid-pass, frozen only after the pass, no pass while frozen),
+       ``test=registers`` (CAP_CMD answered SLVERR while not frozen)
+   * - S5
+     - With axi_clk edges on even core edges, the core performs a tap write at edge 10 and sets its
+       response, the AXI side samples the old value, and the core reset clears the response at edge
+       11. At edge 12 the AXI side sees no response and a core in reset and answers SLVERR, while the
+       SRAM holds the new word. One core cycle later the case passes.
+     - medium
+     - The response registers are reset two core cycles after the request logic, and the AXI side
+       looks at the response before the core reset.
+     - ``test=reset_core`` (core reset in every core cycle of a transfer, on both clock phases)

@@ -1,0 +1,316 @@
+========================
+Pintlehook-HEQ interface
+========================
+
+Seen from outside, ``heq`` takes the ADC sample bus on its west edge and hands corrected bands to the
+channelizer on its east edge, four samples in and four bands out every two core cycles. The AGC's
+gain index and an AXI4-Lite slave for registers, taps and captured data come in on the north edge
+with the clocks, the resets and the scan ports. The function itself, the clocks and the resets are
+described in the design plan (doc/plan.rst). This document gives what a testbench sees at the
+ports and registers.
+
+Ports
+=====
+
+Each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in the constraints. Input and
+output delays count from the mean clock arrival at the registers.
+
+.. table:: Ports of ``heq``
+
+   =================  ====  =====  ============  ==========================================================
+   port               dir   width  clock         budget and notes
+   =================  ====  =====  ============  ==========================================================
+   ``core_clk``       in    1                    889 ps
+   ``axi_clk``        in    1                    1,778 ps, divide-by-two of ``core_clk``, rising edges
+                                                 aligned with ``core_clk`` rising edges
+   ``core_rst_n``     in    1      async         active low, at most 889 ps to its synchronizer
+   ``axi_rst_n``      in    1      async         active low, at most 889 ps to its synchronizer
+   ``adc_data``       in    48     core_clk      input delay 311 ps
+   ``adc_valid``      in    1      core_clk      input delay 311 ps
+   ``agc_gain``       in    5      core_clk      input delay 444 ps
+   ``chan_data``      out   112    core_clk      output delay 356 ps
+   ``chan_strobe``    out   1      core_clk      output delay 356 ps
+   ``s_axi_*``        both  106    axi_clk       889 ps in and out, AXI4-Lite without PROT
+   ``scan_en``        in    1                    0 in ``func``, 2.0 ns in ``shift``
+   ``scan_in``        in    16                   2.0 ns in ``shift``, unused in the RTL
+   ``scan_out``       out   16                   2.0 ns in ``shift``, tied low in the RTL
+   =================  ====  =====  ============  ==========================================================
+
+
+The AXI4-Lite group is ``s_axi_awaddr[11:0]``, ``awvalid``, ``awready``, ``wdata[31:0]``,
+``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``, ``bready``, ``araddr[11:0]``,
+``arvalid``, ``arready``, ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid`` and ``rready``. ``scan_en``
+drives the SE pin of every clock gate. The scan chains are stitched by the flow.
+
+Sample bus
+==========
+
+A beat is a cycle with ``adc_valid`` high. It carries four 12-bit two's complement samples, lane k
+in ``adc_data[12k+11:12k]``, with lane 0 the oldest. Two beats make a frame of eight samples, beat 0
+with samples 0 to 3 and beat 1 with samples 4 to 7. The first beat after a core reset is beat 0, and
+from then on beats alternate whatever the gaps between them. There is no ready, so each beat outside
+a core reset is taken.
+
+For example the stream x0, x1, x2, ... arrives as ``adc_data`` = {x3, x2, x1, x0} in beat 0 and
+{x7, x6, x5, x4} in beat 1 of the first frame.
+
+Gain index
+==========
+
+``agc_gain`` is the front-end gain state, 0 to 31, and all 32 values are legal. It is registered once on
+``core_clk``. When it differs from the gain of the bank held in the tap registers, that gain's bank
+is loaded from the tap store and committed. The switch takes the eight reads of the load and the
+wait for the FIR stage's frame boundary, and the frames in between still use the previous taps.
+
+Corrected bands
+===============
+
+``chan_data`` carries band b in bits 28b+27:28b as {I[13:0], Q[13:0]}. ``chan_strobe`` is high for
+one cycle per frame, the cycle in which ``chan_data`` presents that frame, so at full input rate it
+is high every other cycle. Between strobes ``chan_data`` holds its value. The bands follow the
+input with the latency given in the plan, in input order, with none dropped or repeated.
+
+AXI4-Lite
+=========
+
+The slave runs on ``axi_clk`` and handles one transaction at a time.
+
+* A write waits until both ``awvalid`` and ``wvalid`` are high. ``awready`` and ``wready`` are then
+  asserted together for one cycle.
+* A read is accepted by asserting ``arready`` for one cycle.
+* If a write (AW and W) and a read are both waiting while the slave is idle, the write goes first.
+* The number of cycles from valid to ready is not fixed.
+* ``bvalid`` or ``rvalid`` rises after the core side has performed the access and stays high until
+  ``bready`` or ``rready``. A new transaction is accepted only after that response has been taken.
+* ``wstrb`` is ignored, so a write always writes all 32 bits. Address bits [1:0] are ignored.
+* ``awready``, ``wready`` and ``arready`` stay low while ``axi_rst_n`` is in effect and while the AXI
+  side sees the core in reset. ``bvalid`` and ``rvalid`` stay low during an AXI reset.
+
+.. table:: Responses
+
+   ==================================================  ========  ==========================
+   access                                              response  effect
+   ==================================================  ========  ==========================
+   mapped register                                     OKAY (0)  as in the register map
+   write to a read-only register                       OKAY      ignored
+   read of a write-only register                       OKAY      reads 0
+   unmapped address                                    SLVERR    none, reads 0
+   CAP_CMD write while STATUS.frozen is 0              SLVERR    none
+   transfer not performed before a core reset          SLVERR    none, reads 0
+   ==================================================  ========  ==========================
+
+Register map
+============
+
+Unused fields read 0. Offsets not listed are unmapped. With TAPS = 3 the ID register reads
+0x4845_5113.
+
+.. table:: Registers
+
+   ===============  =============  ======  ==============  ===================================================
+   offset           name           access  reset           fields
+   ===============  =============  ======  ==============  ===================================================
+   0x000            ID             RO      0x4845_5110     [31:8] 0x484551, [7:4] 1, [3:0] TAPS
+                                           + TAPS
+   0x004            CTRL           RW      0               [0] lms_enable, [1] freeze, [11:8] step s
+   0x008            STATUS         RO                      see below
+   0x00C            COMMAND        WO                      [0] reload, [1] pass
+   0x010            PASS_COUNT     RO      0               [15:0] completed passes, [31:16] discarded passes
+   0x020            TAP_ADDR       RW      0               [7:3] gain, [2:0] branch br
+   0x024            TAP_CMD        WO                      [0] write, [1] read
+   0x030 to 0x03C   TAP_DATA0..3   RW      0               TAP_DATAi is word bits 32i+31:32i
+   0x040            CAP_ADDR       RW      0               [7:0] word index, [9:8] band
+   0x044            CAP_CMD        WO                      [0] read
+   0x048            CAP_DATA0      RO      0               capture word bits 31:0
+   0x04C            CAP_DATA1      RO      0               capture word bits 63:32
+   0x100 to 0x13C   BIN0..15       RW      0               [31] valid, [10:8] branch br, [7:0] bin m
+   ===============  =============  ======  ==============  ===================================================
+
+All registers are in the core domain, so only a core reset clears them.
+
+.. table:: STATUS
+
+   =====  ===========  ====================================================
+   bits   field        meaning
+   =====  ===========  ====================================================
+   0      bank_valid   a bank is held in the tap registers and committed
+   1      frozen       freeze is requested and no pass is running
+   2      pass_active  an LMS pass is running
+   3      stale        the held bank was written over AXI since its load
+   4      load_active  a bank load is pending or running
+   12:8   held_gain    gain of the bank held in the tap registers
+   20:16  agc_reg      ``agc_gain`` as registered
+   =====  ===========  ====================================================
+
+Right after a core reset STATUS shows bank_valid 0 and load_active 1, because the bank of the current
+gain is loaded at once.
+
+CTRL
+   lms_enable starts the pass timer, and a pass is due every 16,384 core cycles counted from the
+   write that set it. freeze asks for freeze, which takes effect when no pass is running. step is
+   the LMS step exponent s (0 to 15).
+
+COMMAND
+   Each bit is a one-cycle pulse. reload loads the bank of the current gain again. pass asks for an
+   LMS pass, which starts only under the conditions given in the plan and is otherwise skipped.
+   With both bits set the reload is taken and the pass is skipped, because a pass never starts while
+   a load is pending.
+
+PASS_COUNT
+   Both counters wrap. A skipped pass is not counted anywhere.
+
+TAP_CMD
+   write stores TAP_DATA0..3 into the tap store word TAP_ADDR. read copies that word into
+   TAP_DATA0..3. With both bits set only the write is done. The response comes after the store
+   access, which waits for a running load or write-back.
+
+CAP_CMD
+   read copies word CAP_ADDR.index of the capture buffer of band CAP_ADDR.band into CAP_DATA0 and
+   CAP_DATA1. It is allowed only while STATUS.frozen is 1 and is answered SLVERR with no effect
+   otherwise.
+
+BIN0..15
+   The LMS bin list. Entry i is used only when its valid bit is set, in the order of i.
+
+The layout of a tap store word and of a capture word is given in the plan. As an example, software
+writes new taps for gain 5 into the active bank and makes them take effect like this:
+
+1. For br = 0 to 7, write TAP_DATA0 to TAP_DATA3, then TAP_ADDR = 5 x 8 + br, then TAP_CMD = 1.
+2. Write COMMAND = 1 (reload) and wait for STATUS.bank_valid = 1.
+
+A capture is read by setting CTRL.freeze, waiting for STATUS.frozen = 1, then for each word writing
+CAP_ADDR and CAP_CMD = 1 and reading CAP_DATA0 and CAP_DATA1.
+
+Clock crossing
+==============
+
+A transfer crosses from ``axi_clk`` to ``core_clk`` by a four-phase level handshake. The AXI side
+raises a request with the address, direction and write data held. The core performs the access and
+raises its response with the error flag and read data. The AXI side sees the response, drops the
+request and presents the AXI response, and the core drops its response when the request falls. A new
+request is raised only while the response is low. Each side holds the handshake idle while the other
+side's synchronized reset is active. The core's response registers are reset two core cycles after
+the logic that performs requests, and the AXI side looks at the response before it looks at the core
+reset.
+
+.. table:: Outcome of a transfer
+
+   ==================================================  ==================================================
+   case                                                outcome
+   ==================================================  ==================================================
+   no reset                                            performed once, OKAY or SLVERR as above
+   ``core_rst_n`` asserts after the transfer is        OKAY if the core performed it before its reset
+   accepted                                            took effect, otherwise SLVERR with no effect
+   ``axi_rst_n`` asserts after the transfer is         no response, and whether the core performed it
+   accepted                                            is free
+   both resets assert after the transfer is accepted   no response, and whether the core performed it
+                                                       is free
+   ==================================================  ==================================================
+
+No reset of either side makes the core perform a transfer that was not issued, or perform one twice.
+The first transfer after a reset is accepted as soon as the AXI side is out of reset and sees the
+core out of reset, and it is performed normally.
+
+Where requests meet
+===================
+
+For each resource the table gives what happens when two requests meet, or says that the order is
+free. "Before write-back" means that a pass is in its capture or projection phase.
+
+Tap store
+---------
+
+The store port serves the LMS write-back once started first, then the bank load, then AXI.
+
+.. table:: Tap store
+
+   =======================================================  =============================================================
+   meeting                                                  outcome
+   =======================================================  =============================================================
+   bank load and a running pass, before write-back          the pass is discarded (PASS_COUNT.discarded + 1) and the load
+                                                            goes ahead
+   bank load and a write-back in progress                   the write-back writes all eight words and commits, then the
+                                                            load runs, about 10 cycles later than it would have
+   AXI access and a load                                    the AXI access waits until the load completes
+   AXI access and a write-back                              the AXI access waits until the write-back has committed
+   AXI write to the held bank, no pass running              performed, stale set, no pass starts until a load completes
+   AXI write to the held bank during a pass, before         the pass is discarded, the write is performed, stale set
+   write-back
+   AXI write to the held bank during a write-back           the write waits, is performed after the commit, and sets
+                                                            stale, the pass counts as completed
+   AXI write to a bank that is not held                     performed, no effect on taps, passes or stale
+   AXI read of any word during a pass                       performed when the port is free, no effect on the pass
+   =======================================================  =============================================================
+
+A write to the gain of a load that is pending or running also sets stale. A write that waited for
+the load lands after it, and stale stays set. A write performed before the load reads that word is
+picked up by the load, which then clears stale.
+
+Tap registers
+-------------
+
+.. table:: Tap registers
+
+   =======================================================  =============================================================
+   meeting                                                  outcome
+   =======================================================  =============================================================
+   bank load and LMS update of the wide set                 cannot meet, a load discards a pass before write-back and no
+                                                            pass starts during a load
+   load and the committed set                               the committed set is unchanged until the load completes
+   LMS update and the committed set                         updates go to the wide set only, the committed set changes
+                                                            at the commit after the write-back
+   commit and the FIR slots                                 the commit falls on the FIR stage's frame boundary, so each
+                                                            output frame uses one tap set, old or new
+   =======================================================  =============================================================
+
+Capture buffers
+---------------
+
+Capture, LMS reads and AXI reads (CAP_CMD) never meet. Capture and LMS reads are phases of one pass
+and follow each other. AXI reads need STATUS.frozen, which is 1 only while no pass is running, and no
+pass starts while frozen.
+
+Commands, gain and registers
+----------------------------
+
+.. table:: Other meetings
+
+   =======================================================  =============================================================
+   meeting                                                  outcome
+   =======================================================  =============================================================
+   AXI read and write waiting at the same time              the write goes first
+   gain change during a load                                the load restarts for the latest gain, nothing is committed
+                                                            until all eight words of the current gain are read, so a
+                                                            change A to B to A commits bank A only
+   gain change during a pass, before write-back             the pass is discarded and the new bank is loaded
+   gain change during a write-back                          the write-back finishes and commits, then the new bank loads
+   reload command during a load                             the load restarts from the first word of the current gain
+   reload command during a pass, before write-back          the pass is discarded and the bank is loaded again
+   reload command during a write-back                       the load waits for the commit
+   freeze during a pass                                     the pass runs to its end, then STATUS.frozen becomes 1
+   freeze cleared                                           STATUS.frozen falls, and the next due pass may start
+   timer or COMMAND.pass while a pass cannot start          the pass is skipped and not counted
+   lms_enable cleared during a pass                         the pass runs to its end, no further pass falls due
+   CTRL.step or a BIN register written during a pass        the updates of that pass are not specified, the next pass uses
+                                                            the new values
+   =======================================================  =============================================================
+
+Resets against transfers and work in progress
+---------------------------------------------
+
+.. table:: Resets
+
+   =======================================================  =============================================================
+   meeting                                                  outcome
+   =======================================================  =============================================================
+   core reset during an AXI transfer                        as in the crossing table above
+   AXI reset during an AXI transfer                         as in the crossing table above
+   core reset during a bank load                            the load is abandoned, after the reset the bank of the
+                                                            current gain is loaded from the start
+   core reset during a pass, before write-back              the pass is abandoned, nothing is written, counters clear
+   core reset during a write-back                           each word of the bank is either as before the pass or as
+                                                            written back, which words is free
+   core reset while a TAP_CMD waits for the store           SLVERR with no effect, unless the access was performed
+   AXI reset during a load, a pass or a write-back          no effect on them
+   AXI reset while the ADC streams                          no effect, no frame is lost
+   =======================================================  =============================================================

@@ -1,0 +1,706 @@
+==========================
+Pintlehook-HEQ design plan
+==========================
+
+The design
+==========
+
+Pintlehook-HEQ (top module ``heq``) corrects the harmonic distortion of the chip's full-band
+capture ADC before its samples reach the channelizer. The ADC delivers four 12-bit real samples
+per core cycle, 4.5 GS/s at a 1.125 GHz ``core_clk``. We split that stream into four complex
+sub-bands of 562.5 MHz each, build two distortion terms from each band (the square x^2 and the
+cubic term x*abs(x)^2), pass each term through a short complex FIR, and subtract each filtered term
+from the band where that distortion product lands. The corrected bands leave on the east edge, one
+complex sample per band every other cycle.
+
+The FIR taps come from a table of 32 gain states, because the distortion depends on the front-end
+gain. When the AGC changes its gain index, the matching set of taps is loaded from the tap store.
+In the background an LMS engine captures a block of corrected output and distortion terms, measures
+the residual at up to 16 harmonic bins listed by software, and nudges the taps of the active gain
+state. Software reaches the registers, the tap store and the capture buffers over AXI4-Lite.
+
+A few words are used throughout. A *frame* is eight consecutive input samples (two valid beats).
+Each frame gives one complex sample of each *band* (k = 0 to 3). A *branch* is one distortion term
+of one band, numbered br = 2 x band + order, where order 0 is the square and order 1 is the cubic
+term, so there are eight branches. TAPS is the number of taps per branch, a parameter of ``heq``
+with the range 2 to 4. It is set to 3 for the first synthesis and then chosen from the placed cell
+count (see `Size`_).
+
+The register map and the behaviour at the ports are in the interface specification
+(doc/interface.rst). This document and that one together are the specification.
+
+Notation
+--------
+
+All arithmetic is exact integer arithmetic between the rounding points stated below, and the RTL may
+order its additions as it likes. Two operators are used.
+
+``rnd(v, s)``
+   v / 2^s rounded to nearest with ties away from zero, computed as
+   ``(v + 2^(s-1) - (v < 0 ? 1 : 0)) >>> s`` with an arithmetic (floor) shift. rnd(v, 0) = v.
+   For example rnd(24, 4) = 2, rnd(-24, 4) = -2 and rnd(-23, 4) = -1.
+
+``satN(v)``
+   v clamped to [-2^(N-1), 2^(N-1)-1]. The basis terms use ``sym8(v)`` instead, which clamps to
+   [-127, 127].
+
+A complex value is a pair (I, Q). A packed complex field of 2N bits is {I[N-1:0], Q[N-1:0]}, with I
+in the upper half.
+
+Function
+========
+
+Input and frames
+----------------
+
+``adc_data`` carries four two's complement samples per valid beat, lane k in bits 12k+11:12k, lane 0
+being the oldest. This is the converter's lane order. It matches the parallel-sample bus of
+*Development of Compact Phased Array Receivers on RFSoC Prototyping Platforms*, section 4.4.3, where
+output m of M carries the sample at time n + m/M of clock cycle n.
+Frame n holds the samples x[8n+r] for r = 0 to 7. Beat 0 carries r = 0 to 3 (lane k = r) and beat 1
+carries r = 4 to 7. The first valid beat after a core reset is beat 0, and a beat parity bit tracks
+the rest. Gaps (``adc_valid`` low) may fall anywhere, also between the two beats of a frame, and
+simply delay the frame. The ADC has no ready signal, so the block must take each valid beat.
+
+Analysis bank
+-------------
+
+The analysis bank is a critically sampled polyphase filter bank of 8 branches with 8 taps each,
+followed by a real 8-point odd-stacked transform. This is the usual polyphase arrangement, as in the
+spectrometer of *Development of Compact Phased Array Receivers on RFSoC Prototyping Platforms*,
+section 4.4.4. The prototype filter c[l], l = 0 to 63, is a Kaiser-windowed sinc (beta 6, cutoff
+fs/16) scaled to a peak of 2047 and held as fixed 12-bit constants::
+
+        0,   -2,   -5,   -9,  -13,  -15,  -13,   -6,    7,   26,   48,   69,   83,   84,   67,   28,
+      -33, -109, -191, -263, -307, -304, -238,  -98,  117,  399,  730, 1082, 1422, 1716, 1932, 2047,
+     2047, 1932, 1716, 1422, 1082,  730,  399,  117,  -98, -238, -304, -307, -263, -191, -109,  -33,
+       28,   67,   84,   83,   69,   48,   26,    7,   -6,  -13,  -15,  -13,   -9,   -5,   -2,    0
+
+Branch r of frame n is::
+
+   v_r[n] = sum over p = 0..7 of (-1)^p * c[8p + 7 - r] * x[8(n-p) + r]
+   w_r[n] = sat16(rnd(v_r[n], 8))
+
+The samples before the first frame after a core reset count as zero, because reset clears the delay
+lines. The coefficients are built as constant (CSD) adder trees. With these coefficients
+abs(v_r) is at most 6,651,904, so w_r stays within 25,984 and the sat16 never acts.
+
+The (-1)^p sign comes from the odd stacking. Band k is centred on (2k+1) fs/16, and over one frame of
+eight samples that centre turns by (2k+1) half turns, so the modulation flips sign from one
+polyphase tap to the next. We apply the sign per tap and leave out the matching per-frame sign
+(-1)^n. As a result a tone at f appears in band floor(f / 562.5 MHz) at the frequency f modulo
+562.5 MHz, sampled at 562.5 MS/s complex. For example a 400 MHz tone turns at 400 MHz, which is
+-162.5 MHz, in band 0.
+
+The transform gives band k = 0 to 3 from the eight branch outputs, with the twiddle index
+m = ((2k+1) r) mod 16::
+
+   XI_k = sum over r of w_r * Ct[m]
+   XQ_k = - sum over r of w_r * St[m]
+   band_k[n] = (sat14(rnd(XI_k, 15)), sat14(rnd(XQ_k, 15)))
+
+   Ct[m] = round(2048 cos(2 pi m / 16))
+         = 2048, 1892, 1448, 784, 0, -784, -1448, -1892, -2048, -1892, -1448, -784, 0, 784, 1448, 1892
+   St[m] = round(2048 sin(2 pi m / 16))
+         = 0, 784, 1448, 1892, 2048, 1892, 1448, 784, 0, -784, -1448, -1892, -2048, -1892, -1448, -784
+
+A full-scale tone (amplitude 2047) at a band centre gives a band sample of magnitude about 4120,
+and the stopband is about 72 dB down.
+
+.. table:: Band plan
+
+   ====  =================  ===========  =======================
+   band  range (MHz)        centre       upper half (MHz)
+   ====  =================  ===========  =======================
+   0     0 to 562.5         281.25       281.25 to 562.5
+   1     562.5 to 1125      843.75       843.75 to 1125
+   2     1125 to 1687.5     1406.25      1406.25 to 1687.5
+   3     1687.5 to 2250     1968.75      1968.75 to 2250
+   ====  =================  ===========  =======================
+
+Basis generators
+----------------
+
+Each band has its own generator. It works on the top 10 bits of the band sample, taken by truncation,
+and rounds and saturates both terms to 8-bit I/Q::
+
+   u = band_I >>> 4                 w = band_Q >>> 4
+   sq_I = u*u - w*w                 sq_Q = 2*u*w
+   square = (sym8(rnd(sq_I, 9)), sym8(rnd(sq_Q, 9)))
+   p  = u*u + w*w                   (unsigned, at most 2^19)
+   pm = rnd(p, 9)                   (unsigned, at most 1024)
+   cube = (sym8(rnd(u*pm, 8)), sym8(rnd(w*pm, 8)))
+
+For bands 2 and 3 the square is conjugated (Q negated) before it is used anywhere, in the FIR, the
+capture buffer and the LMS engine alike. The cubic term is not conjugated. The reason is in
+`Harmonic map`_. We write z_br[n] for the term of branch br in frame n, after any conjugation.
+
+Branch FIRs
+-----------
+
+Each band has one FIR unit that serves both of its branches with one set of multipliers. The square
+branch uses it in the first slot of a frame and the cubic branch one cycle later. The multipliers use
+the committed taps, which are the top 8 bits of the 16-bit taps, g_br,t = (I16 >>> 8, Q16 >>> 8)::
+
+   acc_br[n] = sum over t = 0..TAPS-1 of g_br,t * z_br[n-t]        (complex, exact)
+   y_br[n]   = (rnd(acc_I, 4), rnd(acc_Q, 4))
+
+One product term is at most 2 x 128 x 127 = 32,512, so abs(acc) is at most 130,048 with four taps
+and abs(y) at most 8128, which fits 14 bits without saturation. The z history is kept per branch,
+shifts once per frame and is cleared by a core reset.
+
+Harmonic map
+------------
+
+The square of a band sample lands where the real second harmonic lands. A tone at f sits at
+f mod 562.5 MHz in its band, so its square sits at 2f mod 562.5 MHz, and that is the position of the
+real harmonic 2f in whichever band it falls. For example the 400 MHz tone above has its square at
+237.5 MHz in band 0, and its harmonic at 800 MHz falls in band 1 at 237.5 MHz. No frequency rotation
+is needed.
+
+The x^2 term of band k covers twice the band width around twice the band centre, (2k+1) x 562.5 MHz,
+which is always a band edge. Each square branch can therefore be sent to only one of the two bands
+beside that edge. We split them so that each band receives one square branch. Where the harmonic
+folds about fs/2 (2250 MHz) its spectrum is inverted, and that is why the square of bands 2 and 3 is
+conjugated. The cubic term models third-order products close to the tone and stays in its band.
+
+.. table:: Harmonic map
+
+   ==  ===================  ===========  =========  ====================================
+   br  term                 destination  conjugate  where the harmonic lands
+   ==  ===================  ===========  =========  ====================================
+   0   band 0, x^2          band 1       no         562.5 MHz edge
+   1   band 0, x abs(x)^2   band 0       no
+   2   band 1, x^2          band 3       no         1687.5 MHz edge
+   3   band 1, x abs(x)^2   band 1       no
+   4   band 2, x^2          band 2       yes        2812.5 MHz, folded to 1687.5 MHz
+   5   band 2, x abs(x)^2   band 2       no
+   6   band 3, x^2          band 0       yes        3937.5 MHz, folded to 562.5 MHz
+   7   band 3, x abs(x)^2   band 3       no
+   ==  ===================  ===========  =========  ====================================
+
+So band 0 receives branches 1 and 6, band 1 receives 3 and 0, band 2 receives 5 and 4, and band 3
+receives 7 and 2.
+
+With this map the second harmonic of a tone in the upper half of any band is corrected, that is a
+tone above 281.25, 843.75, 1406.25 or 1968.75 MHz in bands 0 to 3. As a check for band 2, a 1500 MHz
+tone sits at 375 MHz in band 2, its square at 187.5 MHz and, conjugated, at -187.5 MHz, which is
+375 MHz. The real harmonic at 3000 MHz folds to 1500 MHz, which is band 2 at 375 MHz.
+
+Known limitation. The harmonic of a tone in the lower half of a band lands in the other band beside
+the edge (band 0, 2, 3 and 1 for source bands 0, 1, 2 and 3) and is not corrected. For example a
+100 MHz tone has its harmonic at 200 MHz in band 0, but the square branch of band 0 feeds band 1.
+That harmonic stays, and the branch's response to the 200 MHz square shows up in band 1 at 200 MHz,
+which is an image at 762.5 MHz. No fixed map of eight branches avoids this (design review R4).
+
+Combiner
+--------
+
+The combiner gathers, for each destination band d, the cubic branch of band d and the square branch
+that lands in d, and subtracts both from the band sample of the same frame, delayed to match::
+
+   D_d      = 16 * band_d[n] - (y_cube of d[n] + y_square into d[n])      (I and Q separately)
+   out_d[n] = (sat14(rnd(D_I, 4)), sat14(rnd(D_Q, 4)))
+
+With all taps at zero, which is the state after a core reset, out_d equals band_d. ``chan_data``
+carries out_d of all four bands and ``chan_strobe`` is high for one cycle per frame. Between strobes
+``chan_data`` holds its value.
+
+Formats and requantization
+--------------------------
+
+.. table:: Formats
+
+   ===========================  ================  ===========================================
+   quantity                     width             notes
+   ===========================  ================  ===========================================
+   input sample                 12                two's complement
+   prototype coefficient        12 signed         fixed constants
+   branch output w_r            16 signed
+   transform twiddle Ct, St     magnitude 2048    constants
+   band sample                  14 + 14 I/Q
+   basis term                   8 + 8 I/Q         range -127 to 127
+   tap, stored and adapted      16 + 16 I/Q       top 8 bits used by the FIR
+   FIR output y                 14 + 14 I/Q       at most 8128, no saturation
+   corrected band               14 + 14 I/Q       on ``chan_data``
+   captured output              12 + 12 I/Q       out[13:2], the top 12 bits
+   LMS twiddle Wc, Ws           12 signed         magnitude 1024
+   LMS projections E', P', Q    16 + 16 I/Q
+   LMS step s                   4                 0 to 15
+   ===========================  ================  ===========================================
+
+Requantization rounds to nearest with ties away from zero, then saturates. Three places take
+plain top bits by truncation instead: the 10 bits that feed the basis generators, the 8 bits of each
+tap that feed the multipliers, and the 12 output bits kept in the capture buffer.
+
+.. table:: Rounding points
+
+   ====================  =========================================
+   point                 rule
+   ====================  =========================================
+   PFB branch            sat16(rnd(v, 8))
+   transform             sat14(rnd(X, 15))
+   basis input           band >>> 4 (truncation)
+   square                sym8(rnd(sq, 9))
+   power                 rnd(p, 9)
+   cube                  sym8(rnd(u * pm, 8))
+   committed tap         I16 >>> 8, Q16 >>> 8 (truncation)
+   FIR                   rnd(acc, 4)
+   combiner              sat14(rnd(D, 4))
+   capture               out[13:2] (truncation)
+   LMS error             sat16(rnd(E, 14))
+   LMS regressor         sat16(rnd(P, 10)), then sat16(rnd(., 10))
+   LMS update            sat16(h + rnd(G, s))
+   ====================  =========================================
+
+The basis terms saturate symmetrically to [-127, 127] so that conjugation is exact. Negating -128
+would give 128, which does not fit 8 bits.
+
+Results must match the Python model in model/ bit for bit.
+
+Pipeline, latency and throughput
+--------------------------------
+
+A frame moves one pipeline stage per core cycle behind a valid bit. Each stage's registers are
+clock-gated by the valid of the stage before (``heq_clock_gate``), so a register loads once per frame
+and the pipeline drains without new input. Only the history registers, the PFB delay lines and the
+FIR basis history, shift once per frame. At full rate a new frame enters every other cycle, so two
+frames are in flight in alternate stages.
+
+.. table:: Latency budget
+
+   ====================  ==========================================================  ======  ==========
+   unit                  work                                                        stages  cumulative
+   ====================  ==========================================================  ======  ==========
+   ``heq_adc_capture``   input registers, frame assembly                             3       3
+   ``heq_pfb``           8 branches x 8 taps, constant adder trees                   4       7
+   ``heq_dft``           8-point odd-stacked transform, round and saturate           4       11
+   ``heq_basis``         x^2 and x abs(x)^2, round and saturate                      5       16
+   ``heq_branch_fir``    TAPS-tap complex FIR, then the cubic slot                   4 + 1   21
+   ``heq_combiner``      transport register, map and subtract, round and saturate    3       24
+   ``heq_output``        ``chan_data``, ``chan_strobe``                              1       25
+   ====================  ==========================================================  ======  ==========
+
+Latency is counted from the cycle in which a frame's first beat is on ``adc_data`` with ``adc_valid``
+high to the cycle in which ``chan_strobe`` presents that frame, with the two beats back to back. A gap
+between the two beats adds its length. The planned stage budget gives a latency of 25 cycles, and the
+bound is 28 because the echo canceller downstream expects it. The three spare cycles are held for
+timing fixes found at placement.
+
+Throughput is four samples per core cycle, sustained, with no stall. The transport register in the
+combiner gives the cross-band wires a full cycle, and the combiner lines up the square result with
+the cubic result one cycle later.
+
+Tap store and tap registers
+---------------------------
+
+The tap store is one 256 x 128 SRAM (``fakeram_256x128`` behind ``heq_sram_256x128``). Word address
+{gain[4:0], br[2:0]} holds the taps of branch br for gain state gain, so a bank of one gain is eight
+consecutive words. Tap t sits in bits 32t+31:32t as {I16, Q16}. Fields t >= TAPS are stored and read
+back over AXI but not used by the data path, and the LMS write-back writes them as zero.
+
+There are two sets of tap registers. The wide set holds the 16-bit taps of 8 branches x TAPS and is
+what loads and LMS updates write. The committed set holds only the top 8 bits and feeds the FIRs.
+Both are cleared by a core reset. A commit copies the top 8 bits of all wide taps into the committed
+set at once. It is timed by the FIR stage's own frame boundary (``commit_allowed``), never between
+the square slot and the cubic slot of one frame, so an output frame always uses one tap set entirely,
+old or new.
+
+Bank loader
+~~~~~~~~~~~
+
+``agc_gain`` is registered once on ``core_clk`` (agc_reg). The loader keeps held_gain, the gain whose
+bank sits in the wide set, with a valid bit held_valid, and a flag stale (see below).
+
+* A load starts when held_valid is 0, when agc_reg differs from held_gain, or on a reload command. It
+  reads the eight words of bank agc_reg (br 0 to 7) into the wide set.
+* If agc_reg changes during a load, the load restarts for the new gain. Nothing is committed until
+  all eight words of a gain equal to the current agc_reg have been read. A reload command during a
+  load also restarts it.
+* When a load completes, held_gain takes its gain, held_valid is set, stale is cleared and a commit
+  is requested.
+* A load, from the moment it is due, discards a running LMS pass that has not started its
+  write-back. If the write-back has started, the load waits until its eight words are written and
+  committed. This delays a bank switch by about 10 cycles at most.
+
+Because held_valid is cleared by a core reset, the bank of the current gain is loaded right after
+a core reset, whatever the gain. Until the commit of a new bank the data path keeps using the
+taps it has, so a few frames after a gain change are corrected with the previous gain's taps.
+
+The tap store port serves, in this order of priority, the LMS write-back once started, the bank
+load, and AXI accesses (register TAP_CMD). An AXI write to the held bank, meaning a gain field equal
+to held_gain while held_valid is set, or equal to the gain being loaded, sets stale. If a pass is
+running and has not started its write-back, it is discarded. An AXI write that meets a write-back in
+progress waits and is performed after it, and then sets stale. While stale is set no pass starts.
+Stale clears when a load completes (a reload command or a gain change). In practice software loads
+new taps into the active bank, then issues a reload.
+
+Capture buffers
+---------------
+
+Each band has a 256 x 64 capture buffer (``fakeram_256x64`` behind ``heq_sram_256x64``). Word n of
+each buffer belongs to the n-th captured frame. It holds that frame's corrected output and both
+basis terms of the band, with the square as the FIR uses it (conjugated for bands 2 and 3).
+
+.. table:: Capture word of band b
+
+   =======  ===========================
+   bits     field
+   =======  ===========================
+   63:56    zero
+   55:44    out_I[13:2] of band b
+   43:32    out_Q[13:2]
+   31:24    square I
+   23:16    square Q
+   15:8     cube I
+   7:0      cube Q
+   =======  ===========================
+
+The buffer port has three users: capture, LMS reads and AXI reads (CAP_CMD). The rules of the LMS
+engine and of freeze below keep them apart, so no two meet.
+
+LMS engine
+----------
+
+Starting a pass
+~~~~~~~~~~~~~~~
+
+A pass is due every 16,384 core cycles while CTRL.lms_enable is 1. The timer counts from the cycle in
+which lms_enable became 1, and passes are due at counts 16383, 32767 and so on. Software can also
+ask for one with COMMAND.pass. A due or commanded pass starts only if no pass is running, held_valid
+is 1, no load is pending or active, stale is 0 and the engine is not frozen. Otherwise it is skipped
+and not counted. Once started, a pass runs to its end unless it is discarded, and clearing
+lms_enable does not stop it.
+
+Phases
+~~~~~~
+
+1. Capture. The next 256 frames that reach the capture point (the combiner output) are written to
+   words 0 to 255 of all four buffers at once. Gaps in the input just wait. At full rate this takes
+   512 cycles.
+
+2. Projection and update. For each bin-list entry i = 0 to 15 with its valid bit set, in order, the
+   entry names a branch br and a bin m (0 to 255) of a 256-point DFT. The source band is b = br >> 1,
+   the order o = br & 1 and the destination d the band of br in the harmonic map. The error e[n] is
+   (out_I[13:2], out_Q[13:2]) from buffer d and the regressor z[n] is the basis term of order o from
+   buffer b. All buffers are read in parallel, one word per cycle, 256 cycles per entry. With
+   k = (m n) mod 256 and the twiddles Wc[k] = round(1024 cos(2 pi k / 256)) and
+   Ws[k] = round(1024 sin(2 pi k / 256)), both 12-bit signed::
+
+      E_I = sum over n of e_I*Wc[k] + e_Q*Ws[k]      E_Q = sum over n of e_Q*Wc[k] - e_I*Ws[k]
+      P_I = sum over n of z_I*Wc[k] + z_Q*Ws[k]      P_Q = sum over n of z_Q*Wc[k] - z_I*Ws[k]
+      E'  = (sat16(rnd(E_I, 14)), sat16(rnd(E_Q, 14)))
+      P'  = (sat16(rnd(P_I, 10)), sat16(rnd(P_Q, 10)))
+
+      for t = 0 .. TAPS-1, with k_t = (m t) mod 256:
+         Q_I = sat16(rnd(P'_I*Wc[k_t] + P'_Q*Ws[k_t], 10))
+         Q_Q = sat16(rnd(P'_Q*Wc[k_t] - P'_I*Ws[k_t], 10))
+         G_I = E'_I*Q_I + E'_Q*Q_Q
+         G_Q = E'_Q*Q_I - E'_I*Q_Q
+         h_br,t = sat16(h_br,t + rnd(G, s))          (I and Q separately, s = CTRL.step)
+
+   Wc - jWs is about 1024 W^k with W = exp(-j 2 pi / 256), the projection kernel. The regressor
+   delayed by t taps projects to W^(mt) P, so the update is h_t += 2^-s E conj(W^(mt) P) (design
+   review R3). The sums E and P are exact and stay below 2^32. G can reach 2^31 and needs 33 bits.
+   The update goes into the wide set right after the entry's projection, so later entries see it.
+
+3. Write-back. The eight words of bank held_gain (br 0 to 7) are written from the wide set, with
+   fields t >= TAPS as zero, and a commit follows. PASS_COUNT.completed increments.
+
+A gain change, a reload command or a stale event before phase 3 discards the pass. There is then no
+write-back and no commit, PASS_COUNT.discarded increments, and the load that follows restores the
+wide set from the store. Phase 3, once started, finishes.
+
+A pass at full rate with all 16 entries valid takes about 512 + 16 x (256 + 16) + 8 = 4,872 cycles,
+where 16 cycles per entry cover the update arithmetic. That is under 5,000 cycles, or 30% of the
+16,384-cycle interval, so at full rate a pass ends long before the next one is due.
+
+Freeze
+~~~~~~
+
+CTRL.freeze asks the engine to freeze. STATUS.frozen becomes 1 when freeze is 1 and no pass is
+running, so a running pass finishes first. No pass starts while frozen. Capture buffer reads over
+AXI (CAP_CMD) are allowed only while frozen, and the buffers then hold the words of the last
+capture.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``core_clk`` runs at 1.125 GHz (889 ps). ``axi_clk`` at 562.5 MHz (1,778 ps) comes from the chip's
+divide-by-two of ``core_clk`` and is phase-aligned at the pins, so each ``axi_clk`` rising edge
+meets a ``core_clk`` rising edge. Both clocks are created on their ports and timed together as
+synchronous clocks. There are no asynchronous clocks and no clock groups.
+
+The AXI4-Lite slave (``heq_axi_slave``) runs on ``axi_clk``. The registers and everything they
+control (``heq_regs`` and the units behind it) run on ``core_clk``. Requests and responses cross as
+single-period synchronous paths, 889 ps on the tight edge pair, with a four-phase level handshake.
+The handshake works whichever ``core_clk`` edge an ``axi_clk`` edge falls on, because the two resets
+are independent and the core side cannot know the divider's phase. The outcomes at the ports are in
+the interface specification.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pin, bounded by a maximum
+delay of 889 ps to their synchronizers. Each goes through a two-flop synchronizer (``heq_sync``) in
+its own domain and then acts as a synchronous reset, core_reset and axi_reset. No flop has an
+asynchronous reset, because the ASAP7 scan flop has none. Each side sees the other side's synchronized
+reset as an ordinary synchronous signal. The response registers of the crossing use core_reset
+delayed by two more core cycles. Both clocks must run during reset, and SRAM contents are not
+cleared by either reset.
+
+.. table:: What each reset clears
+
+   ==================  =================================================================================
+   reset               clears
+   ==================  =================================================================================
+   ``core_rst_n``      data-path valid bits and the beat parity, PFB and FIR history (to zero), both tap
+                       sets (to zero), the bank loader (held_valid = 0), the LMS engine, and all core
+                       registers (CTRL, the bin list, TAP_ADDR, TAP_DATA, CAP_ADDR, CAP_DATA, the counters)
+   ``axi_rst_n``       the AXI slave and the AXI side of the crossing only
+   ==================  =================================================================================
+
+A reset of the AXI domain alone leaves the data path, the registers, the taps and the LMS engine
+running. ``adc_valid``, ``chan_strobe`` and ``chan_data`` depend on ``core_rst_n`` alone, so an AXI
+reset drops no samples. Both resets together clear the union of the two rows, and either may be
+released first.
+
+.. table:: Ports during reset
+
+   =============================================  ====================================  ====================
+   port                                           core reset                            AXI reset
+   =============================================  ====================================  ====================
+   ``adc_valid``, ``adc_data``                    ignored                               taken as usual
+   ``chan_strobe``                                0                                     as usual
+   ``chan_data``                                  undefined until the first strobe      as usual
+   ``agc_gain``                                   its bank is loaded after reset        as usual
+   ``s_axi_awready``, ``wready``, ``arready``     0 while seen in the AXI domain        0
+   ``s_axi_bvalid``, ``rvalid``                   a pending transfer is answered        0
+   =============================================  ====================================  ====================
+
+The minimum lengths follow from what each reset must clear.
+
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. That covers two cycles of
+synchronizer, two more for the delayed reset of the response registers, and one handshake round
+trip of two ``axi_clk`` cycles (four core cycles), in which the AXI side sees the core in reset,
+answers a pending transfer and drops its request. The pipeline itself needs no extra time, because
+all of its valid bits clear at once.
+
+``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 core cycles). That covers two
+``axi_clk`` cycles of synchronizer and one round trip of two ``axi_clk`` cycles, in which the core
+side sees axi_reset and drops any response it holds.
+
+core_reset ends at the second or third rising ``core_clk`` edge after ``core_rst_n`` rises,
+depending on where the release falls against the synchronizer. The first valid beat taken after
+that is beat 0 of a frame.
+
+Modes and scan
+--------------
+
+``func`` is the functional mode, with ``scan_en`` held at 0 by case analysis. ``shift`` is the test
+mode at 200 MHz (5 ns) on both clocks, with ``scan_en`` left free and timed, so that shift and
+capture paths are both checked. Scan is mux-D on every flop except the first stage of each
+synchronizer. Clock gates are transparent while ``scan_en`` is high (``heq_clock_gate`` drives its
+SE pin from ``scan_en``).
+
+There are 16 chains and no chain crosses between the clock domains, so no lockup latch is needed.
+The ``axi_clk`` flops (about 110) form one short chain. The other 15 chains hold the ``core_clk``
+flops and are balanced within one flop, about (8,500 - 110) / 15 = 560 flops each from the size
+estimate. A chain of 560 takes 2.8 us to load at 200 MHz. Scan flops replace the plain flops after
+the floorplan, and the chains are stitched by location after global placement. The scan ports
+stand in the RTL, with ``scan_out`` tied low, and are connected by the flow.
+
+Physical plan
+=============
+
+Size
+----
+
+The cell estimate for TAPS = 3 before buffers is 45,500 cells.
+
+.. table:: Cell estimate
+
+   ==================================  ===============================
+   unit                                logic cells
+   ==================================  ===============================
+   capture and PFB                     13,000
+   DFT                                 3,000
+   basis generators                    5,000
+   branch FIRs                         13,000 (about 4,300 per tap)
+   combiner, delay matching, output    2,500
+   tap registers and loader            2,500
+   LMS engine                          5,000
+   AXI and registers                   1,500
+   total                               45,500
+   ==================================  ===============================
+
+Placement and the clock tree add buffers (design review R11). The SRAM inputs need a 50 ps hold at
+every corner, which takes about five buffers on each of 434 inputs (tap store 128 + 8 + 2, each
+capture buffer 64 + 8 + 2), or about 2,200 cells. Shift-mode hold needs about 2,350 and the trees and
+ports about 800. By the sum TAPS = 3 comes to about 51,000 placed cells, and it may reach 55,000
+because the estimate is rough. A tap more or less moves the count by about 4,300.
+TAPS is chosen from the placed count, confirmed after the clock tree, so that it comes nearest
+50,000.
+
+The core is a 1.5:1 rectangle, wider than tall, at 48% starting utilization. For about 51,000
+placed cells, of which 8,500 are flops:
+
+.. table:: Core area
+
+   ==========================================  ===========
+   item                                        um2
+   ==========================================  ===========
+   flops, 8,500 x 0.36 (SDFHx1)                3,060
+   other cells, 42,500 x about 0.1             4,250
+   tap store, 16.72 x 84                       1,404
+   capture buffers, 4 x 16.72 x 42             2,809
+   total                                       11,523
+   core at 48%, 11,523 / 0.48                  24,006
+   ==========================================  ===========
+
+A 1.5:1 rectangle of 24,006 um2 is 189.8 x 126.5 um, so we plan for 190 x 127 um (24,130 um2). The
+macros take 17% of it. The outline is fixed at RTL freeze from the frozen netlist.
+
+Floorplan
+---------
+
+Data enters on the west edge, crosses the analysis bank, and runs east along the band bus under the
+four band slices. Each slice column takes its band upward, builds its basis terms, runs its FIRs and
+combines. The corrected bands leave on the east edge.
+
+::
+
+             north, M5:  scan_*   s_axi_*   clocks, resets   agc_gain
+   +-------------------------------------------------------------------------+
+   | AXI slave and registers                                                 |
+   +-----------+---------+---------+---------+---------+---------+-----------+
+   |           |         | slice 0 | slice 1 | slice 2 | slice 3 |           |
+   | west, M4  |         | MSB     | MSB     | MSB     | MSB     | east, M4  |
+   | adc_*     |         | basis   | basis   | basis   | basis   | chan_*    |
+   |           | +-----+ | taps    | taps    | taps    | taps    |           |
+   | capture   | |     | | FIR     | FIR     | FIR     | FIR     | output    |
+   | PFB       | | tap | | combine | combine | combine | combine | registers |
+   | DFT       | |store| | LSB     | LSB     | LSB     | LSB     |           |
+   |           | |     | |=========== band bus, west to east ===>|           |
+   |           | | MY  | | bank loader, LMS strip                |           |
+   |           | |     | |  +---+     +---+     +---+     +---+  |           |
+   |           | |     | |  |cap|     |cap|     |cap|     |cap|  |           |
+   |           | |    >| |  |< 0|     |< 1|     |< 2|     |< 3|  |           |
+   +-----------+-+-----+-+--+---+-----+---+-----+---+-----+---+--+-----------+
+             south: SRAMs only, standing upright, pin edges marked > and <
+
+The SRAMs stand upright on the south edge. The fakeram pins are all on one edge, on M4, which is
+the west edge in R0. The tap store is mirrored (MY) so that its 84 um pin edge faces east onto the
+bank loader and the west end of the LMS strip, and it stands between the analysis-bank column and
+slice 0 (design review R10). Capture buffer b is centred under slice b with a routing channel on its
+pin side. All SRAM outputs are registered before use, because the fakeram has 218 ps from clock to
+output in a typical-only Liberty that sign-off derates by 10%.
+
+Pins are placed in bus order. The ADC pins use the whole west edge on M4, the ``chan_`` pins the
+east edge on M4, and the north pins are on M5 with the clocks and resets at the centre. M4 and M5
+have a 48 nm pitch, so the busiest edge (east, 113 pins on 127 um) uses under 5% of its tracks.
+
+.. table:: Pins per edge
+
+   =====  ========  ===================================================  ======  =============
+   edge   layer     ports                                                pins    mean spacing
+   =====  ========  ===================================================  ======  =============
+   west   M4        ``adc_data``, ``adc_valid``                          49      2.6 um
+   east   M4        ``chan_data``, ``chan_strobe``                       113     1.1 um
+   north  M5        ``s_axi_*``, ``agc_gain``, clocks, resets, scan      148     1.3 um
+   south            none                                                 0
+   =====  ========  ===================================================  ======  =============
+
+Bit slices. Each slice's basis, tap (the committed 8-bit copy) and accumulator registers are placed
+by our script in bit order, LSB nearest the band bus, before global placement. After repair and the
+clock tree at least 95% of them must still be within 2 um of their scripted site, as reported by the
+placement check, and the same must hold on the final database. The script also writes the slice map,
+which is a hand-off view.
+
+Routing layers. Signals use M2 to M7, with M1 inside the cells. The cross-band wires (three foreign
+branch outputs of about 24 bits into each band, and the four corrected bands going east) run
+horizontally across the slice columns on M4 and M6, while the multiplier trees use M2, M3 and M5.
+These wires cut across the bit-slice columns, so the transport register in the combiner gives them a
+full cycle.
+
+Clock tree
+----------
+
+Both trees start at the north centre and are built to the same insertion target, because the AXI
+crossing is timed as synchronous and the skew between the clocks counts like any other. Insertion
+must be at most 350 ps at SS and skew within 80 ps, on each clock and across both, measured by our
+script at every register and macro clock pin. The converter interface and the channelizer are
+built to the same figure.
+
+We plan an LVT BUFx12 tree, estimated with M5 wire RC and routed on M5 and above. The SRAM clock pins
+are hung on the register tree after it is built, and the tap registers get no useful skew. The
+estimate is 290 to 340 ps of insertion at SS, which leaves 10 to 60 ps under the cap, so SLVT clock
+buffers are the reserve.
+
+Timing budgets
+--------------
+
+Sign-off is at SS, 0.63 V and 100 C for setup and at FF as well for hold, with 5% OCV and an
+uncertainty of 27 ps for setup and 8 ps for hold. A crossing path between ``axi_clk`` and
+``core_clk`` gets one core period. The two trees share no path inside the block, so the derate acts
+on both insertions in full.
+
+.. table:: Crossing path, setup at SS
+
+   ==================================================  =======
+   item                                                ps
+   ==================================================  =======
+   tight edge pair                                     889
+   setup uncertainty                                   -27
+   skew between the clocks, at most                    -80
+   5% derate on two insertions of 350 ps, at most      -35
+   left for clock to output, logic and setup           747
+   ==================================================  =======
+
+On the hold side the same skew and derate, plus 8 ps, must be covered by data delay on crossing paths
+whose capture clock arrives late. The crossing bundle is about 80 bits wide (request, write flag,
+address, write data one way, response, error flag, read data the other).
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels, and
+a port register whose clock is early or late against that mean loses the difference. The external
+delays are given with the ports in the interface specification.
+
+.. table:: Port budgets
+
+   ================================  ==========  ===========  ================  ===========  ==================================
+   ports                             period ps   outside ps   left in cycle ps  less 27 ps   what must fit
+   ================================  ==========  ===========  ================  ===========  ==================================
+   ``adc_data``, ``adc_valid``       889         311 in       578               551          pin to the first capture register
+   ``agc_gain``                      889         444 in       445               418          pin to agc_reg
+   ``chan_data``, ``chan_strobe``    889         356 out      533               506          output register to pin
+   ``s_axi_*`` inputs                1,778       889 in       889               862          pin to the first AXI register
+   ``s_axi_*`` outputs               1,778       889 out      889               862          AXI register to pin
+   scan ports, ``shift`` mode        5,000       2,000        3,000             2,973        pin to chain, chain to pin
+   ================================  ==========  ===========  ================  ===========  ==================================
+
+The gain index has the least room, 418 ps, but its five bits only feed agc_reg. The 49 ADC pins
+with 551 ps go straight into the input registers of the capture unit, which sit against the west
+edge. The output registers sit against the east pins for the same reason.
+
+Power grid and IR drop
+----------------------
+
+Rails are on M1 and M2 as in the platform grid. Straps run on M5, M6 and M7, the feed straps on M8
+and M9, and the block's VDD and VSS pins are on M9. Static IR drop must be within 2% on each net,
+12.6 mV at 0.63 V, measured from the M9 pins. Each SRAM counts as 6 mW, that is 9.5 mA at 0.63 V,
+or 30 mW for the five macros. The standard-cell power comes from the activity of the workload run.
+
+Threshold voltage mix
+---------------------
+
+Synthesis uses LVT first, and RVT and SLVT are allowed. SLVT is limited to 28% of the cells, the
+product's Vt mix. LVT is unrestricted.
+
+Registers
+=========
+
+The register map, the AXI4-Lite behaviour and the outcome wherever requests meet are in the
+interface specification (doc/interface.rst).
