@@ -40,7 +40,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +axi_phase=1",
+      "+test=lms",
+      "+test=periodic +axi_phase=1",
+      "+test=bank",
+      "+test=writeback +axi_phase=1",
+      "+test=reset_core",
+      "+test=reset_core +axi_phase=1",
+      "+test=reset_axi +axi_phase=1",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +axi_phase=1 +seed=2",
+      "+test=registers +axi_phase=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,7 @@ import math
 
 import numpy as np
 
-TAPS = 3
+TAPS = 2
 FRAME = 8
 BANDS = 4
 BRANCHES = 8

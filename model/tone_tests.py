@@ -377,8 +377,12 @@ SYNTHETIC_TRAFFIC = 4
 SYNTHETIC_STEP = 8
 SYNTHETIC_PASSES = 60
 
+# The review's case for the update sign is at 3 taps. With 2 taps sum_t W^(2mt) = 1 + W^(2m) never has a
+# negative real part, so the wrong sign cannot run away there, and the rule is tested at 3 taps.
+SIGN_TAPS = 3
 
-def flipped_lms_pass(wide, capture, bins, step, taps=model.TAPS):
+
+def flipped_lms_pass(wide, capture, bins, step, taps=SIGN_TAPS):
     """Copy of the pass with the twiddle of the wrong sign, E' conj(P') W^(mt), for the negative check."""
     fields = model.capture_fields(capture)
     new_wide = [list(branch[:taps]) for branch in wide]
@@ -389,7 +393,7 @@ def flipped_lms_pass(wide, capture, bins, step, taps=model.TAPS):
     return new_wide
 
 
-def synthetic_loop(m, update, seed):
+def synthetic_loop(m, update, seed, taps=SIGN_TAPS):
     """Residual of the target at bin m of band 1 per pass (dB of band LSB), whether a tap reached
     the 16-bit limit, and the first pass's P'."""
     random = np.random.default_rng(seed)
@@ -399,7 +403,7 @@ def synthetic_loop(m, update, seed):
     target = SYNTHETIC_TARGET * np.exp(1j * (phase - 1.1))
     z = [(int(round(value.real)), int(round(value.imag))) for value in regressor]
     kernel = np.exp(-1j * phase) / 256
-    wide = model.zero_wide()
+    wide = model.zero_wide(taps)
     bins = [(1, 0, m)] + [(0, 0, 0)] * 15
     zero = (0, 0)
     residuals = []
@@ -411,7 +415,7 @@ def synthetic_loop(m, update, seed):
         out1 = []
         correction = []
         for k in range(256):
-            history = [z[(k - t) % 256] for t in range(model.TAPS)]
+            history = [z[(k - t) % 256] for t in range(taps)]
             y_square = model.fir(committed[0], history)
             correction.append(complex(*y_square) / 16)
             band1 = (int(round(target[k].real + traffic[k, 0])), int(round(target[k].imag + traffic[k, 1])))
@@ -425,7 +429,7 @@ def synthetic_loop(m, update, seed):
                    [(zero, zero, zero)] * 256, [(zero, zero, zero)] * 256]
         if first_regressor is None:
             first_regressor = model.bin_projections(model.capture_fields(capture), 0, m)[1]
-        wide = update(wide, capture, bins, SYNTHETIC_STEP)
+        wide = update(wide, capture, bins, SYNTHETIC_STEP, taps)
         limited = limited or any(abs(part) >= 32767 for tap in wide[0] for part in tap)
     return residuals, limited, first_regressor
 
@@ -443,7 +447,7 @@ def flipped_factor(m, regressor):
     # The wrong twiddle turns the loop factor 1 - mu into 1 - mu0 * sum_t W^(2mt), with mu0 = |P'|^2 / 2^(22+s)
     mu0 = (regressor[0] ** 2 + regressor[1] ** 2) / 2.0 ** (22 + SYNTHETIC_STEP)
     total = sum(complex(math.cos(4 * math.pi * m * t / 256), -math.sin(4 * math.pi * m * t / 256))
-                for t in range(model.TAPS))
+                for t in range(SIGN_TAPS))
     return abs(1 - mu0 * total), total
 
 
@@ -459,9 +463,9 @@ def test_update_sign():
         if not converges(residuals, limited):
             failing.append(m)
         worst_final = max(worst_final, float(np.median(residuals[-10:])) - residuals[0])
-    loop_gain = model.TAPS * (256 * SYNTHETIC_REGRESSOR) ** 2 / 2.0 ** (22 + SYNTHETIC_STEP)
+    loop_gain = SIGN_TAPS * (256 * SYNTHETIC_REGRESSOR) ** 2 / 2.0 ** (22 + SYNTHETIC_STEP)
     report("update sign converges at every bin", not failing,
-           f"{len(bins)} bins (0..255 with 33..42, 86..96, 160..170, 214..223), regressor amplitude "
+           f"{SIGN_TAPS} taps, {len(bins)} bins (0..255 with 33..42, 86..96, 160..170, 214..223), regressor amplitude "
            f"{SYNTHETIC_REGRESSOR}, target {SYNTHETIC_TARGET} and traffic {SYNTHETIC_TRAFFIC} rms band LSB, "
            f"step {SYNTHETIC_STEP}, loop gain {loop_gain:.2f}, {SYNTHETIC_PASSES} passes, worst change of the "
            f"last 10 passes (median) {worst_final:.1f} dB, not converging: {failing or 'none'}")

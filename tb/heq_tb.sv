@@ -1,0 +1,2035 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of heq, checked against the model's vectors in tests/cases
+module heq_tb;
+
+    // Register map
+    localparam logic [11:0] ADDR_ID         = 12'h000;
+    localparam logic [11:0] ADDR_CTRL       = 12'h004;
+    localparam logic [11:0] ADDR_STATUS     = 12'h008;
+    localparam logic [11:0] ADDR_COMMAND    = 12'h00C;
+    localparam logic [11:0] ADDR_PASS_COUNT = 12'h010;
+    localparam logic [11:0] ADDR_TAP_ADDR   = 12'h020;
+    localparam logic [11:0] ADDR_TAP_CMD    = 12'h024;
+    localparam logic [11:0] ADDR_TAP_DATA0  = 12'h030;
+    localparam logic [11:0] ADDR_CAP_ADDR   = 12'h040;
+    localparam logic [11:0] ADDR_CAP_CMD    = 12'h044;
+    localparam logic [11:0] ADDR_CAP_DATA0  = 12'h048;
+    localparam logic [11:0] ADDR_CAP_DATA1  = 12'h04C;
+    localparam logic [11:0] ADDR_BIN0       = 12'h100;
+
+    // Register fields
+    localparam logic [31:0] CTRL_LMS_ENABLE    = 32'h1;
+    localparam logic [31:0] CTRL_FREEZE        = 32'h2;
+    localparam logic [31:0] STATUS_BANK_VALID  = 32'h01;
+    localparam logic [31:0] STATUS_FROZEN      = 32'h02;
+    localparam logic [31:0] STATUS_PASS_ACTIVE = 32'h04;
+    localparam logic [31:0] STATUS_STALE       = 32'h08;
+    localparam logic [31:0] STATUS_LOAD_ACTIVE = 32'h10;
+    localparam logic [31:0] STATUS_HELD_GAIN   = 32'h1F00;
+    localparam logic [31:0] STATUS_AGC_REG     = 32'h1F_0000;
+    localparam logic [31:0] COMMAND_RELOAD     = 32'h1;
+    localparam logic [31:0] COMMAND_PASS       = 32'h2;
+    localparam logic [31:0] TAP_CMD_WRITE      = 32'h1;
+    localparam logic [31:0] TAP_CMD_READ       = 32'h2;
+    localparam logic [31:0] ID_BASE            = 32'h4845_5110;
+
+    // AXI responses, and the bench's own outcomes of a transfer
+    localparam int OKAY      = 0;
+    localparam int SLVERR    = 2;
+    localparam int ABORTED   = -1;
+    localparam int TIMED_OUT = -2;
+
+    // Tap sets, capture images and bin lists, numbered as in model/gen_cases.py
+    localparam int SET_ZERO        = 0;
+    localparam int SET_A           = 1;
+    localparam int SET_B           = 2;
+    localparam int SET_C           = 3;
+    localparam int SET_A_PASS      = 4;
+    localparam int SET_A_WORD      = 5;
+    localparam int SET_A_PASS_WORD = 6;
+    localparam int SET_W           = 7;
+    localparam int SET_L0          = 8;
+    localparam int SET_FULL        = 13;
+    localparam int SET_COUNT       = 14;
+    localparam int CAPTURE_A       = 0;
+    localparam int CAPTURE_L0      = 1;
+    localparam int CAPTURE_COUNT   = 6;
+    localparam int BINS_NONE       = 0;
+    localparam int BINS_WRITEBACK  = 1;
+    localparam int BINS_LMS        = 2;
+    localparam int BINS_FULL       = 3;
+    localparam int WORKLOAD_FRAMES = 4096;
+
+    // Gain indices of the banks the tests use
+    localparam int GAIN_A       = 5;
+    localparam int GAIN_B       = 9;
+    localparam int GAIN_C       = 0;
+    localparam int GAIN_LMS     = 12;
+    localparam int GAIN_W       = 17;
+    localparam int GAIN_SCRATCH = 20;
+
+    // Stream sources
+    localparam int SOURCE_BLOCK    = 0;
+    localparam int SOURCE_WORKLOAD = 1;
+
+    // Limits in core cycles
+    localparam int LATENCY_LIMIT = 28;
+    localparam int DRAIN_LIMIT   = 64;
+    localparam int SETTLE_CYCLES = 40;
+    localparam int AXI_TIMEOUT   = 600;
+    localparam int PASS_LIMIT    = 9000;
+    localparam int CORE_RESET_MIN = 8;
+    localparam int AXI_RESET_MIN  = 8;
+
+    // Ports
+    logic         core_clk = 1'b0;
+    logic         axi_clk = 1'b0;
+    logic         core_rst_n = 1'b0;
+    logic         axi_rst_n = 1'b0;
+    logic [47:0]  adc_data = '0;
+    logic         adc_valid = 1'b0;
+    wire  [111:0] chan_data;
+    wire          chan_strobe;
+    logic [4:0]   agc_gain = '0;
+    logic [11:0]  s_axi_awaddr = '0;
+    logic         s_axi_awvalid = 1'b0;
+    wire          s_axi_awready;
+    logic [31:0]  s_axi_wdata = '0;
+    logic [3:0]   s_axi_wstrb = '0;
+    logic         s_axi_wvalid = 1'b0;
+    wire          s_axi_wready;
+    wire  [1:0]   s_axi_bresp;
+    wire          s_axi_bvalid;
+    logic         s_axi_bready = 1'b0;
+    logic [11:0]  s_axi_araddr = '0;
+    logic         s_axi_arvalid = 1'b0;
+    wire          s_axi_arready;
+    wire  [31:0]  s_axi_rdata;
+    wire  [1:0]   s_axi_rresp;
+    wire          s_axi_rvalid;
+    logic         s_axi_rready = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [15:0]  scan_in = '0;
+    wire  [15:0]  scan_out;
+
+    heq dut (
+        .core_clk      (core_clk),
+        .axi_clk       (axi_clk),
+        .core_rst_n    (core_rst_n),
+        .axi_rst_n     (axi_rst_n),
+        .adc_data      (adc_data),
+        .adc_valid     (adc_valid),
+        .chan_data     (chan_data),
+        .chan_strobe   (chan_strobe),
+        .agc_gain      (agc_gain),
+        .s_axi_awaddr  (s_axi_awaddr),
+        .s_axi_awvalid (s_axi_awvalid),
+        .s_axi_awready (s_axi_awready),
+        .s_axi_wdata   (s_axi_wdata),
+        .s_axi_wstrb   (s_axi_wstrb),
+        .s_axi_wvalid  (s_axi_wvalid),
+        .s_axi_wready  (s_axi_wready),
+        .s_axi_bresp   (s_axi_bresp),
+        .s_axi_bvalid  (s_axi_bvalid),
+        .s_axi_bready  (s_axi_bready),
+        .s_axi_araddr  (s_axi_araddr),
+        .s_axi_arvalid (s_axi_arvalid),
+        .s_axi_arready (s_axi_arready),
+        .s_axi_rdata   (s_axi_rdata),
+        .s_axi_rresp   (s_axi_rresp),
+        .s_axi_rvalid  (s_axi_rvalid),
+        .s_axi_rready  (s_axi_rready),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // Run settings
+    string  test_name = "workload";
+    real    period_ns = 0.889;
+    int     axi_phase = 0;
+    int     seed = 1;
+    longint cycle = 0;
+    longint watchdog_cycles = 100000;
+    int     errors = 0;
+
+    // Vectors
+    logic [31:0]  config_words   [0:7];
+    logic [47:0]  block_in       [0:511];
+    logic [111:0] block_out      [0:SET_COUNT*512-1];
+    logic [127:0] tap_words      [0:SET_COUNT*8-1];
+    logic [63:0]  capture_words  [0:CAPTURE_COUNT*1024-1];
+    logic [31:0]  bin_lists      [0:63];
+    logic [31:0]  residual_checks[0:5];
+    logic [47:0]  workload_in    [0:2*WORKLOAD_FRAMES-1];
+    logic [111:0] workload_out   [0:WORKLOAD_FRAMES-1];
+    int           taps = 0;
+
+    // Stream control, written by the test thread
+    int     stream_source = SOURCE_BLOCK;
+    int     stream_frames = 0;
+    int     gap_percent = 0;
+    int     long_gap_permille = 0;
+    bit     junk_in_reset = 1'b1;
+
+    // Stream state
+    int     frame_next = 0;
+    int     beat = 0;
+    longint first_beat_cycle = 0;
+    int     long_gap_left = 0;
+    longint core_reset_cycle = -100;
+    longint core_release_cycle = -100;
+    longint axi_reset_cycle = -100;
+    longint axi_release_cycle = -100;
+
+    typedef struct {
+        int     number;
+        int     source;
+        longint first;
+        longint second;
+    } frame_record_t;
+
+    frame_record_t in_flight[$];
+
+    // Output checking state
+    bit           monitor_on = 1'b0;
+    int           set_sequence[$];
+    logic [111:0] last_output = '0;
+    bit           last_output_valid = 1'b0;
+    longint       drain_delay = -1;
+    longint       latency_max = 0;
+    int           frames_checked = 0;
+    longint       workload_first_strobe = -1;
+    int           workload_window_frames = 0;
+    logic [111:0] block_outputs [0:255];
+
+    // AXI master state
+    bit           write_pending = 1'b0;
+    longint       request_cycle = 0;
+    longint       response_cycle = 0;
+    bit           read_pending = 1'b0;
+    logic [3:0]   write_strobe = 4'hF;
+    int           bready_delay = 0;
+    int           rready_delay = 0;
+    bit           background_enable = 1'b0;
+    bit           background_busy = 1'b0;
+
+    // Reporting
+
+    function automatic void fail(string message);
+        errors++;
+        $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+        if (errors >= 25) begin
+            $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+            $finish;
+        end
+    endfunction
+
+    function automatic void note(string message);
+        $display("[%0d] %s", cycle, message);
+    endfunction
+
+    // Clocks: axi_clk rises on every other core_clk rising edge, on odd or even cycles by axi_phase
+
+    task automatic run_clocks();
+        real high_ns;
+        real low_ns;
+        high_ns = $floor(period_ns * 1000.0 / 2.0) / 1000.0;
+        low_ns = period_ns - high_ns;
+        forever begin
+            #(low_ns);
+            core_clk = 1'b1;
+            cycle = cycle + 1;
+            axi_clk = ((cycle % 2) == axi_phase);
+            #(high_ns);
+            core_clk = 1'b0;
+        end
+    endtask
+
+    // The test thread acts just after the falling edge of core_clk, after the driver and the monitor
+    task automatic tick();
+        @(negedge core_clk);
+        #0.05;
+    endtask
+
+    task automatic ticks(input longint count);
+        repeat (count) tick();
+    endtask
+
+    // Next falling edge of core_clk that is followed by a rising edge of axi_clk
+    task automatic axi_step();
+        do tick(); while (axi_clk !== 1'b0);
+    endtask
+
+    // ADC stream driver
+
+    function automatic logic [47:0] random_beat();
+        return {$urandom, $urandom};
+    endfunction
+
+    function automatic logic [47:0] source_beat(input int number, input int which);
+        if (stream_source == SOURCE_WORKLOAD) begin
+            if (number >= WORKLOAD_FRAMES) begin
+                fail("workload stream overrun");
+                return '0;
+            end
+            return workload_in[2 * number + which];
+        end
+        return block_in[2 * (number % 256) + which];
+    endfunction
+
+    function automatic bit take_gap();
+        if (long_gap_left > 0) begin
+            long_gap_left--;
+            return 1'b1;
+        end
+        if (long_gap_permille > 0 && $urandom_range(999) < long_gap_permille) begin
+            long_gap_left = $urandom_range(150, 40);
+            return 1'b1;
+        end
+        return $urandom_range(99) < gap_percent;
+    endfunction
+
+    // The synchronized core reset ends two cycles after the pin rises, so the first beat that
+    // counts is the one driven in the second cycle after the release.
+    always @(negedge core_clk) begin
+        if (!core_rst_n || cycle <= core_release_cycle + 1) begin
+            beat = 0;
+            frame_next = 0;
+            adc_valid = junk_in_reset ? 1'($urandom) : 1'b0;
+            adc_data = random_beat();
+        end else if ((beat == 0 && stream_frames == 0) || take_gap()) begin
+            adc_valid = 1'b0;
+            adc_data = random_beat();
+        end else begin
+            adc_valid = 1'b1;
+            adc_data = source_beat(frame_next, beat);
+            if (beat == 0) begin
+                first_beat_cycle = cycle;
+                beat = 1;
+            end else begin
+                in_flight.push_back('{frame_next, stream_source, first_beat_cycle, cycle});
+                frame_next++;
+                beat = 0;
+                if (stream_frames > 0)
+                    stream_frames--;
+            end
+        end
+    end
+
+    // Output monitor
+
+    function automatic logic [111:0] block_expected(input int number, input int set);
+        int row;
+        row = number < 512 ? number : 256 + number % 256;
+        return block_out[set * 512 + row];
+    endfunction
+
+    function automatic string set_list();
+        string text;
+        text = "";
+        foreach (set_sequence[i])
+            text = {text, $sformatf(" %0d", set_sequence[i])};
+        return text;
+    endfunction
+
+    function automatic void check_frame(input frame_record_t frame);
+        longint delay;
+        int found;
+        logic [111:0] expected;
+
+        delay = cycle - frame.second;
+        if (drain_delay < 0)
+            drain_delay = delay;
+        else if (delay != drain_delay)
+            fail($sformatf("frame %0d came out %0d cycles after its second beat, earlier frames %0d",
+                           frame.number, delay, drain_delay));
+        if (frame.second == frame.first + 1 && cycle - frame.first > latency_max)
+            latency_max = cycle - frame.first;
+        frames_checked++;
+
+        if (frame.source == SOURCE_WORKLOAD) begin
+            expected = workload_out[frame.number];
+            if (chan_data !== expected)
+                fail($sformatf("workload frame %0d: chan_data %h, model %h", frame.number, chan_data, expected));
+            else if (workload_first_strobe < 0 && frame.number == 0)
+                workload_first_strobe = cycle;
+            if (chan_data === expected && workload_first_strobe >= 0 &&
+                cycle < workload_first_strobe + 2 * WORKLOAD_FRAMES)
+                workload_window_frames++;
+            return;
+        end
+
+        // Each frame must equal the model under one tap set of the sequence, and never an earlier one
+        // than the previous frame used.
+        block_outputs[frame.number % 256] = chan_data;
+        found = -1;
+        foreach (set_sequence[i]) begin
+            if (found < 0 && block_expected(frame.number, set_sequence[i]) === chan_data)
+                found = i;
+        end
+        if (found < 0) begin
+            fail($sformatf("frame %0d: chan_data %h, model %h under set %0d (sets allowed:%s)", frame.number,
+                           chan_data, block_expected(frame.number, set_sequence[0]), set_sequence[0], set_list()));
+        end else begin
+            repeat (found)
+                void'(set_sequence.pop_front());
+        end
+    endfunction
+
+    // Frames already leaving when the synchronized reset arrives may still be presented, up to two
+    // cycles after the pin falls, and none after that. From that cycle on chan_data may also change
+    // without a strobe, since the reset empties the pipeline, so its hold is not checked again until the
+    // next strobe.
+    always @(negedge core_clk) begin
+        if (cycle > watchdog_cycles) begin
+            $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+            $finish;
+        end
+        if (monitor_on) begin
+            if (!core_rst_n && cycle >= core_reset_cycle + 3) begin
+                if (chan_strobe)
+                    fail("chan_strobe during core reset");
+                in_flight.delete();
+                last_output_valid = 1'b0;
+            end else if (chan_strobe) begin
+                if (in_flight.size() == 0)
+                    fail($sformatf("chan_strobe with no frame in flight, chan_data %h", chan_data));
+                else
+                    check_frame(in_flight.pop_front());
+                last_output = chan_data;
+                last_output_valid = 1'b1;
+            end else if (last_output_valid && chan_data !== last_output) begin
+                if (!core_rst_n && cycle == core_reset_cycle + 2)
+                    last_output_valid = 1'b0;
+                else
+                    fail($sformatf("chan_data changed from %h to %h without chan_strobe", last_output, chan_data));
+                last_output = chan_data;
+            end
+            if (in_flight.size() > 0 && cycle > in_flight[0].second + DRAIN_LIMIT) begin
+                fail($sformatf("frame %0d did not come out (second beat in cycle %0d)", in_flight[0].number,
+                               in_flight[0].second));
+                void'(in_flight.pop_front());
+            end
+        end
+    end
+
+    // AXI response monitor, at each axi_clk edge
+    always @(negedge core_clk) begin
+        if (monitor_on && axi_clk == 1'b0) begin
+            if (axi_rst_n && s_axi_bvalid && !write_pending)
+                fail("BVALID with no write outstanding");
+            if (axi_rst_n && s_axi_rvalid && !read_pending)
+                fail("RVALID with no read outstanding");
+            if (!axi_rst_n && cycle >= axi_reset_cycle + 8 &&
+                (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+                fail("AXI handshake output high during AXI reset");
+            if (!core_rst_n && cycle >= core_reset_cycle + 8 && (s_axi_awready || s_axi_wready || s_axi_arready))
+                fail("AXI ready high during core reset");
+        end
+    end
+
+    // AXI transfers. A transfer ends ABORTED when axi_rst_n is low, as the master is reset with the slave.
+
+    task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output int response,
+                             input bit now = 1'b0, input int data_delay = 0);
+        int     waited;
+        bit     address_sent;
+        bit     data_sent;
+        bit     address_fire;
+        bit     data_fire;
+        bit     response_fire;
+        int     hold;
+        longint start;
+        logic [1:0] held_response;
+
+        response = TIMED_OUT;
+        address_sent = 1'b0;
+        data_sent = 1'b0;
+        if (!now)
+            axi_step();
+        if (!axi_rst_n) begin
+            response = ABORTED;
+            return;
+        end
+        start = cycle;
+        request_cycle = cycle;
+        write_pending = 1'b1;
+        s_axi_awaddr = address;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = write_strobe;
+        s_axi_wvalid = (data_delay == 0);
+        waited = 0;
+        while (!(address_sent && data_sent)) begin
+            #0.1;
+            address_fire = s_axi_awvalid && s_axi_awready;
+            data_fire = s_axi_wvalid && s_axi_wready;
+            if (s_axi_awready && !s_axi_wvalid && !data_sent)
+                fail($sformatf("write %03h: AWREADY before WVALID", address));
+            if (s_axi_awvalid && s_axi_wvalid && address_fire != data_fire)
+                fail($sformatf("write %03h: AWREADY %0d and WREADY %0d apart", address, s_axi_awready,
+                               s_axi_wready));
+            axi_step();
+            if (address_fire) begin
+                s_axi_awvalid = 1'b0;
+                address_sent = 1'b1;
+            end
+            if (data_fire) begin
+                s_axi_wvalid = 1'b0;
+                data_sent = 1'b1;
+            end
+            waited++;
+            if (!data_sent && waited >= data_delay)
+                s_axi_wvalid = 1'b1;
+            if (!axi_rst_n) begin
+                s_axi_awvalid = 1'b0;
+                s_axi_wvalid = 1'b0;
+                write_pending = 1'b0;
+                response = ABORTED;
+                return;
+            end
+            if (cycle - start > AXI_TIMEOUT) begin
+                fail($sformatf("write %03h: no AWREADY and WREADY", address));
+                s_axi_awvalid = 1'b0;
+                s_axi_wvalid = 1'b0;
+                write_pending = 1'b0;
+                return;
+            end
+        end
+
+        // Response, with BREADY held back bready_delay edges after BVALID
+        hold = bready_delay;
+        held_response = 2'b00;
+        s_axi_bready = (hold == 0);
+        forever begin
+            #0.1;
+            response_fire = s_axi_bvalid && s_axi_bready;
+            if (s_axi_bvalid && !s_axi_bready) begin
+                if (hold < bready_delay && s_axi_bresp !== held_response)
+                    fail("BRESP changed while BVALID waited for BREADY");
+                held_response = s_axi_bresp;
+                hold--;
+            end
+            if (response_fire) begin
+                response = s_axi_bresp;
+                response_cycle = cycle;
+            end
+            axi_step();
+            if (response_fire)
+                break;
+            if (hold <= 0)
+                s_axi_bready = 1'b1;
+            if (!axi_rst_n) begin
+                response = ABORTED;
+                break;
+            end
+            if (cycle - start > AXI_TIMEOUT) begin
+                fail($sformatf("write %03h: no BVALID", address));
+                break;
+            end
+        end
+        s_axi_bready = 1'b0;
+        write_pending = 1'b0;
+    endtask
+
+    task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output int response,
+                            input bit now = 1'b0);
+        bit     address_fire;
+        bit     response_fire;
+        int     hold;
+        longint start;
+        logic [33:0] held;
+
+        response = TIMED_OUT;
+        data = '0;
+        if (!now)
+            axi_step();
+        if (!axi_rst_n) begin
+            response = ABORTED;
+            return;
+        end
+        start = cycle;
+        read_pending = 1'b1;
+        s_axi_araddr = address;
+        s_axi_arvalid = 1'b1;
+        forever begin
+            #0.1;
+            address_fire = s_axi_arvalid && s_axi_arready;
+            axi_step();
+            if (address_fire) begin
+                s_axi_arvalid = 1'b0;
+                break;
+            end
+            if (!axi_rst_n) begin
+                s_axi_arvalid = 1'b0;
+                read_pending = 1'b0;
+                response = ABORTED;
+                return;
+            end
+            if (cycle - start > AXI_TIMEOUT) begin
+                fail($sformatf("read %03h: no ARREADY", address));
+                s_axi_arvalid = 1'b0;
+                read_pending = 1'b0;
+                return;
+            end
+        end
+
+        hold = rready_delay;
+        held = '0;
+        s_axi_rready = (hold == 0);
+        forever begin
+            #0.1;
+            response_fire = s_axi_rvalid && s_axi_rready;
+            if (s_axi_rvalid && !s_axi_rready) begin
+                if (hold < rready_delay && {s_axi_rresp, s_axi_rdata} !== held)
+                    fail("RDATA or RRESP changed while RVALID waited for RREADY");
+                held = {s_axi_rresp, s_axi_rdata};
+                hold--;
+            end
+            if (response_fire) begin
+                response = s_axi_rresp;
+                data = s_axi_rdata;
+            end
+            axi_step();
+            if (response_fire)
+                break;
+            if (hold <= 0)
+                s_axi_rready = 1'b1;
+            if (!axi_rst_n) begin
+                response = ABORTED;
+                break;
+            end
+            if (cycle - start > AXI_TIMEOUT) begin
+                fail($sformatf("read %03h: no RVALID", address));
+                break;
+            end
+        end
+        s_axi_rready = 1'b0;
+        read_pending = 1'b0;
+    endtask
+
+    // Register access helpers
+
+    task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+        int response;
+        axi_write(address, data, response);
+        if (response != OKAY)
+            fail($sformatf("write %03h <= %08h: response %0d", address, data, response));
+    endtask
+
+    task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+        int response;
+        axi_read(address, data, response);
+        if (response != OKAY)
+            fail($sformatf("read %03h: response %0d", address, response));
+    endtask
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        read_ok(address, data);
+        if (data !== expected)
+            fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        read_ok(ADDR_STATUS, status);
+    endtask
+
+    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+                               input string what);
+        logic [31:0] status;
+        longint start;
+        start = cycle;
+        forever begin
+            read_status(status);
+            if ((status & mask) == value)
+                return;
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: STATUS %08h after %0d cycles", what, status, cycle - start));
+                return;
+            end
+        end
+    endtask
+
+    // Bank of gain `gain` held, committed, and the loader idle
+    task automatic wait_bank(input int gain);
+        logic [31:0] mask;
+        logic [31:0] value;
+        mask = STATUS_BANK_VALID | STATUS_LOAD_ACTIVE | STATUS_HELD_GAIN | STATUS_AGC_REG;
+        value = STATUS_BANK_VALID | (32'(gain) << 8) | (32'(gain) << 16);
+        wait_status(mask, value, 3000, $sformatf("bank %0d not loaded", gain));
+    endtask
+
+    task automatic select_gain(input int gain);
+        agc_gain = 5'(gain);
+    endtask
+
+    task automatic read_pass_count(output int completed, output int discarded);
+        logic [31:0] data;
+        read_ok(ADDR_PASS_COUNT, data);
+        completed = data[15:0];
+        discarded = data[31:16];
+    endtask
+
+    task automatic write_bins(input int list);
+        for (int i = 0; i < 16; i++)
+            write_ok(ADDR_BIN0 + 12'(4 * i), bin_lists[16 * list + i]);
+    endtask
+
+    // Tap store access through TAP_DATA, TAP_ADDR and TAP_CMD
+
+    function automatic logic [127:0] set_word(input int set, input int branch);
+        return tap_words[8 * set + branch];
+    endfunction
+
+    task automatic tap_store_write(input logic [7:0] address, input logic [127:0] word);
+        for (int i = 0; i < 4; i++)
+            write_ok(ADDR_TAP_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+        write_ok(ADDR_TAP_ADDR, {24'h0, address});
+        write_ok(ADDR_TAP_CMD, TAP_CMD_WRITE);
+    endtask
+
+    task automatic tap_store_read(input logic [7:0] address, output logic [127:0] word);
+        logic [31:0] data;
+        write_ok(ADDR_TAP_ADDR, {24'h0, address});
+        write_ok(ADDR_TAP_CMD, TAP_CMD_READ);
+        for (int i = 0; i < 4; i++) begin
+            read_ok(ADDR_TAP_DATA0 + 12'(4 * i), data);
+            word[32 * i +: 32] = data;
+        end
+    endtask
+
+    function automatic logic [7:0] word_address(input int gain, input int branch);
+        return {5'(gain), 3'(branch)};
+    endfunction
+
+    task automatic load_bank(input int gain, input int set);
+        for (int br = 0; br < 8; br++)
+            tap_store_write(word_address(gain, br), set_word(set, br));
+    endtask
+
+    task automatic check_bank_word(input int gain, input int branch, input logic [127:0] expected,
+                                   input string what);
+        logic [127:0] word;
+        tap_store_read(word_address(gain, branch), word);
+        if (word !== expected)
+            fail($sformatf("%s: bank %0d branch %0d holds %h, expected %h", what, gain, branch, word, expected));
+    endtask
+
+    task automatic check_bank(input int gain, input int set, input string what);
+        for (int br = 0; br < 8; br++)
+            check_bank_word(gain, br, set_word(set, br), what);
+    endtask
+
+    // Capture buffer word through CAP_ADDR, CAP_CMD and CAP_DATA
+    task automatic capture_read(input int band, input int index, output logic [63:0] word, output int response);
+        logic [31:0] low;
+        logic [31:0] high;
+        word = '0;
+        write_ok(ADDR_CAP_ADDR, {22'h0, 2'(band), 8'(index)});
+        axi_write(ADDR_CAP_CMD, 1, response);
+        if (response == OKAY) begin
+            read_ok(ADDR_CAP_DATA0, low);
+            read_ok(ADDR_CAP_DATA1, high);
+            word = {high, low};
+        end
+    endtask
+
+    task automatic check_capture(input int image, input int per_band, input string what);
+        logic [63:0] word;
+        logic [63:0] expected;
+        int response;
+        int index;
+        for (int band = 0; band < 4; band++) begin
+            for (int i = 0; i < per_band; i++) begin
+                index = per_band >= 256 ? i : (i == 0 ? 0 : i == 1 ? 255 : $urandom_range(255));
+                capture_read(band, index, word, response);
+                expected = capture_words[1024 * image + 256 * band + index];
+                if (response != OKAY)
+                    fail($sformatf("%s: CAP_CMD response %0d while frozen", what, response));
+                else if (word !== expected)
+                    fail($sformatf("%s: capture band %0d word %0d reads %h, model %h", what, band, index, word,
+                                   expected));
+            end
+        end
+    endtask
+
+    // Stream and tap set expectations
+
+    task automatic stream_start(input int source, input int frames, input int gaps);
+        stream_source = source;
+        gap_percent = gaps;
+        stream_frames = frames;
+    endtask
+
+    task automatic stream_stop();
+        stream_frames = 0;
+    endtask
+
+    task automatic drain(input longint limit);
+        longint start;
+        start = cycle;
+        while (stream_frames != 0 || beat != 0 || in_flight.size() != 0) begin
+            tick();
+            if (cycle - start > limit) begin
+                fail($sformatf("stream did not drain: %0d frames to send, %0d in flight", stream_frames,
+                               in_flight.size()));
+                stream_frames = 0;
+                in_flight.delete();
+                return;
+            end
+        end
+    endtask
+
+    task automatic expect_set(input int set);
+        set_sequence.delete();
+        set_sequence.push_back(set);
+    endtask
+
+    task automatic expect_change(input int set);
+        set_sequence.push_back(set);
+    endtask
+
+    // After the commit is known to be done, frames that reach the output later use the last set only
+    task automatic settle_sets();
+        int last;
+        ticks(SETTLE_CYCLES);
+        last = set_sequence[$];
+        set_sequence.delete();
+        set_sequence.push_back(last);
+    endtask
+
+    // Resets, asserted and released just after a falling edge of core_clk
+
+    task automatic pulse_core_reset(input int length);
+        core_rst_n = 1'b0;
+        core_reset_cycle = cycle;
+        ticks(length);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
+    endtask
+
+    // Released just before an axi_clk edge, so a transfer can start on the first edge after it
+    task automatic pulse_axi_reset(input int length);
+        axi_rst_n = 1'b0;
+        axi_reset_cycle = cycle;
+        ticks(length);
+        while (axi_clk !== 1'b0)
+            tick();
+        axi_rst_n = 1'b1;
+        axi_release_cycle = cycle;
+    endtask
+
+    task automatic start_up(input int gain, input int length = 24);
+        select_gain(gain);
+        core_rst_n = 1'b0;
+        axi_rst_n = 1'b0;
+        core_reset_cycle = cycle;
+        axi_reset_cycle = cycle;
+        ticks(length);
+        core_rst_n = 1'b1;
+        axi_rst_n = 1'b1;
+        core_release_cycle = cycle;
+        axi_release_cycle = cycle;
+        monitor_on = 1'b1;
+        expect_read(ADDR_ID, ID_BASE + 32'(taps), "ID against the TAPS of the vectors");
+    endtask
+
+    // Bank `set` into gain `gain`, made current and committed
+    task automatic use_bank(input int gain, input int set);
+        load_bank(gain, set);
+        select_gain(gain);
+        write_ok(ADDR_COMMAND, COMMAND_RELOAD);
+        wait_bank(gain);
+        expect_set(set);
+    endtask
+
+    task automatic start_pass();
+        write_ok(ADDR_COMMAND, COMMAND_PASS);
+        wait_status(STATUS_PASS_ACTIVE, STATUS_PASS_ACTIVE, 400, "pass did not start");
+    endtask
+
+    task automatic finish_pass();
+        wait_status(STATUS_PASS_ACTIVE, 0, 12000, "pass did not end");
+    endtask
+
+    task automatic expect_pass_count(input int completed, input int discarded, input string what);
+        expect_read(ADDR_PASS_COUNT, {16'(discarded), 16'(completed)}, what);
+    endtask
+
+    // Background AXI traffic for the reset tests: BIN15, TAP_DATA3 and reads only
+    task automatic background_traffic();
+        logic [31:0] data;
+        int response;
+        background_busy = 1'b1;
+        while (background_enable) begin
+            case ($urandom_range(3))
+                0: axi_write(ADDR_BIN0 + 12'h3C, $urandom & 32'h0000_07FF, response);
+                1: axi_write(ADDR_TAP_DATA0 + 12'hC, $urandom, response);
+                2: begin
+                    axi_read(ADDR_ID, data, response);
+                    if (response == OKAY && data !== ID_BASE + 32'(taps))
+                        fail($sformatf("ID reads %08h during traffic", data));
+                end
+                default: axi_read(ADDR_STATUS, data, response);
+            endcase
+            if (response == TIMED_OUT)
+                fail("background transfer timed out");
+            if (response == SLVERR && cycle > core_release_cycle + 100 && core_rst_n)
+                fail("SLVERR with no core reset near");
+            if (response == ABORTED && cycle > axi_release_cycle + 100 && axi_rst_n)
+                fail("transfer aborted with no AXI reset");
+        end
+        background_busy = 1'b0;
+    endtask
+
+    task automatic background_start();
+        background_enable = 1'b1;
+        fork
+            background_traffic();
+        join_none
+        tick();
+    endtask
+
+    task automatic background_stop();
+        background_enable = 1'b0;
+        wait (!background_busy);
+        tick();
+    endtask
+
+    // Residual of band `band` at bin `m` of the last 256 block frames
+    function automatic real residual(input int band, input int m);
+        real sum_i;
+        real sum_q;
+        real angle;
+        real value_i;
+        real value_q;
+        logic [27:0] field;
+        sum_i = 0.0;
+        sum_q = 0.0;
+        for (int n = 0; n < 256; n++) begin
+            field = block_outputs[n][28 * band +: 28];
+            value_i = $itor($signed(field[27:14]));
+            value_q = $itor($signed(field[13:0]));
+            angle = -2.0 * 3.14159265358979 * m * n / 256.0;
+            sum_i += value_i * $cos(angle) - value_q * $sin(angle);
+            sum_q += value_i * $sin(angle) + value_q * $cos(angle);
+        end
+        return $sqrt(sum_i * sum_i + sum_q * sum_q) / 256.0;
+    endfunction
+
+    // ------------------------------------------------------------------------------------------
+    // workload: sustained stream, every frame compared, throughput and latency figures
+
+    task automatic test_workload();
+        logic [31:0] status;
+        real samples_per_cycle;
+
+        watchdog_cycles = 40000;
+        start_up(GAIN_W);
+        use_bank(GAIN_W, SET_W);
+
+        stream_start(SOURCE_WORKLOAD, WORKLOAD_FRAMES, 0);
+        while (stream_frames > 0) begin
+            read_status(status);
+            if ((status & (STATUS_BANK_VALID | STATUS_PASS_ACTIVE | STATUS_LOAD_ACTIVE)) != STATUS_BANK_VALID)
+                fail($sformatf("STATUS %08h while streaming", status));
+            ticks(200);
+        end
+        drain(2000);
+
+        if (frames_checked != WORKLOAD_FRAMES)
+            fail($sformatf("%0d frames out of %0d", frames_checked, WORKLOAD_FRAMES));
+        samples_per_cycle = 8.0 * workload_window_frames / (2.0 * WORKLOAD_FRAMES);
+        $display("FIGURE samples_per_cycle %0.2f", samples_per_cycle);
+        $display("FIGURE latency_cycles %0d", latency_max);
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // gaps: adc_valid gaps anywhere, also between the two beats of a frame; every frame drains (R1)
+
+    task automatic test_gaps();
+        watchdog_cycles = 40000;
+        start_up(GAIN_W);
+        use_bank(GAIN_W, SET_W);
+
+        stream_start(SOURCE_WORKLOAD, 500, 35);
+        long_gap_permille = 6;
+        drain(20000);
+        stream_start(SOURCE_WORKLOAD, 300, 75);
+        long_gap_permille = 0;
+        drain(20000);
+
+        // Single frames, each left to drain alone
+        for (int i = 0; i < 40; i++) begin
+            stream_start(SOURCE_WORKLOAD, 1, i % 3 == 0 ? 60 : 0);
+            drain(2000);
+            ticks($urandom_range(30));
+        end
+
+        stream_start(SOURCE_WORKLOAD, 600, 10);
+        drain(20000);
+        if (frames_checked != 1440)
+            fail($sformatf("%0d frames out of 1440", frames_checked));
+        note($sformatf("%0d frames with gaps, each out %0d cycles after its second beat", frames_checked,
+                       drain_delay));
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // lms: commanded passes over exactly 256 frames each; captures, taps and outputs against the model (R2, R3)
+
+    task automatic test_lms();
+        int passes;
+        int step;
+        longint start;
+        real residuals [0:7][0:1];
+        string line;
+
+        watchdog_cycles = 90000;
+        passes = config_words[7];
+        step = config_words[5];
+        start_up(GAIN_LMS);
+        use_bank(GAIN_LMS, SET_L0);
+        write_bins(BINS_LMS);
+        write_ok(ADDR_CTRL, 32'(step) << 8);
+
+        // One block so that every captured block sees the periodic history
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+
+        for (int pass = 0; pass < passes; pass++) begin
+            start_pass();
+            stream_start(SOURCE_BLOCK, 256, 0);
+            drain(2000);
+            for (int c = 0; c < 2; c++)
+                residuals[pass][c] = residual(residual_checks[3 * c], residual_checks[3 * c + 1]);
+            finish_pass();
+            expect_set(SET_L0 + pass + 1);
+            expect_pass_count(pass + 1, 0, "PASS_COUNT after a commanded pass");
+            check_bank(GAIN_LMS, SET_L0 + pass + 1, $sformatf("taps after pass %0d", pass + 1));
+
+            write_ok(ADDR_CTRL, (32'(step) << 8) | CTRL_FREEZE);
+            wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze");
+            check_capture(CAPTURE_L0 + pass, pass == 0 ? 256 : 24, $sformatf("capture of pass %0d", pass + 1));
+            write_ok(ADDR_CTRL, 32'(step) << 8);
+            wait_status(STATUS_FROZEN, 0, 200, "freeze release");
+        end
+
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        for (int c = 0; c < 2; c++)
+            residuals[passes][c] = residual(residual_checks[3 * c], residual_checks[3 * c + 1]);
+
+        // Worst case: all 16 bins listed, from the taps reached above
+        write_bins(BINS_FULL);
+        start_pass();
+        axi_step();
+        start = cycle;
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        finish_pass();
+        note($sformatf("pass with 16 bins: pass_active seen low %0d cycles after its first frame", cycle - start));
+        if (cycle - start > PASS_LIMIT)
+            fail($sformatf("pass with 16 bins took %0d cycles, more than %0d", cycle - start, PASS_LIMIT));
+        expect_set(SET_FULL);
+        expect_pass_count(passes + 1, 0, "PASS_COUNT after the pass with 16 bins");
+        check_bank(GAIN_LMS, SET_FULL, "taps after the pass with 16 bins");
+        write_ok(ADDR_CTRL, (32'(step) << 8) | CTRL_FREEZE);
+        wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze");
+        check_capture(CAPTURE_L0 + passes, 24, "capture of the pass with 16 bins");
+        write_ok(ADDR_CTRL, 32'(step) << 8);
+        wait_status(STATUS_FROZEN, 0, 200, "freeze release");
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+
+        for (int c = 0; c < 2; c++) begin
+            line = $sformatf("residual band %0d bin %0d:", residual_checks[3 * c], residual_checks[3 * c + 1]);
+            for (int pass = 0; pass <= passes; pass++)
+                line = {line, $sformatf(" %0.2f", residuals[pass][c])};
+            note(line);
+            if (residuals[passes][c] * residual_checks[3 * c + 2] / 16.0 >= residuals[0][c])
+                fail($sformatf("residual band %0d bin %0d did not fall by %0.1f", residual_checks[3 * c],
+                               residual_checks[3 * c + 1], residual_checks[3 * c + 2] / 16.0));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // periodic: passes every 16,384 cycles while lms_enable is set, seen through PASS_COUNT
+
+    task automatic wait_pass_count(input int completed, input longint from, input longint deadline,
+                                   output longint seen);
+        int now_completed;
+        int now_discarded;
+        seen = -1;
+        while (cycle < from)
+            tick();
+        while (cycle < deadline) begin
+            read_pass_count(now_completed, now_discarded);
+            if (now_completed == completed) begin
+                seen = cycle;
+                return;
+            end
+        end
+    endtask
+
+    task automatic test_periodic();
+        longint enabled;
+        longint seen [0:3];
+        int completed;
+        int discarded;
+
+        watchdog_cycles = 100000;
+        start_up(GAIN_A);
+        use_bank(GAIN_A, SET_A);
+        stream_start(SOURCE_BLOCK, -1, 0);
+        ticks(300);
+
+        write_ok(ADDR_CTRL, CTRL_LMS_ENABLE);
+        enabled = cycle;
+
+        // Passes 1 and 2, then pass 3 skipped while frozen, then pass 4; the timer keeps running
+        wait_pass_count(1, enabled + 16000, enabled + 18400, seen[0]);
+        wait_pass_count(2, seen[0] + 16000, seen[0] + 16800, seen[1]);
+        write_ok(ADDR_CTRL, CTRL_LMS_ENABLE | CTRL_FREEZE);
+        wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze with no pass running");
+        ticks(seen[1] + 16384 + 1200 - cycle);
+        read_pass_count(completed, discarded);
+        if (completed != 2 || discarded != 0)
+            fail($sformatf("a pass ran while frozen: PASS_COUNT %0d/%0d", completed, discarded));
+        write_ok(ADDR_CTRL, CTRL_LMS_ENABLE);
+        wait_pass_count(3, seen[1] + 32000, seen[1] + 32800, seen[2]);
+
+        if (seen[0] < 0 || seen[1] < 0 || seen[2] < 0)
+            fail($sformatf("passes seen at %0d %0d %0d, enabled at %0d", seen[0], seen[1], seen[2], enabled));
+        else begin
+            note($sformatf("passes seen %0d, %0d and %0d cycles after lms_enable", seen[0] - enabled,
+                           seen[1] - enabled, seen[2] - enabled));
+            if (seen[1] - seen[0] < 16384 - 40 || seen[1] - seen[0] > 16384 + 40)
+                fail($sformatf("passes %0d cycles apart", seen[1] - seen[0]));
+            if (seen[2] - seen[1] < 32768 - 40 || seen[2] - seen[1] > 32768 + 40)
+                fail($sformatf("pass after the skipped one came %0d cycles after the previous", seen[2] - seen[1]));
+        end
+
+        // Clearing lms_enable stops further passes
+        write_ok(ADDR_CTRL, 0);
+        ticks(seen[2] + 16384 + 1200 - cycle);
+        read_pass_count(completed, discarded);
+        if (completed != 3 || discarded != 0)
+            fail($sformatf("PASS_COUNT %0d/%0d after lms_enable was cleared", completed, discarded));
+
+        // With no bin listed, every pass wrote the bank back unchanged
+        stream_stop();
+        drain(2000);
+        check_bank(GAIN_A, SET_A, "bank after passes with no bins");
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // bank: commits at every phase of the stream (R6), gain A to B to A at every cycle of a load (R5)
+
+    task automatic test_bank();
+        int target;
+        int completed;
+        int discarded;
+        int passes;
+
+        watchdog_cycles = 60000;
+        start_up(GAIN_A);
+        load_bank(GAIN_B, SET_B);
+        use_bank(GAIN_A, SET_A);
+        stream_start(SOURCE_BLOCK, -1, 0);
+        ticks(100);
+
+        // Gain changes at each cycle of a frame at full rate, then at random phases with gaps
+        for (int k = 0; k < 24; k++) begin
+            stream_start(SOURCE_BLOCK, -1, k < 12 ? 0 : 30);
+            target = (k % 2 == 0) ? SET_B : SET_A;
+            while (beat != 0)
+                tick();
+            ticks(k % 4);
+            expect_change(target);
+            select_gain(target == SET_B ? GAIN_B : GAIN_A);
+            wait_bank(target == SET_B ? GAIN_B : GAIN_A);
+            settle_sets();
+            ticks($urandom_range(20));
+        end
+
+        // A to B and back after k cycles. B may be committed in between if its load ended first, but
+        // the bank held must then be A in all 16 bits of every tap, which a pass with no bins shows by
+        // writing the wide set back into bank A.
+        stream_start(SOURCE_BLOCK, -1, 0);
+        passes = 0;
+        for (int k = 1; k <= 18; k++) begin
+            expect_change(SET_B);
+            expect_change(SET_A);
+            select_gain(GAIN_B);
+            ticks(k);
+            select_gain(GAIN_A);
+            wait_bank(GAIN_A);
+            settle_sets();
+            start_pass();
+            finish_pass();
+            passes++;
+            read_pass_count(completed, discarded);
+            if (completed != passes)
+                fail($sformatf("A-B-A after %0d cycles: PASS_COUNT %0d/%0d", k, completed, discarded));
+            check_bank(GAIN_A, SET_A, $sformatf("A-B-A after %0d cycles", k));
+        end
+        stream_stop();
+        drain(2000);
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // writeback: gain change in each cycle of an LMS write-back (R7), AXI write into the held bank during a
+    // pass, freeze during a pass, core reset with agc_gain = 0
+
+    // Bank A back to SET_A and committed, stream paused at a block boundary
+    task automatic restore_bank_a();
+        for (int br = 0; br < 8; br++) begin
+            if (set_word(SET_A_PASS, br) != set_word(SET_A, br) || br == config_words[6])
+                tap_store_write(word_address(GAIN_A, br), set_word(SET_A, br));
+        end
+        select_gain(GAIN_A);
+        write_ok(ADDR_COMMAND, COMMAND_RELOAD);
+        wait_bank(GAIN_A);
+        expect_set(SET_A);
+    endtask
+
+    // Starts a pass and streams the 256 frames it captures; returns the cycle the stream started in
+    task automatic pass_with_block(output longint start);
+        start_pass();
+        axi_step();
+        start = cycle;
+        stream_start(SOURCE_BLOCK, 256, 0);
+    endtask
+
+    // Bank A is either untouched or holds the whole pass result; `outcome` is 1 for a pass that completed
+    task automatic check_pass_outcome(input int completed_before, input int discarded_before, input string what,
+                                      output int outcome);
+        int completed;
+        int discarded;
+        logic [127:0] word;
+        int old_words;
+        int new_words;
+
+        outcome = -1;
+        read_pass_count(completed, discarded);
+        if (completed == completed_before + 1 && discarded == discarded_before)
+            outcome = 1;
+        else if (completed == completed_before && discarded == discarded_before + 1)
+            outcome = 0;
+        else
+            fail($sformatf("%s: PASS_COUNT %0d/%0d after %0d/%0d", what, completed, discarded, completed_before,
+                           discarded_before));
+        old_words = 0;
+        new_words = 0;
+        for (int br = 0; br < 8; br++) begin
+            if (set_word(SET_A_PASS, br) != set_word(SET_A, br) && br != config_words[6]) begin
+                tap_store_read(word_address(GAIN_A, br), word);
+                if (word === set_word(SET_A, br))
+                    old_words++;
+                else if (word === set_word(SET_A_PASS, br))
+                    new_words++;
+                else
+                    fail($sformatf("%s: bank A branch %0d holds %h, neither old %h nor pass result %h", what, br,
+                                   word, set_word(SET_A, br), set_word(SET_A_PASS, br)));
+            end
+        end
+        if (outcome == 1 && old_words != 0 || outcome == 0 && new_words != 0)
+            fail($sformatf("%s: %0d words old and %0d new after a %s pass", what, old_words, new_words,
+                           outcome == 1 ? "completed" : "discarded"));
+    endtask
+
+    task automatic test_writeback();
+        longint start;
+        longint fall;
+        logic [31:0] status;
+        logic [31:0] before_low;
+        logic [31:0] before_high;
+        logic [31:0] data;
+        logic [63:0] word;
+        int completed;
+        int discarded;
+        int outcome;
+        int response;
+        int first_completed;
+        int step;
+        int replaced;
+        string outcomes;
+
+        watchdog_cycles = 320000;
+        step = config_words[4];
+        replaced = config_words[6];
+        start_up(GAIN_A);
+        load_bank(GAIN_B, SET_B);
+        use_bank(GAIN_A, SET_A);
+        write_bins(BINS_WRITEBACK);
+        write_ok(ADDR_CTRL, 32'(step) << 8);
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+
+        // Reference pass: find where pass_active falls, measured from the first streamed beat
+        pass_with_block(start);
+        drain(2000);
+        fall = -1;
+        while (fall < 0 && cycle < start + 10000) begin
+            read_status(status);
+            if (!status[2])
+                fall = cycle - start;
+        end
+        expect_pass_count(1, 0, "reference pass");
+        check_bank(GAIN_A, SET_A_PASS, "reference pass");
+        note($sformatf("reference pass: pass_active seen low %0d cycles after the stream started", fall));
+        restore_bank_a();
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+
+        // R7: gain change to B in each cycle up to and through the write-back
+        outcomes = "";
+        first_completed = -1;
+        for (longint offset = fall - 40; offset <= fall + 2; offset++) begin
+            read_pass_count(completed, discarded);
+            pass_with_block(start);
+            ticks(offset);
+            select_gain(GAIN_B);
+            finish_pass();
+            wait_bank(GAIN_B);
+            check_pass_outcome(completed, discarded, $sformatf("gain change %0d cycles into the pass", offset),
+                               outcome);
+            outcomes = {outcomes, outcome == 1 ? "C" : outcome == 0 ? "D" : "?"};
+            if (outcome == 1 && first_completed < 0)
+                first_completed = offset;
+            if (outcome == 0 && first_completed >= 0)
+                fail($sformatf("pass discarded by a gain change at %0d after one at %0d completed", offset,
+                               first_completed));
+            if (offset % 8 == 0) begin
+                expect_set(SET_B);
+                stream_start(SOURCE_BLOCK, 256, 0);
+                drain(2000);
+            end
+            restore_bank_a();
+        end
+        note($sformatf("gain change from %0d to %0d cycles: %s (D discarded, C completed)", fall - 40, fall + 2,
+                       outcomes));
+        if (first_completed < 0 || outcomes.substr(0, 0) != "D")
+            fail("the gain changes did not straddle the start of the write-back");
+
+        // Software writes branch `replaced` of the held bank during the pass; its word
+        // must survive whatever the pass does, the pass is discarded unless its write-back has started,
+        // and no pass starts until a reload.
+        outcomes = "";
+        for (longint offset = fall - 44; offset <= fall + 4; offset += 2) begin
+            for (int i = 0; i < 4; i++)
+                write_ok(ADDR_TAP_DATA0 + 12'(4 * i), set_word(SET_A_WORD, replaced)[32 * i +: 32]);
+            write_ok(ADDR_TAP_ADDR, {24'h0, word_address(GAIN_A, replaced)});
+            read_pass_count(completed, discarded);
+            pass_with_block(start);
+            ticks(offset);
+            axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response);
+            if (response != OKAY)
+                fail($sformatf("tap write %0d cycles into the pass: response %0d", offset, response));
+            finish_pass();
+            drain(2000);
+            check_pass_outcome(completed, discarded, $sformatf("tap write %0d cycles into the pass", offset),
+                               outcome);
+            outcomes = {outcomes, outcome == 1 ? "C" : outcome == 0 ? "D" : "?"};
+            check_bank_word(GAIN_A, replaced, set_word(SET_A_WORD, replaced),
+                            $sformatf("software's word after a tap write %0d cycles into the pass", offset));
+            wait_status(STATUS_STALE, STATUS_STALE, 100, "stale after a write into the held bank");
+
+            // No pass while stale
+            write_ok(ADDR_COMMAND, COMMAND_PASS);
+            ticks(40);
+            read_status(status);
+            if (status[2])
+                fail("a pass started while the held bank was stale");
+
+            write_ok(ADDR_COMMAND, COMMAND_RELOAD);
+            wait_bank(GAIN_A);
+            wait_status(STATUS_STALE, 0, 100, "stale after a reload");
+            if (offset % 8 == 0 || offset == fall + 4) begin
+                expect_set(outcome == 1 ? SET_A_PASS_WORD : SET_A_WORD);
+                stream_start(SOURCE_BLOCK, 256, 0);
+                drain(2000);
+            end
+            restore_bank_a();
+        end
+        note($sformatf("tap write from %0d to %0d cycles: %s", fall - 44, fall + 4, outcomes));
+
+        // A reload command during the projections discards the pass
+        read_pass_count(completed, discarded);
+        pass_with_block(start);
+        ticks(700);
+        write_ok(ADDR_COMMAND, COMMAND_RELOAD);
+        finish_pass();
+        drain(2000);
+        wait_bank(GAIN_A);
+        expect_pass_count(completed, discarded + 1, "reload during a pass");
+        check_bank(GAIN_A, SET_A, "reload during a pass");
+
+        // Freeze during a pass acts after it, and CAP_CMD before that is refused
+        read_ok(ADDR_CAP_DATA0, before_low);
+        read_ok(ADDR_CAP_DATA1, before_high);
+        read_pass_count(completed, discarded);
+        pass_with_block(start);
+        ticks(200);
+        write_ok(ADDR_CTRL, (32'(step) << 8) | CTRL_FREEZE);
+        read_status(status);
+        if (status[1] || !status[2])
+            fail($sformatf("freeze in the capture phase: STATUS %08h", status));
+        capture_read(1, 7, word, response);
+        if (response != SLVERR)
+            fail($sformatf("CAP_CMD during the capture phase: response %0d", response));
+        drain(2000);
+        ticks(700 - (cycle - start));
+        read_status(status);
+        if (status[1] || !status[2])
+            fail($sformatf("freeze in the projections: STATUS %08h", status));
+        capture_read(2, 9, word, response);
+        if (response != SLVERR)
+            fail($sformatf("CAP_CMD during the projections: response %0d", response));
+        expect_read(ADDR_CAP_DATA0, before_low, "CAP_DATA0 after a refused CAP_CMD");
+        expect_read(ADDR_CAP_DATA1, before_high, "CAP_DATA1 after a refused CAP_CMD");
+        finish_pass();
+        wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "frozen after the pass");
+        expect_pass_count(completed + 1, discarded, "pass with freeze requested");
+        check_bank(GAIN_A, SET_A_PASS, "pass with freeze requested");
+        check_capture(CAPTURE_A, 16, "capture after a frozen pass");
+        write_ok(ADDR_COMMAND, COMMAND_PASS);
+        ticks(40);
+        read_status(status);
+        if (status[2])
+            fail("a pass started while frozen");
+        expect_pass_count(completed + 1, discarded, "pass command while frozen");
+        write_ok(ADDR_CTRL, 32'(step) << 8);
+        wait_status(STATUS_FROZEN, 0, 200, "freeze release");
+        restore_bank_a();
+
+        // A core reset with agc_gain = 0 must still load bank 0, since no bank is held after it
+        load_bank(GAIN_C, SET_C);
+        select_gain(GAIN_C);
+        wait_bank(GAIN_C);
+        expect_set(SET_C);
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        pulse_core_reset(CORE_RESET_MIN);
+        wait_bank(GAIN_C);
+        expect_set(SET_C);
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        write_ok(ADDR_COMMAND, COMMAND_PASS);
+        wait_status(STATUS_PASS_ACTIVE, STATUS_PASS_ACTIVE, 400, "pass after a core reset at gain 0");
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        finish_pass();
+        expect_pass_count(1, 0, "pass after a core reset at gain 0");
+        check_bank(GAIN_C, SET_C, "bank 0 after a core reset at gain 0 and a pass with no bins");
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // reset_core: core reset in mid-traffic, and in each core cycle of a write and a read (R8)
+
+    task automatic core_reset_in_write(input int variant, input int cycles);
+        logic [127:0] previous;
+        logic [127:0] value;
+        logic [127:0] stored;
+        int response;
+        string outcomes;
+        logic [7:0] address;
+        longint requested;
+        longint reset_at;
+        longint answered;
+
+        address = word_address(GAIN_SCRATCH, 3);
+        tap_store_read(address, previous);
+        outcomes = "";
+        for (int j = 0; j < cycles; j++) begin
+            for (int i = 0; i < 4; i++)
+                value[32 * i +: 32] = $urandom | 32'h0001_0001;
+            for (int i = 0; i < 4; i++)
+                write_ok(ADDR_TAP_DATA0 + 12'(4 * i), value[32 * i +: 32]);
+            write_ok(ADDR_TAP_ADDR, {24'h0, address});
+            // Either response is allowed, but OKAY only with the word stored and SLVERR only without
+            axi_step();
+            fork
+                axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response, 1'b1);
+                begin
+                    // Variants 1 and 2 start a bank load in the cycle of the request or the next, so that
+                    // the write waits for the loader and is performed on the other core_clk phase.
+                    if (variant > 0) begin
+                        ticks(variant - 1);
+                        select_gain(agc_gain == GAIN_A ? GAIN_B : GAIN_A);
+                    end
+                end
+                begin
+                    ticks(j);
+                    pulse_core_reset(CORE_RESET_MIN);
+                end
+            join
+            requested = request_cycle;
+            reset_at = core_reset_cycle;
+            answered = response_cycle;
+            wait_bank(agc_gain);
+            tap_store_read(address, stored);
+            if (response == OKAY && stored !== value)
+                fail($sformatf("reset %0d cycles into a tap write (variant %0d): OKAY but the store holds %h, not %h",
+                               j, variant, stored, value));
+            else if (response == SLVERR && stored !== previous)
+                fail($sformatf("reset %0d cycles into a tap write (variant %0d): SLVERR but the store holds the new word %h, was %h (AWVALID from cycle %0d, core_rst_n low from %0d, BVALID taken in %0d)",
+                               j, variant, stored, previous, requested, reset_at, answered));
+            else if (response != OKAY && response != SLVERR)
+                fail($sformatf("reset %0d cycles into a tap write: outcome %0d", j, response));
+            outcomes = {outcomes, response == OKAY ? "O" : "S"};
+            previous = stored;
+        end
+        note($sformatf("core reset in each cycle of a tap write, variant %0d: %s (O okay, S slverr)", variant,
+                       outcomes));
+    endtask
+
+    task automatic core_reset_in_read(input int cycles);
+        logic [31:0] pattern;
+        logic [31:0] data;
+        int response;
+        string outcomes;
+
+        outcomes = "";
+        for (int j = 0; j < cycles; j++) begin
+            pattern = {21'h0, 3'($urandom), 8'($urandom | 1)};
+            write_ok(ADDR_BIN0, pattern);
+            axi_step();
+            fork
+                axi_read(ADDR_BIN0, data, response, 1'b1);
+                begin
+                    ticks(j);
+                    pulse_core_reset(CORE_RESET_MIN);
+                end
+            join
+            // The read data that comes with SLVERR is not defined here, so only OKAY data is compared
+            if (response == OKAY && data !== pattern)
+                fail($sformatf("reset %0d cycles into a read: OKAY with %08h, register held %08h", j, data, pattern));
+            else if (response != OKAY && response != SLVERR)
+                fail($sformatf("reset %0d cycles into a read: outcome %0d", j, response));
+            outcomes = {outcomes, response == OKAY ? "O" : "S"};
+            wait_bank(agc_gain);
+            expect_read(ADDR_BIN0, 0, "BIN0 after a core reset");
+        end
+        note($sformatf("core reset in each cycle of a read: %s", outcomes));
+    endtask
+
+    task automatic test_reset_core();
+        int response;
+        logic [31:0] data;
+
+        watchdog_cycles = 120000;
+        start_up(GAIN_A);
+        load_bank(GAIN_B, SET_B);
+        use_bank(GAIN_A, SET_A);
+
+        // Registers away from their reset values, and one pass counted
+        write_ok(ADDR_CTRL, 32'h0000_0700);
+        write_ok(ADDR_TAP_ADDR, 32'h55);
+        write_ok(ADDR_CAP_ADDR, 32'h2AA);
+        write_ok(ADDR_BIN0, 32'h0000_0321);
+        write_ok(ADDR_TAP_DATA0, 32'h1234_5678);
+        stream_start(SOURCE_BLOCK, -1, 20);
+        start_pass();
+        finish_pass();
+
+        // Core reset alone in mid-traffic; frames start again from the first cycle after it
+        background_start();
+        ticks(150 + $urandom_range(50));
+        expect_change(SET_ZERO);
+        expect_change(SET_A);
+        background_enable = 1'b0;
+        pulse_core_reset(12);
+        background_stop();
+        wait_bank(GAIN_A);
+        settle_sets();
+        expect_read(ADDR_CTRL, 0, "CTRL after core reset");
+        expect_read(ADDR_TAP_ADDR, 0, "TAP_ADDR after core reset");
+        expect_read(ADDR_CAP_ADDR, 0, "CAP_ADDR after core reset");
+        expect_read(ADDR_BIN0, 0, "BIN0 after core reset");
+        expect_read(ADDR_TAP_DATA0, 0, "TAP_DATA0 after core reset");
+        expect_read(ADDR_PASS_COUNT, 0, "PASS_COUNT after core reset");
+        ticks(200);
+
+        // A write in the first axi_clk cycle after the pin rises waits for the core and completes
+        expect_change(SET_ZERO);
+        expect_change(SET_A);
+        pulse_core_reset(CORE_RESET_MIN);
+        axi_write(ADDR_BIN0 + 12'h8, 32'h0000_0456, response);
+        if (response != OKAY)
+            fail($sformatf("write right after core reset: response %0d", response));
+        expect_read(ADDR_BIN0 + 12'h8, 32'h0000_0456, "write right after core reset");
+        wait_bank(GAIN_A);
+        settle_sets();
+        stream_stop();
+        drain(2000);
+
+        // Core reset in each cycle of a transfer
+        core_reset_in_write(0, 30);
+        core_reset_in_write(1, 40);
+        core_reset_in_write(2, 40);
+        core_reset_in_read(30);
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // reset_axi: AXI reset alone keeps the stream and the core, and in each cycle of a transfer (R8)
+
+    task automatic test_reset_axi();
+        logic [127:0] previous;
+        logic [127:0] value;
+        logic [127:0] poison;
+        logic [127:0] stored;
+        logic [31:0] data;
+        logic [31:0] old_ctrl;
+        logic [31:0] new_ctrl;
+        logic [7:0] address;
+        int response;
+        int first_response;
+        int completed;
+        int discarded;
+        string outcomes;
+
+        watchdog_cycles = 60000;
+        start_up(GAIN_A);
+        use_bank(GAIN_A, SET_A);
+        write_ok(ADDR_CTRL, 32'h0000_0500);
+        write_ok(ADDR_BIN0 + 12'h4, 32'h0000_0277);
+        write_ok(ADDR_TAP_ADDR, 32'h0000_00A5);
+
+        // AXI reset of 16 axi_clk cycles in mid-traffic, with a pass running; no frame may be lost
+        stream_start(SOURCE_BLOCK, -1, 0);
+        start_pass();
+        background_start();
+        ticks(100 + $urandom_range(40));
+        background_enable = 1'b0;
+        pulse_axi_reset(32);
+        wait (!background_busy);
+        axi_write(ADDR_BIN0 + 12'hC, 32'h0000_0199, response, 1'b1);
+        if (response != OKAY)
+            fail($sformatf("write in the first axi_clk cycle after AXI reset: response %0d", response));
+        expect_read(ADDR_BIN0 + 12'hC, 32'h0000_0199, "write right after AXI reset");
+        expect_read(ADDR_CTRL, 32'h0000_0500, "CTRL across AXI reset");
+        expect_read(ADDR_BIN0 + 12'h4, 32'h0000_0277, "BIN1 across AXI reset");
+        expect_read(ADDR_TAP_ADDR, 32'h0000_00A5, "TAP_ADDR across AXI reset");
+        finish_pass();
+        expect_pass_count(1, 0, "pass across AXI reset");
+        stream_stop();
+        drain(2000);
+
+        // AXI reset in each cycle of a tap write. Whether the core performed it is free, but it is
+        // performed once at most: TAP_DATA is overwritten right after, and the store must never take that.
+        address = word_address(GAIN_SCRATCH, 5);
+        tap_store_read(address, previous);
+        outcomes = "";
+        for (int j = 0; j < 24; j++) begin
+            for (int i = 0; i < 4; i++) begin
+                value[32 * i +: 32] = $urandom | 32'h0002_0002;
+                poison[32 * i +: 32] = $urandom | 32'h0004_0004;
+            end
+            for (int i = 0; i < 4; i++)
+                write_ok(ADDR_TAP_DATA0 + 12'(4 * i), value[32 * i +: 32]);
+            write_ok(ADDR_TAP_ADDR, {24'h0, address});
+            axi_step();
+            fork
+                axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response, 1'b1);
+                begin
+                    ticks(j);
+                    pulse_axi_reset(AXI_RESET_MIN);
+                end
+            join
+            wait (axi_rst_n);
+            axi_write(ADDR_TAP_DATA0, poison[31:0], first_response, 1'b1);
+            if (first_response != OKAY)
+                fail($sformatf("write right after AXI reset: response %0d", first_response));
+            for (int i = 1; i < 4; i++)
+                write_ok(ADDR_TAP_DATA0 + 12'(4 * i), poison[32 * i +: 32]);
+            ticks(40);
+            for (int i = 0; i < 4; i++)
+                expect_read(ADDR_TAP_DATA0 + 12'(4 * i), poison[32 * i +: 32], "TAP_DATA written after AXI reset");
+            tap_store_read(address, stored);
+            if (stored !== value && stored !== previous)
+                fail($sformatf("AXI reset %0d cycles into a tap write: store holds %h, neither %h nor %h", j,
+                               stored, value, previous));
+            if (response == OKAY && stored !== value)
+                fail($sformatf("AXI reset %0d cycles into a tap write: OKAY came but the store holds %h", j, stored));
+            outcomes = {outcomes, stored === value ? "P" : "N"};
+            previous = stored;
+        end
+        note($sformatf("AXI reset in each cycle of a tap write: %s (P performed, N not)", outcomes));
+
+        // AXI reset in each cycle of a register write and of a read
+        old_ctrl = 32'h0000_0300;
+        write_ok(ADDR_CTRL, old_ctrl);
+        for (int j = 0; j < 20; j++) begin
+            new_ctrl = 32'(($urandom_range(14) + 1) << 8);
+            axi_step();
+            fork
+                axi_write(ADDR_CTRL, new_ctrl, response, 1'b1);
+                begin
+                    ticks(j);
+                    pulse_axi_reset(AXI_RESET_MIN);
+                end
+            join
+            wait (axi_rst_n);
+            ticks(20);
+            read_ok(ADDR_CTRL, data);
+            if (data !== old_ctrl && data !== new_ctrl)
+                fail($sformatf("AXI reset %0d cycles into a CTRL write: CTRL %08h, neither %08h nor %08h", j, data,
+                               old_ctrl, new_ctrl));
+            old_ctrl = data;
+        end
+        for (int j = 0; j < 20; j++) begin
+            axi_step();
+            fork
+                axi_read(ADDR_BIN0 + 12'h4, data, response, 1'b1);
+                begin
+                    ticks(j);
+                    pulse_axi_reset(AXI_RESET_MIN);
+                end
+            join
+            if (response == OKAY && data !== 32'h0000_0277)
+                fail($sformatf("read with AXI reset %0d cycles in: %08h", j, data));
+            wait (axi_rst_n);
+            expect_read(ADDR_BIN0 + 12'h4, 32'h0000_0277, "BIN1 after AXI reset in a read");
+        end
+        read_pass_count(completed, discarded);
+        if (completed != 1 || discarded != 0)
+            fail($sformatf("PASS_COUNT %0d/%0d after AXI resets", completed, discarded));
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // reset_min: both resets at their minimum length, alone and together, after random traffic
+
+    task automatic test_reset_min();
+        int kind;
+        int gain;
+        int offset;
+        int response;
+        logic [31:0] ctrl;
+        logic [31:0] bin;
+
+        watchdog_cycles = 60000;
+        start_up(GAIN_A, CORE_RESET_MIN);
+        load_bank(GAIN_B, SET_B);
+        use_bank(GAIN_A, SET_A);
+        gain = GAIN_A;
+
+        for (int round = 0; round < 10; round++) begin
+            kind = round % 5;
+
+            // Random traffic: stream with gaps, gain changes, passes with no bins, register writes
+            ctrl = 32'(($urandom_range(15) << 8) | ($urandom_range(1) << 1));
+            bin = {21'h0, 3'($urandom), 8'($urandom)};
+            write_ok(ADDR_CTRL, ctrl);
+            write_ok(ADDR_BIN0, bin);
+            stream_start(SOURCE_BLOCK, -1, $urandom_range(40));
+            write_ok(ADDR_COMMAND, COMMAND_PASS);
+            background_start();
+            for (int i = 0; i < 3; i++) begin
+                ticks($urandom_range(120, 20));
+                gain = (gain == GAIN_A) ? GAIN_B : GAIN_A;
+                expect_change(gain == GAIN_A ? SET_A : SET_B);
+                select_gain(gain);
+            end
+            ticks($urandom_range(60));
+
+            // Reset: core alone, AXI alone, together, AXI first, core first
+            if (kind != 1) begin
+                expect_change(SET_ZERO);
+                expect_change(gain == GAIN_A ? SET_A : SET_B);
+            end
+            offset = $urandom_range(1, 6);
+            background_enable = 1'b0;
+            case (kind)
+                0: pulse_core_reset(CORE_RESET_MIN);
+                1: pulse_axi_reset(AXI_RESET_MIN);
+                2: fork
+                       pulse_core_reset(CORE_RESET_MIN);
+                       pulse_axi_reset(AXI_RESET_MIN);
+                   join
+                3: fork
+                       pulse_axi_reset(AXI_RESET_MIN);
+                       begin
+                           ticks(offset);
+                           pulse_core_reset(CORE_RESET_MIN);
+                       end
+                   join
+                default: fork
+                       pulse_core_reset(CORE_RESET_MIN);
+                       begin
+                           ticks(offset);
+                           pulse_axi_reset(AXI_RESET_MIN);
+                       end
+                   join
+            endcase
+            wait (!background_busy);
+
+            // First access, then the state each reset must leave
+            axi_write(ADDR_BIN0 + 12'h20, 32'h0000_0011 * (round + 1), response, kind != 0);
+            if (response != OKAY)
+                fail($sformatf("round %0d: first write after the reset: response %0d", round, response));
+            expect_read(ADDR_BIN0 + 12'h20, 32'h0000_0011 * (round + 1), "first write after the reset");
+            wait_bank(gain);
+            settle_sets();
+            if (kind == 1) begin
+                expect_read(ADDR_CTRL, ctrl, "CTRL across AXI reset");
+                expect_read(ADDR_BIN0, bin, "BIN0 across AXI reset");
+            end else begin
+                expect_read(ADDR_CTRL, 0, "CTRL after core reset");
+                expect_read(ADDR_BIN0, 0, "BIN0 after core reset");
+                expect_read(ADDR_PASS_COUNT, 0, "PASS_COUNT after core reset");
+                expect_read(ADDR_CAP_DATA0, 0, "CAP_DATA0 after core reset");
+            end
+            note($sformatf("round %0d: reset kind %0d passed its checks", round, kind));
+        end
+        stream_stop();
+        drain(2000);
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // registers: reset values, access types, unmapped addresses, write before read, tap round trip
+
+    task automatic check_register_file(input logic [31:0] expected [0:22], input string what);
+        logic [11:0] addresses [0:22];
+        addresses = '{ADDR_CTRL, ADDR_TAP_ADDR, ADDR_TAP_DATA0, ADDR_TAP_DATA0 + 12'h4, ADDR_TAP_DATA0 + 12'h8,
+                       ADDR_TAP_DATA0 + 12'hC, ADDR_CAP_ADDR, ADDR_BIN0, ADDR_BIN0 + 12'h4, ADDR_BIN0 + 12'h8,
+                       ADDR_BIN0 + 12'hC, ADDR_BIN0 + 12'h10, ADDR_BIN0 + 12'h14, ADDR_BIN0 + 12'h18,
+                       ADDR_BIN0 + 12'h1C, ADDR_BIN0 + 12'h20, ADDR_BIN0 + 12'h24, ADDR_BIN0 + 12'h28,
+                       ADDR_BIN0 + 12'h2C, ADDR_BIN0 + 12'h30, ADDR_BIN0 + 12'h34, ADDR_BIN0 + 12'h38,
+                       ADDR_BIN0 + 12'h3C};
+        for (int i = 0; i < 23; i++)
+            expect_read(addresses[i], expected[i], what);
+    endtask
+
+    task automatic test_registers();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [31:0] shadow [0:22];
+        logic [31:0] masks [0:22];
+        logic [11:0] addresses [0:22];
+        logic [11:0] unmapped [0:11];
+        logic [127:0] word;
+        logic [127:0] stored;
+        int response;
+        int write_response;
+        int read_response;
+
+        watchdog_cycles = 40000;
+        start_up(GAIN_A);
+        addresses = '{ADDR_CTRL, ADDR_TAP_ADDR, ADDR_TAP_DATA0, ADDR_TAP_DATA0 + 12'h4, ADDR_TAP_DATA0 + 12'h8,
+                       ADDR_TAP_DATA0 + 12'hC, ADDR_CAP_ADDR, ADDR_BIN0, ADDR_BIN0 + 12'h4, ADDR_BIN0 + 12'h8,
+                       ADDR_BIN0 + 12'hC, ADDR_BIN0 + 12'h10, ADDR_BIN0 + 12'h14, ADDR_BIN0 + 12'h18,
+                       ADDR_BIN0 + 12'h1C, ADDR_BIN0 + 12'h20, ADDR_BIN0 + 12'h24, ADDR_BIN0 + 12'h28,
+                       ADDR_BIN0 + 12'h2C, ADDR_BIN0 + 12'h30, ADDR_BIN0 + 12'h34, ADDR_BIN0 + 12'h38,
+                       ADDR_BIN0 + 12'h3C};
+        masks[0] = 32'h0000_0F03;
+        masks[1] = 32'h0000_00FF;
+        for (int i = 2; i < 6; i++)
+            masks[i] = 32'hFFFF_FFFF;
+        masks[6] = 32'h0000_03FF;
+        for (int i = 7; i < 23; i++)
+            masks[i] = 32'h8000_07FF;
+
+        // Reset values
+        expect_read(ADDR_ID, ID_BASE + 32'(taps), "ID");
+        for (int i = 0; i < 23; i++)
+            shadow[i] = 0;
+        check_register_file(shadow, "reset value");
+        expect_read(ADDR_PASS_COUNT, 0, "PASS_COUNT reset value");
+        expect_read(ADDR_CAP_DATA0, 0, "CAP_DATA0 reset value");
+        expect_read(ADDR_CAP_DATA1, 0, "CAP_DATA1 reset value");
+        expect_read(ADDR_COMMAND, 0, "COMMAND reads 0");
+        expect_read(ADDR_TAP_CMD, 0, "TAP_CMD reads 0");
+        expect_read(ADDR_CAP_CMD, 0, "CAP_CMD reads 0");
+        wait_bank(GAIN_A);
+        expect_read(ADDR_STATUS, STATUS_BANK_VALID | (32'(GAIN_A) << 8) | (32'(GAIN_A) << 16), "STATUS after reset");
+
+        // Read-write registers keep their fields and read 0 elsewhere
+        for (int round = 0; round < 3; round++) begin
+            for (int i = 0; i < 23; i++) begin
+                data = round == 0 ? 32'hFFFF_FFFF : $urandom;
+                write_ok(addresses[i], data);
+                shadow[i] = data & masks[i];
+            end
+            check_register_file(shadow, "read-write register");
+        end
+
+        // Read-only registers ignore writes; write-only ones read 0
+        write_ok(ADDR_ID, 32'h0);
+        write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
+        write_ok(ADDR_PASS_COUNT, 32'hFFFF_FFFF);
+        write_ok(ADDR_CAP_DATA0, 32'hFFFF_FFFF);
+        write_ok(ADDR_CAP_DATA1, 32'hFFFF_FFFF);
+        expect_read(ADDR_ID, ID_BASE + 32'(taps), "ID after a write");
+        expect_read(ADDR_PASS_COUNT, 0, "PASS_COUNT after a write");
+        expect_read(ADDR_CAP_DATA0, 0, "CAP_DATA0 after a write");
+        expect_read(ADDR_CAP_DATA1, 0, "CAP_DATA1 after a write");
+        write_ok(ADDR_COMMAND, 0);
+        write_ok(ADDR_TAP_CMD, 0);
+        check_register_file(shadow, "after writes to read-only and idle commands");
+
+        // Unmapped addresses: SLVERR, read data 0, no effect
+        unmapped = '{12'h014, 12'h018, 12'h01C, 12'h028, 12'h02C, 12'h050, 12'h0FC, 12'h140, 12'h200, 12'h7FC,
+                     12'h800, 12'hFFC};
+        for (int i = 0; i < 12; i++) begin
+            axi_read(unmapped[i], data, response);
+            if (response != SLVERR || data !== 0)
+                fail($sformatf("read of unmapped %03h: response %0d data %08h", unmapped[i], response, data));
+            axi_write(unmapped[i], 32'hFFFF_FFFF, response);
+            if (response != SLVERR)
+                fail($sformatf("write to unmapped %03h: response %0d", unmapped[i], response));
+        end
+        check_register_file(shadow, "after unmapped writes");
+        expect_read(ADDR_PASS_COUNT, 0, "PASS_COUNT after unmapped writes");
+
+        // Address bits 1:0 and WSTRB are ignored
+        write_ok(ADDR_CTRL + 12'h3, 32'h0000_0502);
+        expect_read(ADDR_CTRL + 12'h1, 32'h0000_0502, "CTRL through address bits 1:0");
+        write_strobe = 4'h0;
+        write_ok(ADDR_BIN0 + 12'h2, 32'h0000_0642);
+        write_strobe = 4'hF;
+        expect_read(ADDR_BIN0, 32'h0000_0642, "write with WSTRB 0");
+        write_ok(ADDR_CTRL, 0);
+        shadow[0] = 0;
+        shadow[7] = 32'h0000_0642;
+
+        // Write and read presented together: the write goes first
+        for (int i = 0; i < 4; i++) begin
+            data = $urandom & masks[8 + i] & ~32'h8000_0000;
+            axi_step();
+            fork
+                axi_write(addresses[8 + i], data, write_response, 1'b1);
+                axi_read(addresses[8 + i], status, read_response, 1'b1);
+            join
+            if (write_response != OKAY || read_response != OKAY || status !== data)
+                fail($sformatf("write and read of %03h together: responses %0d/%0d, read %08h, written %08h",
+                               addresses[8 + i], write_response, read_response, status, data));
+            shadow[8 + i] = data;
+        end
+
+        // Responses held under BREADY and RREADY back-pressure
+        bready_delay = 5;
+        rready_delay = 5;
+        write_ok(ADDR_TAP_ADDR, 32'h0000_0033);
+        expect_read(ADDR_TAP_ADDR, 32'h0000_0033, "read under RREADY back-pressure");
+        axi_read(12'h204, data, response);
+        if (response != SLVERR)
+            fail($sformatf("unmapped read under back-pressure: response %0d", response));
+        bready_delay = 0;
+        rready_delay = 0;
+        shadow[1] = 32'h0000_0033;
+
+        // AW four edges before W: nothing is accepted until both are there
+        axi_write(ADDR_TAP_ADDR, 32'h0000_0044, response, 1'b0, 4);
+        if (response != OKAY)
+            fail($sformatf("write after an early AWVALID: response %0d", response));
+        shadow[1] = 32'h0000_0044;
+        check_register_file(shadow, "after paired transfers");
+
+        // TAP_DATA and TAP_CMD round trip, all four fields whatever TAPS is
+        for (int i = 0; i < 6; i++) begin
+            word = {$urandom, $urandom, $urandom, $urandom};
+            tap_store_write(word_address(GAIN_SCRATCH + i, i), word);
+            for (int k = 0; k < 4; k++)
+                write_ok(ADDR_TAP_DATA0 + 12'(4 * k), 0);
+            tap_store_read(word_address(GAIN_SCRATCH + i, i), stored);
+            if (stored !== word)
+                fail($sformatf("tap store word %02h reads %h, written %h", word_address(GAIN_SCRATCH + i, i), stored,
+                               word));
+        end
+
+        // Both TAP_CMD bits: write only
+        word = {$urandom, $urandom, $urandom, $urandom};
+        for (int k = 0; k < 4; k++)
+            write_ok(ADDR_TAP_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+        write_ok(ADDR_TAP_ADDR, {24'h0, word_address(GAIN_SCRATCH + 7, 1)});
+        write_ok(ADDR_TAP_CMD, TAP_CMD_WRITE | TAP_CMD_READ);
+        for (int k = 0; k < 4; k++)
+            expect_read(ADDR_TAP_DATA0 + 12'(4 * k), word[32 * k +: 32], "TAP_DATA after TAP_CMD with both bits");
+        for (int k = 0; k < 4; k++)
+            write_ok(ADDR_TAP_DATA0 + 12'(4 * k), 0);
+        tap_store_read(word_address(GAIN_SCRATCH + 7, 1), stored);
+        if (stored !== word)
+            fail($sformatf("TAP_CMD with both bits stored %h, expected %h", stored, word));
+
+        // CAP_CMD while not frozen: SLVERR, CAP_DATA unchanged
+        axi_write(ADDR_CAP_CMD, 1, response);
+        if (response != SLVERR)
+            fail($sformatf("CAP_CMD while not frozen: response %0d", response));
+        expect_read(ADDR_CAP_DATA0, 0, "CAP_DATA0 after a refused CAP_CMD");
+
+        // A tap write into the held bank marks it stale until a reload
+        tap_store_write(word_address(GAIN_A, 2), {$urandom, $urandom, $urandom, $urandom});
+        wait_status(STATUS_STALE, STATUS_STALE, 100, "stale after a write into the held bank");
+        write_ok(ADDR_COMMAND, COMMAND_RELOAD);
+        wait_bank(GAIN_A);
+        expect_read(ADDR_STATUS, STATUS_BANK_VALID | (32'(GAIN_A) << 8) | (32'(GAIN_A) << 16), "STATUS after reload");
+
+        // Freeze with no pass running, and a capture read while frozen
+        write_ok(ADDR_CTRL, CTRL_FREEZE);
+        wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze with no pass");
+        axi_write(ADDR_CAP_CMD, 1, response);
+        if (response != OKAY)
+            fail($sformatf("CAP_CMD while frozen: response %0d", response));
+        write_ok(ADDR_CTRL, 0);
+        wait_status(STATUS_FROZEN, 0, 200, "freeze release");
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("axi_phase=%d", axi_phase));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+
+        $readmemh("tests/cases/config.hex", config_words);
+        $readmemh("tests/cases/block_in.hex", block_in);
+        $readmemh("tests/cases/block_out.hex", block_out);
+        $readmemh("tests/cases/taps.hex", tap_words);
+        $readmemh("tests/cases/capture.hex", capture_words);
+        $readmemh("tests/cases/bins.hex", bin_lists);
+        $readmemh("tests/cases/residual.hex", residual_checks);
+        $readmemh("tests/cases/workload_in.hex", workload_in);
+        $readmemh("tests/cases/workload_out.hex", workload_out);
+        taps = config_words[0];
+        for (int i = 0; i < 256; i++)
+            block_outputs[i] = '0;
+
+        fork
+            run_clocks();
+        join_none
+
+        note($sformatf("test %s, core_clk %0.3f ns, axi_clk rising on %s cycles, TAPS %0d in the vectors", test_name,
+                       period_ns, axi_phase == 0 ? "even" : "odd", taps));
+        if (config_words[1] != WORKLOAD_FRAMES || config_words[2] != SET_COUNT || config_words[3] != CAPTURE_COUNT)
+            fail("tests/cases do not match the bench; run model/gen_cases.py");
+
+        case (test_name)
+            "workload":   test_workload();
+            "gaps":       test_gaps();
+            "lms":        test_lms();
+            "periodic":   test_periodic();
+            "bank":       test_bank();
+            "writeback":  test_writeback();
+            "reset_core": test_reset_core();
+            "reset_axi":  test_reset_axi();
+            "reset_min":  test_reset_min();
+            "registers":  test_registers();
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        ticks(40);
+        note($sformatf("%0d frames checked", frames_checked));
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $finish;
+    end
+
+endmodule
