@@ -9,9 +9,10 @@ second reading of the plan found five more cases (S1 to S5). Each of them held f
 stood and is settled in the specification.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
-``+test=NAME``. The tone tests of the model are in model/tone_tests.py. The flow checks are
-flow/check_floorplan.tcl, which runs in CI on the placed design, and the trial run record under
-runs/.
+``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
+reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The tone tests of the
+model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
+the placed design, and the trial runs of the flow through placement.
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -29,8 +30,8 @@ runs/.
      - high
      - A valid chain. Each stage is gated by the valid of the stage before and a frame moves one stage
        per cycle. Only history registers step once per frame. Planned latency 25 cycles.
-     - ``test=workload`` (latency and samples per cycle against 28 and 4.0), ``test=gaps`` (every
-       frame drains)
+     - ``test=workload`` (23 cycles against 28, 4.00 samples per cycle), ``test=gaps`` (all 1,440
+       frames drain, each 22 cycles after its second beat)
    * - R2
      - The band samples already turn at f mod 562.5 MHz. A 400 MHz tone's square sits at 237.5 MHz in
        band 0, where its 800 MHz harmonic sits in band 1. The planned (-1)^n rotation moved the
@@ -44,9 +45,12 @@ runs/.
        regressor projects to W^(mt) P, so the loop diverged. At TAPS = 3 and bin 38 the loop gain was
        -0.12 - 0.40j, and bins 33 to 42, 86 to 96 and their mirrors grew every pass.
      - high
-     - Kernel stated, update h_t += 2^-s E conj(W^(mt) P).
-     - model/tone_tests.py (residual falls at bins across the range, 38 among them), ``test=lms``
-       (RTL taps equal the model's after several passes)
+     - Kernel stated, update h_t += 2^-s E conj(W^(mt) P). At TAPS = 2 the wrong sign cannot
+       diverge, because 1 + W^(2m) never has a negative real part, so the model shows the rule at
+       three taps.
+     - model/tone_tests.py at three taps (the correct update converges at 60 bins across the range,
+       the flipped one grows at bin 38 and only at predicted bins), ``test=lms`` (RTL taps equal the
+       model's bit for bit after several passes)
    * - R4
      - A band's square covers two bands around a band edge. A 100 MHz tone has its harmonic at
        200 MHz in band 0, but band 0's square branch feeds band 1, so the harmonic stays and an image
@@ -54,8 +58,8 @@ runs/.
      - medium
      - None possible with eight fixed branches. The specification states that tones in the upper half
        of each band are covered and lists the lower half as a known limitation.
-     - model/tone_tests.py (uncovered case and its image measured), bench tones placed in covered
-       halves
+     - model/tone_tests.py (uncovered case and its image measured), the tones of ``test=lms`` placed
+       in covered halves
    * - R5
      - Bank 5 active, ``agc_gain`` goes to 9 and back to 5 after four words of bank 9 are read.
        Compared with the committed gain nothing reloads, and the next write-back stores bank 9's
@@ -84,15 +88,16 @@ runs/.
      - medium
      - Level handshake with each side idle while the other's synchronized reset is active. OKAY if
        the core performed the transfer before its reset took effect, otherwise SLVERR with no effect.
-     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both`` (each reset in every cycle of a
-       transfer, an access in the first cycle after each reset)
+     - ``test=reset_core`` and ``test=reset_axi`` (each reset in every cycle of a transfer, an access
+       in the first cycle after each reset), ``test=reset_min`` (both resets at their minimum
+       length, alone and together, from random traffic)
    * - R9
      - Sixteen chains balanced within one flop cannot include a chain of the axi_clk flops alone,
        about 110 flops against about 531 per chain.
      - low
      - One short axi_clk chain and 15 core_clk chains balanced within one flop.
-     - flow/check_floorplan.tcl (chain count and lengths), the scan shift simulation through every
-       chain once the chains are stitched
+     - flow/check_floorplan.tcl (chain count, lengths and balance). The scan shift simulation
+       through every chain is not written yet.
    * - R10
      - The fakeram pins are on the west edge in R0, so the tap store in the south-west corner faced
        the filter bank instead of the loader.
@@ -106,9 +111,9 @@ runs/.
        52,000 to 55,000 placed cells.
      - low
      - TAPS is chosen from the placed count, confirmed after the clock tree, not from the synthesis
-       count.
-     - trial run record under runs/ (synthesized, placed and post-tree cell counts for each TAPS
-       tried)
+       count. TAPS = 2 places at 61,929 cells and TAPS = 3 at 68,815, so TAPS is 2.
+     - the trial runs of the flow through placement (synthesized and placed counts at TAPS 2 and
+       3). The count after the clock tree is not measured yet.
 
 .. list-table:: Cases from the second reading
    :header-rows: 1
@@ -145,7 +150,8 @@ runs/.
      - high
      - A held_valid bit cleared by core reset. While it is clear the bank of the current gain is
        loaded and no pass starts.
-     - ``test=reset_core`` (core reset at gain 0 with a loaded store, bank 0 loads at once)
+     - ``test=writeback`` (core reset at gain 0 with a loaded store, bank 0 loads at once and a
+       pass runs)
    * - S4
      - Freeze had no defined effect on a running pass. Software sets freeze at cycle 1,000 of a pass
        and reads a buffer that LMS is scanning, so LMS accumulates a word from the wrong address. With
@@ -154,7 +160,8 @@ runs/.
      - medium
      - STATUS.frozen is set only when freeze is requested and no pass runs. CAP_CMD is allowed only
        while frozen, otherwise SLVERR with no effect, and no pass starts while frozen.
-     - ``test=lms_timer`` (freeze in mid-pass, frozen only after the pass, no pass while frozen),
+     - ``test=writeback`` (freeze in the capture and projection phases, frozen only after the pass,
+       CAP_CMD refused before), ``test=periodic`` (the pass due while frozen is skipped),
        ``test=registers`` (CAP_CMD answered SLVERR while not frozen)
    * - S5
      - With axi_clk edges on even core edges, the core performs a tap write at edge 10 and sets its
@@ -164,4 +171,5 @@ runs/.
      - medium
      - The response registers are reset two core cycles after the request logic, and the AXI side
        looks at the response before the core reset.
-     - ``test=reset_core`` (core reset in every core cycle of a transfer, on both clock phases)
+     - ``test=reset_core`` in both of its runs (core reset in every core cycle of a transfer, with
+       ``axi_clk`` rising on even and on odd core cycles)

@@ -23,8 +23,8 @@ A few words are used throughout. A *frame* is eight consecutive input samples (t
 Each frame gives one complex sample of each *band* (k = 0 to 3). A *branch* is one distortion term
 of one band, numbered br = 2 x band + order, where order 0 is the square and order 1 is the cubic
 term, so there are eight branches. TAPS is the number of taps per branch, a parameter of ``heq``
-with the range 2 to 4. It is set to 3 for the first synthesis and then chosen from the placed cell
-count (see `Size`_).
+with the range 2 to 4. It is 2, the size whose placed cell count comes nearest 50,000 in the trial
+runs of the flow (see `Size`_).
 
 The register map and the behaviour at the ports are in the interface specification
 (doc/interface.rst). This document and that one together are the specification.
@@ -79,11 +79,11 @@ fs/16) scaled to a peak of 2047 and held as fixed 12-bit constants::
 Branch r of frame n is::
 
    v_r[n] = sum over p = 0..7 of (-1)^p * c[8p + 7 - r] * x[8(n-p) + r]
-   w_r[n] = sat16(rnd(v_r[n], 8))
+   w_r[n] = rnd(v_r[n], 8)
 
 The samples before the first frame after a core reset count as zero, because reset clears the delay
 lines. The coefficients are built as constant (CSD) adder trees. With these coefficients
-abs(v_r) is at most 6,651,904, so w_r stays within 25,984 and the sat16 never acts.
+abs(v_r) is at most 6,651,904, so w_r stays within 25,984 and fits 16 bits without saturation logic.
 
 The (-1)^p sign comes from the odd stacking. Band k is centred on (2k+1) fs/16, and over one frame of
 eight samples that centre turns by (2k+1) half turns, so the modulation flips sign from one
@@ -97,15 +97,20 @@ m = ((2k+1) r) mod 16::
 
    XI_k = sum over r of w_r * Ct[m]
    XQ_k = - sum over r of w_r * St[m]
-   band_k[n] = (sat14(rnd(XI_k, 15)), sat14(rnd(XQ_k, 15)))
+   band_k[n] = (rnd(XI_k, 15), rnd(XQ_k, 15))
 
    Ct[m] = round(2048 cos(2 pi m / 16))
          = 2048, 1892, 1448, 784, 0, -784, -1448, -1892, -2048, -1892, -1448, -784, 0, 784, 1448, 1892
    St[m] = round(2048 sin(2 pi m / 16))
          = 0, 784, 1448, 1892, 2048, 1892, 1448, 784, 0, -784, -1448, -1892, -2048, -1892, -1448, -784
 
-A full-scale tone (amplitude 2047) at a band centre gives a band sample of magnitude about 4120,
-and the stopband is about 72 dB down.
+The band samples stay within 7,612, so they fit 14 bits without saturation logic as well. A
+full-scale tone (amplitude 2047) at a band centre gives a band sample of magnitude about 4120.
+
+The worst sidelobe of the prototype, 536 MHz from the centre of the band that sees it, is 64 dB
+down. A tone within about 140 MHz of a band centre therefore reaches the other bands at least 60 dB
+down. The band-plan test of model/tone_tests.py checks this at 26, 99 and 132 MHz from every centre
+and finds 63.8 dB at worst. A tone near a band edge shows in the bands on both sides of that edge.
 
 .. table:: Band plan
 
@@ -130,6 +135,10 @@ and rounds and saturates both terms to 8-bit I/Q::
    p  = u*u + w*w                   (unsigned, at most 2^19)
    pm = rnd(p, 9)                   (unsigned, at most 1024)
    cube = (sym8(rnd(u*pm, 8)), sym8(rnd(w*pm, 8)))
+
+Both terms clip at 127 once the magnitude of (u, w) reaches about 256, that is a band sample of
+about 4,090. For example u = w = 181 gives sq_Q = 65,522 and a square of (0, 127). A single tone
+gets there only within about 0.1 dB of full scale at a band centre.
 
 For bands 2 and 3 the square is conjugated (Q negated) before it is used anywhere, in the FIR, the
 capture buffer and the LMS engine alike. The cubic term is not conjugated. The reason is in
@@ -216,9 +225,9 @@ Formats and requantization
    ===========================  ================  ===========================================
    input sample                 12                two's complement
    prototype coefficient        12 signed         fixed constants
-   branch output w_r            16 signed
+   branch output w_r            16 signed         at most 25,984, no saturation
    transform twiddle Ct, St     magnitude 2048    constants
-   band sample                  14 + 14 I/Q
+   band sample                  14 + 14 I/Q       at most 7,612, no saturation
    basis term                   8 + 8 I/Q         range -127 to 127
    tap, stored and adapted      16 + 16 I/Q       top 8 bits used by the FIR
    FIR output y                 14 + 14 I/Q       at most 8128, no saturation
@@ -229,17 +238,19 @@ Formats and requantization
    LMS step s                   4                 0 to 15
    ===========================  ================  ===========================================
 
-Requantization rounds to nearest with ties away from zero, then saturates. Three places take
-plain top bits by truncation instead: the 10 bits that feed the basis generators, the 8 bits of each
-tap that feed the multipliers, and the 12 output bits kept in the capture buffer.
+Requantization rounds to nearest with ties away from zero, then saturates. Where a result cannot
+leave its width, as in the PFB branches, the transform and the FIRs, there is no saturation logic,
+so in the band path only the basis terms and the combiner saturate. Three places take plain top
+bits by truncation instead: the 10 bits that feed the basis generators, the 8 bits of each tap that
+feed the multipliers, and the 12 output bits kept in the capture buffer.
 
 .. table:: Rounding points
 
    ====================  =========================================
    point                 rule
    ====================  =========================================
-   PFB branch            sat16(rnd(v, 8))
-   transform             sat14(rnd(X, 15))
+   PFB branch            rnd(v, 8)
+   transform             rnd(X, 15)
    basis input           band >>> 4 (truncation)
    square                sym8(rnd(sq, 9))
    power                 rnd(p, 9)
@@ -269,27 +280,38 @@ frames are in flight in alternate stages.
 
 .. table:: Latency budget
 
-   ====================  ==========================================================  ======  ==========
-   unit                  work                                                        stages  cumulative
-   ====================  ==========================================================  ======  ==========
-   ``heq_adc_capture``   input registers, frame assembly                             3       3
-   ``heq_pfb``           8 branches x 8 taps, constant adder trees                   4       7
-   ``heq_dft``           8-point odd-stacked transform, round and saturate           4       11
-   ``heq_basis``         x^2 and x abs(x)^2, round and saturate                      5       16
-   ``heq_branch_fir``    TAPS-tap complex FIR, then the cubic slot                   4 + 1   21
-   ``heq_combiner``      transport register, map and subtract, round and saturate    3       24
-   ``heq_output``        ``chan_data``, ``chan_strobe``                              1       25
-   ====================  ==========================================================  ======  ==========
+   +---------------------+------------------------------------------------+---------+-------+
+   | unit                | work                                           | planned | built |
+   +=====================+================================================+=========+=======+
+   | ``heq_adc_capture`` | input registers, frame assembly                | 3       | 10    |
+   +---------------------+------------------------------------------------+---------+       |
+   | ``heq_pfb``         | 8 branches x 8 taps, constant adder trees      | 4       |       |
+   +---------------------+------------------------------------------------+---------+       |
+   | ``heq_dft``         | 8-point odd-stacked transform, round           | 4       |       |
+   +---------------------+------------------------------------------------+---------+-------+
+   | ``heq_basis``       | x^2 and x abs(x)^2, round and saturate         | 5       | 13    |
+   +---------------------+------------------------------------------------+---------+       |
+   | ``heq_branch_fir``  | TAPS-tap complex FIR, then the cubic slot      | 4 + 1   |       |
+   +---------------------+------------------------------------------------+---------+       |
+   | ``heq_combiner``    | transport register, map and subtract, round    | 3       |       |
+   |                     | and saturate                                   |         |       |
+   +---------------------+------------------------------------------------+---------+       |
+   | ``heq_output``      | ``chan_data``, ``chan_strobe``                 | 1       |       |
+   +---------------------+------------------------------------------------+---------+-------+
+   | total               |                                                | 25      | 23    |
+   +---------------------+------------------------------------------------+---------+-------+
 
 Latency is counted from the cycle in which a frame's first beat is on ``adc_data`` with ``adc_valid``
-high to the cycle in which ``chan_strobe`` presents that frame, with the two beats back to back. A gap
-between the two beats adds its length. The planned stage budget gives a latency of 25 cycles, and the
-bound is 28 because the echo canceller downstream expects it. The three spare cycles are held for
-timing fixes found at placement.
+high to the cycle in which ``chan_strobe`` presents that frame, with the two beats back to back. The
+bound is 28 because the echo canceller downstream expects it. As built, the PFB takes three stages
+instead of four, the front end up to the band bus takes 10 cycles and the band slice 13. The
+workload run of the top-level testbench measures 23 cycles, which leaves five cycles for timing
+fixes found later. In the gaps run every frame came out 22 cycles after its second beat, whatever the
+gaps before it, so a gap between the two beats adds its length and nothing else changes the delay.
 
-Throughput is four samples per core cycle, sustained, with no stall. The transport register in the
-combiner gives the cross-band wires a full cycle, and the combiner lines up the square result with
-the cubic result one cycle later.
+Throughput is four samples per core cycle, sustained, with no stall, and the workload run measures
+4.00. The transport register in the combiner gives the cross-band wires a full cycle, and the
+combiner lines up the square result with the cubic result one cycle later.
 
 Tap store and tap registers
 ---------------------------
@@ -359,6 +381,10 @@ basis terms of the band, with the square as the FIR uses it (conjugated for band
 The buffer port has three users: capture, LMS reads and AXI reads (CAP_CMD). The rules of the LMS
 engine and of freeze below keep them apart, so no two meet.
 
+Known limitation. Taking out[13:2] by truncation lowers the captured error by about 1.5 LSB of the
+14-bit output on average. The offset is constant, so it shows only at bin 0, where an entry sees a
+small error that is not in the output.
+
 LMS engine
 ----------
 
@@ -368,9 +394,10 @@ Starting a pass
 A pass is due every 16,384 core cycles while CTRL.lms_enable is 1. The timer counts from the cycle in
 which lms_enable became 1, and passes are due at counts 16383, 32767 and so on. Software can also
 ask for one with COMMAND.pass. A due or commanded pass starts only if no pass is running, held_valid
-is 1, no load is pending or active, stale is 0 and the engine is not frozen. Otherwise it is skipped
-and not counted. Once started, a pass runs to its end unless it is discarded, and clearing
-lms_enable does not stop it.
+is 1, no load is pending or active, no commit is pending (STATUS.bank_valid is 1), stale is 0 and
+the engine is not frozen. Otherwise it is skipped and not counted. Once started, a pass runs to its
+end unless it is discarded, and clearing lms_enable does not stop it. CTRL.step is latched when the
+pass starts.
 
 Phases
 ~~~~~~
@@ -383,7 +410,9 @@ Phases
    entry names a branch br and a bin m (0 to 255) of a 256-point DFT. The source band is b = br >> 1,
    the order o = br & 1 and the destination d the band of br in the harmonic map. The error e[n] is
    (out_I[13:2], out_Q[13:2]) from buffer d and the regressor z[n] is the basis term of order o from
-   buffer b. All buffers are read in parallel, one word per cycle, 256 cycles per entry. With
+   buffer b. The entry's BIN register is read as the entry begins. Buffers d and b are read
+   together, and each frame takes two cycles, the error in the first slot and the regressor in the
+   second, because the two projections share three multipliers. With
    k = (m n) mod 256 and the twiddles Wc[k] = round(1024 cos(2 pi k / 256)) and
    Ws[k] = round(1024 sin(2 pi k / 256)), both 12-bit signed::
 
@@ -411,9 +440,21 @@ A gain change, a reload command or a stale event before phase 3 discards the pas
 write-back and no commit, PASS_COUNT.discarded increments, and the load that follows restores the
 wide set from the store. Phase 3, once started, finishes.
 
-A pass at full rate with all 16 entries valid takes about 512 + 16 x (256 + 16) + 8 = 4,872 cycles,
-where 16 cycles per entry cover the update arithmetic. That is under 5,000 cycles, or 30% of the
-16,384-cycle interval, so at full rate a pass ends long before the next one is due.
+With two cycles per frame in phase 2, each listed entry takes a little over 512 cycles. At full rate
+and with all 16 entries valid, a pass must end within 9,000 cycles of its first captured frame, well
+inside the 16,384-cycle interval. The lms run of the top-level testbench holds it to that bound and
+measures 8,924 cycles from the first captured frame to the fall of STATUS.pass_active.
+
+Step size
+~~~~~~~~~
+
+At a listed bin each pass scales the residual by about 1 - g, with the loop gain
+g = TAPS abs(P')^2 / 2^(22+s), so the loop is stable for g below 2. P' grows with the square of the
+band level for an x^2 branch and with its cube for an x abs(x)^2 branch, so g goes with the fourth
+power of the tone amplitude for the first and the sixth power for the second. Software therefore
+picks s from the signal level. For example, a tone of amplitude 1024 with s = 6 gives g = 0.51 at
+TAPS = 2 (0.77 at three taps), and in the second-order tone tests of model/tone_tests.py its
+harmonic falls by at least 31 dB over 12 passes.
 
 Freeze
 ~~~~~~
@@ -475,7 +516,8 @@ released first.
    =============================================  ====================================  ====================
    ``adc_valid``, ``adc_data``                    ignored                               taken as usual
    ``chan_strobe``                                0                                     as usual
-   ``chan_data``                                  undefined until the first strobe      as usual
+   ``chan_data``                                  may change from the first cycle,      as usual
+                                                  undefined until the first strobe
    ``agc_gain``                                   its bank is loaded after reset        as usual
    ``s_axi_awready``, ``wready``, ``arready``     0 while seen in the AXI domain        0
    ``s_axi_bvalid``, ``rvalid``                   a pending transfer is answered        0
@@ -487,7 +529,8 @@ The minimum lengths follow from what each reset must clear.
 synchronizer, two more for the delayed reset of the response registers, and one handshake round
 trip of two ``axi_clk`` cycles (four core cycles), in which the AXI side sees the core in reset,
 answers a pending transfer and drops its request. The pipeline itself needs no extra time, because
-all of its valid bits clear at once.
+all of its valid bits clear at once. The wide tap set is cleared through its own write bus and the
+committed set then copies it, which takes two cycles.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 core cycles). That covers two
 ``axi_clk`` cycles of synchronizer and one round trip of two ``axi_clk`` cycles, in which the core
@@ -508,10 +551,11 @@ SE pin from ``scan_en``).
 
 There are 16 chains and no chain crosses between the clock domains, so no lockup latch is needed.
 The ``axi_clk`` flops (about 110) form one short chain. The other 15 chains hold the ``core_clk``
-flops and are balanced within one flop, about (8,500 - 110) / 15 = 560 flops each from the size
-estimate. A chain of 560 takes 2.8 us to load at 200 MHz. Scan flops replace the plain flops after
-the floorplan, and the chains are stitched by location after global placement. The scan ports
-stand in the RTL, with ``scan_out`` tied low, and are connected by the flow.
+flops and are balanced within one flop. The synthesized netlist at TAPS = 2 has 8,803 flops, so a
+chain holds about (8,803 - 110) / 15 = 580 flops and takes 2.9 us to load at 200 MHz. Scan flops
+replace the plain flops after the floorplan, and the chains are stitched by location after global
+placement. The scan ports stand in the RTL, with ``scan_out`` tied low, and are connected by the
+flow.
 
 Physical plan
 =============
@@ -519,50 +563,45 @@ Physical plan
 Size
 ----
 
-The cell estimate for TAPS = 3 before buffers is 45,500 cells.
+TAPS moves the size most, by about 7,000 cells a tap. The trial runs of the flow through placement
+gave these counts of standard cells, with the five SRAMs left out:
 
-.. table:: Cell estimate
+.. table:: Cell counts of the trial runs
 
-   ==================================  ===============================
-   unit                                logic cells
-   ==================================  ===============================
-   capture and PFB                     13,000
-   DFT                                 3,000
-   basis generators                    5,000
-   branch FIRs                         13,000 (about 4,300 per tap)
-   combiner, delay matching, output    2,500
-   tap registers and loader            2,500
-   LMS engine                          5,000
-   AXI and registers                   1,500
-   total                               45,500
-   ==================================  ===============================
+   ====  =================  ============
+   TAPS  synthesized        placed
+   ====  =================  ============
+   2     60,993             61,929
+   3     68,062             68,815
+   ====  =================  ============
 
-Placement and the clock tree add buffers (design review R11). The SRAM inputs need a 50 ps hold at
-every corner, which takes about five buffers on each of 434 inputs (tap store 128 + 8 + 2, each
-capture buffer 64 + 8 + 2), or about 2,200 cells. Shift-mode hold needs about 2,350 and the trees and
-ports about 800. By the sum TAPS = 3 comes to about 51,000 placed cells, and it may reach 55,000
-because the estimate is rough. A tap more or less moves the count by about 4,300.
-TAPS is chosen from the placed count, confirmed after the clock tree, so that it comes nearest
-50,000.
+Both lie well above the planning estimate of 45,500 logic cells for TAPS = 3, and TAPS = 2 comes
+nearest 50,000, so TAPS is 2. The clock tree and hold repair will still add buffers (design review
+R11). The SRAM inputs need a 50 ps hold at every corner, which takes about five buffers on each of
+434 inputs (tap store 128 + 8 + 2, each capture buffer 64 + 8 + 2), or about 2,200 cells, and
+shift-mode hold needs about 2,350. The count after the clock tree has not been measured yet, and
+TAPS is confirmed from it.
 
-The core is a 1.5:1 rectangle, wider than tall, at 48% starting utilization. For about 51,000
-placed cells, of which 8,500 are flops:
+The core is a 1.5:1 rectangle, wider than tall, sized so that the synthesized cells and the macros
+fill 48% of it. The areas below are those of the TAPS = 2 trial run.
 
 .. table:: Core area
 
    ==========================================  ===========
    item                                        um2
    ==========================================  ===========
-   flops, 8,500 x 0.36 (SDFHx1)                3,060
-   other cells, 42,500 x about 0.1             4,250
+   60,993 standard cells, 8,803 of them flops  8,413
    tap store, 16.72 x 84                       1,404
    capture buffers, 4 x 16.72 x 42             2,809
-   total                                       11,523
-   core at 48%, 11,523 / 0.48                  24,006
+   total                                       12,627
+   core at 48%, 12,627 / 0.48                  26,305
    ==========================================  ===========
 
-A 1.5:1 rectangle of 24,006 um2 is 189.8 x 126.5 um, so we plan for 190 x 127 um (24,130 um2). The
-macros take 17% of it. The outline is fixed at RTL freeze from the frozen netlist.
+A 1.5:1 rectangle of 26,305 um2 is 198.6 x 132.4 um. The floorplan script rounds the height to an
+even number of rows and the width to the site grid, which gives 198.45 x 132.30 um (26,255 um2,
+48.1%). The macros take 16% of it. Scan flops, which replace the plain flops after the floorplan,
+are larger, so the placed utilization ends higher (51.3% in the TAPS = 3 trial run). The outline is
+fixed at RTL freeze from the frozen netlist.
 
 Floorplan
 ---------
@@ -601,15 +640,15 @@ output in a typical-only Liberty that sign-off derates by 10%.
 
 Pins are placed in bus order. The ADC pins use the whole west edge on M4, the ``chan_`` pins the
 east edge on M4, and the north pins are on M5 with the clocks and resets at the centre. M4 and M5
-have a 48 nm pitch, so the busiest edge (east, 113 pins on 127 um) uses under 5% of its tracks.
+have a 48 nm pitch, so the busiest edge (east, 113 pins on 132 um) uses under 5% of its tracks.
 
 .. table:: Pins per edge
 
    =====  ========  ===================================================  ======  =============
    edge   layer     ports                                                pins    mean spacing
    =====  ========  ===================================================  ======  =============
-   west   M4        ``adc_data``, ``adc_valid``                          49      2.6 um
-   east   M4        ``chan_data``, ``chan_strobe``                       113     1.1 um
+   west   M4        ``adc_data``, ``adc_valid``                          49      2.7 um
+   east   M4        ``chan_data``, ``chan_strobe``                       113     1.2 um
    north  M5        ``s_axi_*``, ``agc_gain``, clocks, resets, scan      148     1.3 um
    south            none                                                 0
    =====  ========  ===================================================  ======  =============
