@@ -1,0 +1,112 @@
+# Pintlehook-HEQ implementation flow
+
+DESIGN := heq
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+LIB_CACHE := build/lib
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Tools run on at most eight cores; CPUS= lifts the pinning.
+CPUS ?= 0-7
+THREADS ?= 8
+PIN := $(if $(CPUS),taskset -c $(CPUS))
+YOSYS := $(PIN) yosys -q
+OPENROAD := $(PIN) openroad -no_init -exit
+export BUILD_DIR := $(BUILD)
+export LIB_CACHE
+export THREADS
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := constraints/heq_func.sdc constraints/heq_shift.sdc
+
+# Libraries unpacked from the platform
+ZIPPED := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz))))
+LIBS := $(patsubst %.gz,$(LIB_CACHE)/%,$(notdir $(ZIPPED)))
+
+.PHONY: all synth floorplan pdn scan slices place image check ci test clean FORCE
+.DELETE_ON_ERROR:
+
+all: place image
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+slices: $(BUILD)/slices.odb
+place: $(BUILD)/place.odb
+image: $(REPORTS)/place.png
+
+$(LIB_CACHE)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# Content stamps
+# A stage's stamp holds the checksums of its inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.sha: $(RTL) flow/synth.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/floorplan.sha: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/pdn.sha: $(BUILD)/floorplan.odb flow/pdn.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/scan.sha: $(BUILD)/pdn.odb flow/scan_swap.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/slices.sha: $(BUILD)/scan.odb flow/slice_place.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/place.sha: $(BUILD)/slices.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC) FORCE
+	$(stamp)
+
+# Stages
+$(BUILD)/synth.v: $(BUILD)/synth.sha | $(LIBS)
+	$(YOSYS) -l $(LOGS)/synth.log -c flow/synth.tcl
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha | $(LIBS)
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sha | $(LIBS)
+	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/scan.sha | $(LIBS)
+	$(OPENROAD) -log $(LOGS)/scan.log flow/scan_swap.tcl
+
+$(BUILD)/slices.odb: $(BUILD)/slices.sha | $(LIBS)
+	$(OPENROAD) -log $(LOGS)/slices.log flow/slice_place.tcl
+
+$(BUILD)/place.odb: $(BUILD)/place.sha | $(LIBS)
+	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+$(REPORTS)/place.png: $(BUILD)/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/image.log flow/image.tcl
+
+# Checks on the placed database
+# CHECK_STAGE names another database (for example cts) to hold to the same targets.
+CHECK_STAGE ?= place
+export CHECK_STAGE
+check: $(BUILD)/$(CHECK_STAGE).odb
+	MODE=func $(OPENROAD) -log $(LOGS)/check_func.log flow/check_design.tcl
+	MODE=shift $(OPENROAD) -log $(LOGS)/check_shift.log flow/check_design.tcl
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+	$(OPENROAD) -log $(LOGS)/check_slices.log flow/check_slices.tcl
+
+ci: check image
+
+# The test command of CI: the model, the sign-off of function, the flow through
+# placement with its checks, and the early sign-off of the placed database.
+test:
+	python3 model/tone_tests.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) ci
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+
+include flow/backend.mk
+
+clean:
+	rm -rf $(BUILD)

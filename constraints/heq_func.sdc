@@ -1,0 +1,72 @@
+# heq functional mode (ps, fF)
+
+# Clocks
+# axi_clk is the chip's divide-by-two of core_clk, phase-aligned at the pins, so both
+# start on their ports with rising edges together and are timed as synchronous clocks.
+create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name axi_clk -period 1778 [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have only a typical view, so their delays get twice the cells' derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
+
+# Mode
+# scan_en is held low outside test, which selects every flop's D input and leaves the
+# clock gates to their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set axi_edge [at_mean_arrival axi_clk]
+
+# ADC sample bus
+set adc_inputs [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$core_edge -max 311 $adc_inputs
+set_input_delay {*}$core_edge -min 0 $adc_inputs
+
+# AGC gain index
+set_input_delay {*}$core_edge -max 444 [get_ports {agc_gain[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {agc_gain[*]}]
+
+# Channelizer
+set chan_outputs [get_ports {chan_data[*] chan_strobe}]
+set_output_delay {*}$core_edge -max 356 $chan_outputs
+set_output_delay {*}$core_edge -min 0 $chan_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports -filter {direction == input} s_axi_*]
+set axi_outputs [get_ports -filter {direction == output} s_axi_*]
+set_input_delay {*}$axi_edge -max 889 $axi_inputs
+set_input_delay {*}$axi_edge -min 0 $axi_inputs
+set_output_delay {*}$axi_edge -max 889 $axi_outputs
+set_output_delay {*}$axi_edge -min 0 $axi_outputs
+
+# Resets
+# Both resets are asynchronous at the pins and enter two-flop synchronizers. Their wires
+# get a bound of one core period instead of a clocked budget, and no hold check. The
+# zero input delay only makes them timed inputs, since the bound replaces their budget.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_input_delay {*}$axi_edge 0 [get_ports axi_rst_n]
+set resets [get_ports {core_rst_n axi_rst_n}]
+set_max_delay 889 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Scan ports
+# scan_in reaches only SI inputs, which scan_en low leaves unused.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Nothing outside reads scan_out in this mode, and the shift mode times it.
+set_case_analysis 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,57 @@
+# Clock trees, routing, ECO, finish and hand-off views
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+	$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: cts route eco finish views check-clocks
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.gds
+views: $(VIEWS)
+
+# Content stamps
+$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/common.tcl $(SDC) FORCE
+	$(stamp)
+$(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/common.tcl $(SDC) FORCE
+	$(stamp)
+$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/common.tcl $(SDC) FORCE
+	$(stamp)
+$(BUILD)/final.sha: $(BUILD)/eco.odb flow/finish.tcl flow/common.tcl FORCE
+	$(stamp)
+
+# Stages
+$(BUILD)/cts.odb: $(BUILD)/cts.sha
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.sha
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.sha
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, and the constraints of
+# each mode are resolved against that corner's parasitics.
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: \
+		$(BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef flow/views.tcl $(SDC)
+	VIEW=func $(OPENROAD) -log $(LOGS)/views_func.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: \
+		$(BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef flow/views.tcl $(SDC)
+	VIEW=shift $(OPENROAD) -log $(LOGS)/views_shift.log flow/views.tcl
+
+# Insertion delay, skew and clock slew on the final layout, in both modes
+check-clocks: $(BUILD)/final.odb
+	CLOCK_MODE=func $(OPENROAD) -log $(LOGS)/check_clocks_func.log checks/clock_tree.tcl
+	CLOCK_MODE=shift $(OPENROAD) -log $(LOGS)/check_clocks_shift.log checks/clock_tree.tcl

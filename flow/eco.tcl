@@ -1,0 +1,116 @@
+# ECO round on the routed database: leftover setup, hold, slew and capacitance
+
+source flow/common.tcl
+open_stage route
+set ::clock_tree_built 1
+read_mode_sdc func
+unset_case_analysis [get_ports scan_en]
+set report_dir $build_dir/reports
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# Extracted parasitics
+# The platform has one set of extraction rules, so both corners read the same file.
+proc extract {} {
+    global platform_dir corners build_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $build_dir/eco.spef
+    write_spef $spef
+    foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
+    file delete $spef
+}
+
+proc violations {} {
+    return [dict create \
+        setup [sta::worst_slack -max -corner ss] \
+        hold [sta::worst_slack -min -corner ff] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]
+}
+
+extract
+set before [violations]
+puts "eco: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
+    [dict get $before slew] slew and [dict get $before capacitance] capacitance violations"
+
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+        && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    puts "eco: nothing to repair"
+    set after $before
+} else {
+    # Only new and resized cells may move, so every placed cell is locked first.
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    # Cells before the repair
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+    # Repair
+    # Pin swaps are left out, since they change nets without changing any cell.
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # Cells added, resized or removed
+    set edits 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr edits
+        }
+    }
+    incr edits [expr {[dict size $masters] - [llength [$block getInsts]] > 0}]
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    puts "eco: $edits cells added or resized"
+
+    # Rerouting
+    # Incremental detailed routing beside the old wires left broken nets here, so every
+    # signal wire is removed and the whole design is routed again along the new guides.
+    if {$edits} {
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL" && ![$net isSpecial]} { odb::dbWire_destroy $wire }
+        }
+        set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+        detailed_route {*}$route_arguments
+        for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+            repair_antennas
+            detailed_route {*}$route_arguments
+        }
+        global_connect
+        extract
+    }
+    set after [violations]
+}
+
+set summary {}
+foreach {key unit} {setup ps hold ps slew "" capacitance ""} {
+    lappend summary [format "%-22s %10.1f %10.1f %s" $key [dict get $before $key] [dict get $after $key] $unit]
+}
+lappend summary [format "%-22s %10d s" "stage" [expr {[clock seconds] - $stage_start}]]
+set channel [open $report_dir/eco_summary.txt w]
+puts $channel [format "%-22s %10s %10s" "" before after]
+puts $channel [join $summary \n]
+close $channel
+puts [join $summary \n]
+
+report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded \
+    > $report_dir/eco_setup.txt
+report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $report_dir/eco_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
+
+save_stage eco
