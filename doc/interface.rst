@@ -67,8 +67,10 @@ Corrected bands
 
 ``chan_data`` carries band b in bits 28b+27:28b as {I[13:0], Q[13:0]}. ``chan_strobe`` is high for
 one cycle per frame, the cycle in which ``chan_data`` presents that frame, so at full input rate it
-is high every other cycle. Between strobes ``chan_data`` holds its value. The bands follow the
-input with the latency given in the plan, in input order, with none dropped or repeated.
+is high every other cycle. Between strobes ``chan_data`` holds its value, except during a core
+reset, when it may change from the first cycle. Each frame is presented a fixed delay after its
+second beat, whatever the gaps before it (the latency is given in the plan), so the bands follow
+the input in order, with none dropped or repeated.
 
 AXI4-Lite
 =========
@@ -95,15 +97,16 @@ The slave runs on ``axi_clk`` and handles one transaction at a time.
    write to a read-only register                       OKAY      ignored
    read of a write-only register                       OKAY      reads 0
    unmapped address                                    SLVERR    none, reads 0
-   CAP_CMD write while STATUS.frozen is 0              SLVERR    none
+   CAP_CMD read (bit 0) while STATUS.frozen is 0       SLVERR    none
+   CAP_CMD write with bit 0 clear                      OKAY      none
    transfer not performed before a core reset          SLVERR    none, reads 0
    ==================================================  ========  ==========================
 
 Register map
 ============
 
-Unused fields read 0. Offsets not listed are unmapped. With TAPS = 3 the ID register reads
-0x4845_5113.
+Unused fields read 0. Offsets not listed are unmapped. With TAPS = 2 the ID register reads
+0x4845_5112.
 
 .. table:: Registers
 
@@ -113,7 +116,7 @@ Unused fields read 0. Offsets not listed are unmapped. With TAPS = 3 the ID regi
    0x000            ID             RO      0x4845_5110     [31:8] 0x484551, [7:4] 1, [3:0] TAPS
                                            + TAPS
    0x004            CTRL           RW      0               [0] lms_enable, [1] freeze, [11:8] step s
-   0x008            STATUS         RO                      see below
+   0x008            STATUS         RO      see below       see below
    0x00C            COMMAND        WO                      [0] reload, [1] pass
    0x010            PASS_COUNT     RO      0               [15:0] completed passes, [31:16] discarded passes
    0x020            TAP_ADDR       RW      0               [7:3] gain, [2:0] branch br
@@ -135,20 +138,21 @@ All registers are in the core domain, so only a core reset clears them.
    =====  ===========  ====================================================
    0      bank_valid   a bank is held in the tap registers and committed
    1      frozen       freeze is requested and no pass is running
-   2      pass_active  an LMS pass is running
+   2      pass_active  an LMS pass is running, until its commit or discard
    3      stale        the held bank was written over AXI since its load
    4      load_active  a bank load is pending or running
    12:8   held_gain    gain of the bank held in the tap registers
    20:16  agc_reg      ``agc_gain`` as registered
    =====  ===========  ====================================================
 
-Right after a core reset STATUS shows bank_valid 0 and load_active 1, because the bank of the current
-gain is loaded at once.
+STATUS has no reset value of its own. Right after a core reset it shows bank_valid 0 and
+load_active 1, because the bank of the current gain is loaded at once. Once that bank g is committed
+it reads bank_valid 1 and held_gain and agc_reg equal to g, with every other bit 0.
 
 CTRL
    lms_enable starts the pass timer, and a pass is due every 16,384 core cycles counted from the
    write that set it. freeze asks for freeze, which takes effect when no pass is running. step is
-   the LMS step exponent s (0 to 15).
+   the LMS step exponent s (0 to 15), latched when a pass starts.
 
 COMMAND
    Each bit is a one-cycle pulse. reload loads the bank of the current gain again. pass asks for an
@@ -170,7 +174,8 @@ CAP_CMD
    otherwise.
 
 BIN0..15
-   The LMS bin list. Entry i is used only when its valid bit is set, in the order of i.
+   The LMS bin list. Entry i is used only when its valid bit is set, in the order of i, and its
+   register is read as the entry begins.
 
 The layout of a tap store word and of a capture word is given in the plan. As an example, software
 writes new taps for gain 5 into the active bank and makes them take effect like this:
@@ -189,27 +194,55 @@ raises a request with the address, direction and write data held. The core perfo
 raises its response with the error flag and read data. The AXI side sees the response, drops the
 request and presents the AXI response, and the core drops its response when the request falls. A new
 request is raised only while the response is low. Each side holds the handshake idle while the other
-side's synchronized reset is active. The core's response registers are reset two core cycles after
-the logic that performs requests, and the AXI side looks at the response before it looks at the core
-reset.
+side's synchronized reset is active, and the AXI side looks at the response before it looks at the
+core reset.
+
+Edges after a fall of ``core_rst_n`` are ``core_clk`` rising edges, and edge 1 is the first one that
+samples ``core_rst_n`` low. core_reset rises on edge 2. The AXI side stops raising its ready outputs
+when it sees core_reset, but they are registered, so a handshake can still complete on edge 4 at the
+latest. These are two edges of synchronizer and up to two of the registered ready. With ``axi_clk``
+rising on edges 2 and 4 the last handshake is on edge 4, and with ``axi_clk`` rising on edges 1 and 3
+it is on edge 3. No handshake completes after edge 4 until edge 5 after ``core_rst_n`` rises,
+counted the same way.
+
+The core's request logic is reset by core_reset delayed by three cycles, so it performs every
+transfer accepted up to edge 4, one edge after its handshake. The response registers are reset two
+cycles after the request logic, so the AXI side still sees the last response. The tap store and
+capture buffer logic is reset by core_reset itself and does nothing in reset, so a TAP_CMD or CAP_CMD
+access that reaches it from edge 2 on is never reported done. The AXI side then finds no response
+and the core in reset, and answers SLVERR.
 
 .. table:: Outcome of a transfer
 
-   ==================================================  ==================================================
-   case                                                outcome
-   ==================================================  ==================================================
-   no reset                                            performed once, OKAY or SLVERR as above
-   ``core_rst_n`` asserts after the transfer is        OKAY if the core performed it before its reset
-   accepted                                            took effect, otherwise SLVERR with no effect
-   ``axi_rst_n`` asserts after the transfer is         no response, and whether the core performed it
-   accepted                                            is free
-   both resets assert after the transfer is accepted   no response, and whether the core performed it
-                                                       is free
-   ==================================================  ==================================================
+   ===============================================================  ==============================================
+   case                                                             outcome
+   ===============================================================  ==============================================
+   no reset                                                         performed once, OKAY or SLVERR as above
+   ``core_rst_n`` falls after a register access is accepted, or     performed and answered as without a reset, and
+   the access is accepted on edges 1 to 4 after the fall            a register it wrote is then cleared
+   ``core_rst_n`` falls after a TAP_CMD or CAP_CMD access is        OKAY if the store or buffer access was done
+   accepted                                                         before core_reset rose, otherwise SLVERR with
+                                                                    no effect
+   a TAP_CMD or CAP_CMD access is accepted on edges 1 to 4 after    SLVERR with no effect
+   ``core_rst_n`` falls
+   ``axi_rst_n`` asserts after the transfer is accepted             no response, and whether the core performed it
+                                                                    is free
+   both resets assert after the transfer is accepted                no response, and whether the core performed it
+                                                                    is free
+   ===============================================================  ==============================================
 
-No reset of either side makes the core perform a transfer that was not issued, or perform one twice.
-The first transfer after a reset is accepted as soon as the AXI side is out of reset and sees the
-core out of reset, and it is performed normally.
+For example, with ``axi_clk`` rising on edges 2 and 4, a CTRL write whose handshake completes on
+edge 4 is performed on edge 5 and answered OKAY, and CTRL reads 0 once the reset has ended. A TAP_CMD
+write accepted on the same edge is answered SLVERR, and the tap store keeps its old word.
+
+A request that has to wait, behind a TAP_CMD or CAP_CMD access left by an AXI reset or for the end of
+a core reset, is performed only while core_reset is low, and is otherwise answered SLVERR with no
+effect. No reset of either side makes the core perform a transfer that was not issued, or perform
+one twice. The first transfer after a reset is accepted as soon as the AXI side is out of reset and
+sees the core out of reset, and it is performed normally.
+
+With no wait on the core side, a register access takes two core cycles from request to response,
+and back-to-back transfers take four ``axi_clk`` cycles each.
 
 Where requests meet
 ===================
@@ -251,17 +284,21 @@ Tap registers
 
 .. table:: Tap registers
 
-   =======================================================  =============================================================
-   meeting                                                  outcome
-   =======================================================  =============================================================
-   bank load and LMS update of the wide set                 cannot meet, a load discards a pass before write-back and no
-                                                            pass starts during a load
-   load and the committed set                               the committed set is unchanged until the load completes
-   LMS update and the committed set                         updates go to the wide set only, the committed set changes
-                                                            at the commit after the write-back
-   commit and the FIR slots                                 the commit falls on the FIR stage's frame boundary, so each
-                                                            output frame uses one tap set, old or new
-   =======================================================  =============================================================
+   ===========================================================  =============================================================
+   meeting                                                      outcome
+   ===========================================================  =============================================================
+   bank load and LMS update of the wide set                     cannot meet, a load discards a pass before write-back and no
+                                                                pass starts during a load
+   load and the committed set                                   the committed set is unchanged until the load completes
+   a load starting while the previous load's commit is pending  that commit is cancelled, and the committed set takes the new
+                                                                bank when the new load completes
+   a load and the commit that ends a write-back                 the commit after a write-back is never cancelled, the load
+                                                                follows it
+   LMS update and the committed set                             updates go to the wide set only, the committed set changes at
+                                                                the commit after the write-back
+   commit and the FIR slots                                     the commit falls on the FIR stage's frame boundary, so each
+                                                                output frame uses one tap set, old or new
+   ===========================================================  =============================================================
 
 Capture buffers
 ---------------
@@ -275,42 +312,48 @@ Commands, gain and registers
 
 .. table:: Other meetings
 
-   =======================================================  =============================================================
-   meeting                                                  outcome
-   =======================================================  =============================================================
-   AXI read and write waiting at the same time              the write goes first
-   gain change during a load                                the load restarts for the latest gain, nothing is committed
-                                                            until all eight words of the current gain are read, so a
-                                                            change A to B to A commits bank A only
-   gain change during a pass, before write-back             the pass is discarded and the new bank is loaded
-   gain change during a write-back                          the write-back finishes and commits, then the new bank loads
-   reload command during a load                             the load restarts from the first word of the current gain
-   reload command during a pass, before write-back          the pass is discarded and the bank is loaded again
-   reload command during a write-back                       the load waits for the commit
-   freeze during a pass                                     the pass runs to its end, then STATUS.frozen becomes 1
-   freeze cleared                                           STATUS.frozen falls, and the next due pass may start
-   timer or COMMAND.pass while a pass cannot start          the pass is skipped and not counted
-   lms_enable cleared during a pass                         the pass runs to its end, no further pass falls due
-   CTRL.step or a BIN register written during a pass        the updates of that pass are not specified, the next pass uses
-                                                            the new values
-   =======================================================  =============================================================
+   ============================================================  ============================================================
+   meeting                                                       outcome
+   ============================================================  ============================================================
+   AXI read and write waiting at the same time                   the write goes first
+   gain change during a load                                     the load restarts for the latest gain, nothing is committed
+                                                                 until all eight words of the current gain are read, so a
+                                                                 change A to B to A commits bank A only
+   gain change during a pass, before write-back                  the pass is discarded and the new bank is loaded
+   gain change during a write-back                               the write-back finishes and commits, then the new bank loads
+   reload command during a load                                  the load restarts from the first word of the current gain
+   reload command during a pass, before write-back               the pass is discarded and the bank is loaded again
+   reload command during a write-back                            the load waits for the commit
+   freeze during a pass                                          the pass runs to its end, then STATUS.frozen becomes 1
+   freeze cleared                                                STATUS.frozen falls, and the next due pass may start
+   timer or COMMAND.pass while a pass cannot start               the pass is skipped and not counted
+   lms_enable cleared during a pass                              the pass runs to its end, no further pass falls due
+   CTRL.step written during a pass                               the pass keeps the step latched at its start, and the new
+                                                                 value acts from the next pass
+   a BIN register written during a pass                          an entry that has not yet begun uses the new value, an entry
+                                                                 that has begun keeps the old one
+   a pass starting in the cycle of a tap write to the held bank  the pass starts and is then discarded, stale is set and
+                                                                 PASS_COUNT.discarded counts the pass
+   ============================================================  ============================================================
 
 Resets against transfers and work in progress
 ---------------------------------------------
 
 .. table:: Resets
 
-   =======================================================  =============================================================
-   meeting                                                  outcome
-   =======================================================  =============================================================
-   core reset during an AXI transfer                        as in the crossing table above
-   AXI reset during an AXI transfer                         as in the crossing table above
-   core reset during a bank load                            the load is abandoned, after the reset the bank of the
-                                                            current gain is loaded from the start
-   core reset during a pass, before write-back              the pass is abandoned, nothing is written, counters clear
-   core reset during a write-back                           each word of the bank is either as before the pass or as
-                                                            written back, which words is free
-   core reset while a TAP_CMD waits for the store           SLVERR with no effect, unless the access was performed
-   AXI reset during a load, a pass or a write-back          no effect on them
-   AXI reset while the ADC streams                          no effect, no frame is lost
-   =======================================================  =============================================================
+   ===============================================  ==========================================================
+   meeting                                          outcome
+   ===============================================  ==========================================================
+   core reset during an AXI transfer                as in the crossing table above
+   AXI reset during an AXI transfer                 as in the crossing table above
+   core reset during a bank load                    the load is abandoned, after the reset the bank of the
+                                                    current gain is loaded from the start
+   core reset during a pass, before write-back      the pass is abandoned, nothing is written, counters clear
+   core reset during a write-back                   each word of the bank is either as before the pass or as
+                                                    written back, which words is free
+   core reset while a TAP_CMD waits for the store   SLVERR with no effect, unless the access was performed
+   core reset just after a COMMAND write            OKAY, and the reset clears the load or pass that the write
+                                                    started
+   AXI reset during a load, a pass or a write-back  no effect on them
+   AXI reset while the ADC streams                  no effect, no frame is lost
+   ===============================================  ==========================================================

@@ -443,7 +443,7 @@ wide set from the store. Phase 3, once started, finishes.
 With two cycles per frame in phase 2, each listed entry takes a little over 512 cycles. At full rate
 and with all 16 entries valid, a pass must end within 9,000 cycles of its first captured frame, well
 inside the 16,384-cycle interval. The lms run of the top-level testbench holds it to that bound and
-measures 8,924 cycles from the first captured frame to the fall of STATUS.pass_active.
+measures 8,874 cycles from the first captured frame to the fall of STATUS.pass_active.
 
 Step size
 ~~~~~~~~~
@@ -489,9 +489,11 @@ Resets
 delay of 889 ps to their synchronizers. Each goes through a two-flop synchronizer (``heq_sync``) in
 its own domain and then acts as a synchronous reset, core_reset and axi_reset. No flop has an
 asynchronous reset, because the ASAP7 scan flop has none. Each side sees the other side's synchronized
-reset as an ordinary synchronous signal. The response registers of the crossing use core_reset
-delayed by two more core cycles. Both clocks must run during reset, and SRAM contents are not
-cleared by either reset.
+reset as an ordinary synchronous signal. The AXI side stops accepting as soon as it sees
+core_reset, which can take one ``axi_clk`` cycle, so the crossing's request logic uses core_reset
+delayed by three core cycles and performs every register access the AXI side accepted, and its
+response registers use a further two cycles of delay so that the last response is seen. Both clocks
+must run during reset, and SRAM contents are not cleared by either reset.
 
 .. table:: What each reset clears
 
@@ -525,10 +527,10 @@ released first.
 
 The minimum lengths follow from what each reset must clear.
 
-``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. That covers two cycles of
-synchronizer, two more for the delayed reset of the response registers, and one handshake round
-trip of two ``axi_clk`` cycles (four core cycles), in which the AXI side sees the core in reset,
-answers a pending transfer and drops its request. The pipeline itself needs no extra time, because
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. The last transfer that the AXI
+side can accept is performed on the fifth core edge after the pin falls and answered on the next
+``axi_clk`` edge, at most the sixth, so core_reset must still be seen there: two cycles of
+synchronizer and four more core cycles, with two cycles of margin. The pipeline itself needs no extra time, because
 all of its valid bits clear at once. The wide tap set is cleared through its own write bus and the
 committed set then copies it, which takes two cycles.
 

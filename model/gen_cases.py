@@ -43,9 +43,12 @@ BINS_NONE = []
 BINS_WRITEBACK = [(1, 0, 108), (1, 6, 148), (1, 7, 182)]
 BINS_LMS = [(1, 0, 108), (1, 0, 38), (1, 1, 217), (1, 4, 112), (1, 6, 148)]
 
-# Worst-case pass: all 16 entries valid, every branch listed, bins across the whole range
-BINS_FULL = BINS_LMS + [(1, 2, 90), (1, 3, 74), (1, 5, 200), (1, 7, 182), (1, 7, 212), (1, 2, 166),
-                        (1, 3, 218), (1, 5, 18), (1, 1, 0), (1, 0, 255), (1, 4, 127)]
+# Worst-case pass: all 16 entries valid, every branch listed, bins across the whole range. The error
+# projections of (2, 164), (2, 192) and (7, 46) lie within a few LSBs of a rounding tie of E' (band 3
+# bin 192 exactly on one), so the projection sums are checked down to their low bits.
+BINS_FULL = BINS_LMS + [(1, 2, 90), (1, 3, 173), (1, 5, 200), (1, 7, 182), (1, 7, 212), (1, 2, 164),
+                        (1, 2, 192), (1, 7, 46), (1, 1, 0), (1, 0, 255), (1, 4, 127)]
+TIE_MARGIN = 64
 assert len(BINS_FULL) == 16
 STEP_WRITEBACK = 6
 STEP_LMS = 3
@@ -55,11 +58,13 @@ REPLACED_BRANCH = 6
 
 # Tones of the periodic block: (index j of 2048, amplitude, phase); each sits on a bin.
 # j = 182 is 400 MHz in band 0 with its second harmonic at band 1 bin 108; j = 147 puts one at bin 38.
-BLOCK_TONES = [(182, 600, 0.3), (147, 350, 1.1), (712, 450, 2.0), (950, 450, 0.7), (980, 100, 2.5),
-               (330, 50, 0.2)]
+# j = 429 is band 1 bin 173, loud enough for nonzero basis terms: its square and second harmonic meet
+# at band 3 bin 90 (branch 2), and its cube sits on the tone (branch 3).
+BLOCK_TONES = [(182, 600, 0.3), (147, 350, 1.1), (712, 350, 2.0), (950, 550, 0.7), (980, 100, 2.5),
+               (429, 350, 0.9)]
 
 # Residual checks of the LMS run: (band, bin, required drop over the passes)
-RESIDUAL_CHECKS = [(1, 108, 4.0), (0, 148, 2.0)]
+RESIDUAL_CHECKS = [(1, 108, 4.0), (0, 148, 4.0)]
 
 
 def distort(value, second, third):
@@ -130,6 +135,13 @@ def residual(frames, band, m):
     return abs(np.fft.fft(values)[m]) / len(values)
 
 
+def tie_distance(value, shift):
+    """Signed distance of value from the nearest rounding tie of rnd(value, shift), negative below it."""
+    half = 1 << (shift - 1)
+    distance = (value + half) % (2 * half)
+    return distance if distance < half else distance - 2 * half
+
+
 def write_hex(name, words, digits):
     with open(os.path.join(CASES, name), "w") as handle:
         handle.write(HEADER)
@@ -176,6 +188,18 @@ def main():
         assert residuals[-1][column] * drop < residuals[0][column], (band, m, residuals)
     captures.append(steady_capture(wide, block))
     sets[SET_FULL] = model.lms_pass(wide, captures[-1], BINS_FULL, STEP_LMS, model.TAPS)
+
+    # The pass with 16 bins must move every tap, I and Q, of every branch
+    for br in range(model.BRANCHES):
+        for t in range(model.TAPS):
+            for part in range(2):
+                assert sets[SET_FULL][br][t][part] != wide[br][t][part], ("tap unchanged", br, t, part)
+
+    # and see error projections close to a rounding tie of E' on both sides
+    fields = model.capture_fields(captures[-1])
+    distances = [tie_distance(value, 14) for _, br, m in BINS_FULL
+                 for value in model.project(fields[model.DEST[br]][0], m)]
+    assert any(-TIE_MARGIN <= d < 0 for d in distances) and any(0 <= d <= TIE_MARGIN for d in distances), distances
 
     # Workload taps: the adapted branches from the LMS sequence, the others random
     sets[SET_W] = random_wide(rng, 6000)

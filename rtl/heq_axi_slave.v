@@ -45,7 +45,8 @@ module heq_axi_slave (
 
     // accept
     // Ready is registered to meet the port budget, so a core reset that starts inside the ready cycle
-    // cannot hold the transfer back. The transfer is then answered with SLVERR and has no effect.
+    // cannot hold the transfer back. The core side keeps performing requests for three cycles into
+    // its reset to take such a transfer.
     wire idle = ~(write_ready | read_ready | request | write_response | read_response);
     wire accept_allowed = idle & ~core_reset & ~response;
     wire write_waiting = s_axi_awvalid & s_axi_wvalid;
@@ -64,7 +65,8 @@ module heq_axi_slave (
 
     // request to the core side
     // The response is looked at before the core reset. The core keeps its response registers for
-    // two cycles into its reset, so an access it performed just before the reset still answers OKAY.
+    // five cycles into its reset, so an access it performed just before the reset or in those first
+    // three cycles still answers OKAY.
     wire response_taken = request & (response | core_reset);
 
     always @(posedge clk) begin

@@ -1,8 +1,8 @@
 // Register map on core_clk and the core half of the register crossing. Each request from the AXI
 // side is performed once, in one cycle for a register or through heq_adapt for a tap store or capture
-// buffer access, and answered by a level response that we drop when the request falls. The response
-// registers leave reset two cycles after the rest, so an answer given just before a core reset is
-// still seen on the AXI side, and no request starts until they are out of reset.
+// buffer access, and answered by a level response that we drop when the request falls. Our own reset
+// trails core_reset by three cycles, so that every transfer the AXI side can still accept is
+// performed, and the response registers trail it by two more, so that the last answer is still seen.
 module heq_regs #(
     parameter TAPS = 3
 ) (
@@ -56,8 +56,8 @@ module heq_regs #(
 
     localparam [31:0] IDENTIFIER = 32'h48455110 + TAPS;
 
-    reg         reset_delayed;
-    reg         reset_late;
+    reg  [4:0]  reset_delay;
+    reg         request_seen;
     reg         tap_busy;
     reg         capture_busy;
     reg         abandoned;
@@ -65,11 +65,27 @@ module heq_regs #(
     reg  [31:0] read_value;
     reg         mapped;
 
-    // response reset, two cycles behind
+    // delayed resets
+    // The AXI side stops raising ready when it sees core_reset, but ready is registered, so a handshake
+    // can still complete on core edges 1 to 4 after core_rst_n falls (2 and 4, or 1 and 3, by the phase
+    // of axi_clk). core_reset rises on edge 2, and request_reset three edges later, so each of these
+    // requests starts in its first cycle and is performed one edge after its handshake.
+    //
+    //   handshake on edge          1      2      3      4
+    //   performed on edge          2      3      4      5
+    //   register access            answered as without a reset
+    //   TAP_CMD or CAP_CMD access  SLVERR, no effect
+    //
+    // A register written there is cleared by request_reset right after. A tap store or capture access
+    // goes to heq_adapt, which is already in reset and never reports it done, so the AXI side finds no
+    // response and the core in reset.
     always @(posedge clk) begin
-        reset_delayed <= reset;
-        reset_late <= reset_delayed;
+        reset_delay <= {reset_delay[3:0], reset};
+        request_seen <= request;
     end
+
+    wire request_reset = reset_delay[2];
+    wire response_reset = reset_delay[4];
 
     // address decode
     wire [11:0] offset = {request_address, 2'b00};
@@ -78,10 +94,16 @@ module heq_regs #(
     wire [11:0] bin_entry = bin_list[12 * bin_index +: 12];
 
     // start of an access
-    // Nothing starts while the response registers are still held in reset, or an answer given
-    // there would be lost and the AXI side would wait for ever.
+    // Nothing starts while the response registers are in reset or enter it next cycle, or an answer
+    // given there would be lost and the AXI side would wait for ever. While core_reset is high only a
+    // request in its first cycle may start. The AXI side raised it on its own edge, so the answer
+    // comes before its next look at core_reset. A request that had to wait (behind an abandoned access,
+    // or for the end of a reset) could be performed on an axi_clk edge at which the AXI side already
+    // takes it for SLVERR.
     wire idle = ~(tap_busy | capture_busy);
-    wire start = request & ~response & idle & ~reset & ~reset_delayed & ~reset_late & ~axi_reset;
+    wire fresh = request & ~request_seen;
+    wire out_of_reset = ~(request_reset | reset_delay[3] | response_reset);
+    wire start = request & ~response & idle & out_of_reset & ~axi_reset & (fresh | ~reset);
     wire start_write = start & request_write;
     wire tap_command = start_write & (offset == 12'h024);
     wire tap_access = tap_command & (request_data[0] | request_data[1]);
@@ -92,14 +114,15 @@ module heq_regs #(
     wire [15:0] bin_write = (start_write & bin_selected) ? (16'd1 << bin_index) : 16'd0;
 
     // completion through heq_adapt
-    // A store write must report tap_done in the cycle whose edge writes the SRAM, and never in reset.
-    // A later done would be lost to a core reset that follows the write, which then answers SLVERR.
+    // A store write must report tap_done in the cycle whose edge writes the SRAM, and never in the
+    // reset of heq_adapt (core_reset). A later done would be lost to a core reset that follows the
+    // write, which then answers SLVERR.
     wire tap_finish = tap_busy & tap_done & ~reset;
     wire capture_finish = capture_busy & capture_done & ~reset;
     wire abandon = abandoned | ~request | axi_reset;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (request_reset) begin
             tap_busy <= 1'b0;
             capture_busy <= 1'b0;
         end else begin
@@ -120,7 +143,7 @@ module heq_regs #(
     // An AXI reset during a store or capture access drops the request. The access still finishes
     // in heq_adapt, but its answer is withheld so that it cannot be taken for the next request.
     always @(posedge clk) begin
-        if (reset | start) begin
+        if (request_reset | start) begin
             abandoned <= 1'b0;
         end else if (~idle & (~request | axi_reset)) begin
             abandoned <= 1'b1;
@@ -129,7 +152,7 @@ module heq_regs #(
 
     // requests to heq_adapt
     always @(posedge clk) begin
-        if (reset) begin
+        if (request_reset) begin
             tap_request <= 1'b0;
             tap_write <= 1'b0;
             capture_request <= 1'b0;
@@ -174,7 +197,7 @@ module heq_regs #(
 
     // response
     always @(posedge clk) begin
-        if (reset_late) begin
+        if (response_reset) begin
             response <= 1'b0;
         end else if (response & ~request) begin
             response <= 1'b0;
@@ -202,7 +225,7 @@ module heq_regs #(
 
     // control registers
     always @(posedge clk) begin
-        if (reset) begin
+        if (request_reset) begin
             lms_enable <= 1'b0;
             freeze <= 1'b0;
             lms_step <= 4'd0;
@@ -227,7 +250,7 @@ module heq_regs #(
 
     // commands
     always @(posedge clk) begin
-        if (reset) begin
+        if (request_reset) begin
             reload_command <= 1'b0;
             pass_command <= 1'b0;
         end else begin
@@ -248,7 +271,7 @@ module heq_regs #(
 
             heq_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (tap_data_write[word] | tap_data_load | reset),
+                .enable    (tap_data_write[word] | tap_data_load | request_reset),
                 .scan_en   (scan_en),
                 .gated_clk (clk_tap_data[word])
             );
@@ -256,7 +279,7 @@ module heq_regs #(
             reg [31:0] value;
 
             always @(posedge clk_tap_data[word]) begin
-                if (reset) begin
+                if (request_reset) begin
                     value <= 32'd0;
                 end else if (tap_data_load) begin
                     value <= tap_read_data[32 * word +: 32];
@@ -274,13 +297,13 @@ module heq_regs #(
 
     heq_clock_gate u_gate_capture_data (
         .clk       (clk),
-        .enable    (capture_finish | reset),
+        .enable    (capture_finish | request_reset),
         .scan_en   (scan_en),
         .gated_clk (clk_capture_data)
     );
 
     always @(posedge clk_capture_data) begin
-        if (reset) begin
+        if (request_reset) begin
             capture_data <= 64'd0;
         end else begin
             capture_data <= capture_read_data;
@@ -295,7 +318,7 @@ module heq_regs #(
         for (bin = 0; bin < 16; bin = bin + 1) begin : bin_entries
             heq_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (bin_write[bin] | reset),
+                .enable    (bin_write[bin] | request_reset),
                 .scan_en   (scan_en),
                 .gated_clk (clk_bin[bin])
             );
@@ -303,7 +326,7 @@ module heq_regs #(
             reg [11:0] entry;
 
             always @(posedge clk_bin[bin]) begin
-                if (reset) begin
+                if (request_reset) begin
                     entry <= 12'd0;
                 end else begin
                     entry <= {request_data[31], request_data[10:0]};

@@ -79,8 +79,19 @@ module heq_tb;
     localparam int SETTLE_CYCLES = 40;
     localparam int AXI_TIMEOUT   = 600;
     localparam int PASS_LIMIT    = 9000;
+    localparam int PASS_WINDOW   = 800;
     localparam int CORE_RESET_MIN = 8;
     localparam int AXI_RESET_MIN  = 8;
+
+    // Tap write against a timed pass. A TAP_CMD transfer started DUE_LEAD cycles ahead of count 16,384
+    // from the enabling write's response reaches the store in the due cycle, with steps of DUE_SWEEP
+    // axi_clk cycles either side.
+    localparam int DUE_LEAD      = 11;
+    localparam int DUE_SWEEP     = 3;
+
+    // Last core edge after core_rst_n falls on which an AXI handshake may complete: two edges of
+    // synchronizer and two for the registered ready. The core performs what is accepted up to there.
+    localparam int LAST_ACCEPT_EDGE = 4;
 
     // Ports
     logic         core_clk = 1'b0;
@@ -208,6 +219,7 @@ module heq_tb;
     bit           write_pending = 1'b0;
     longint       request_cycle = 0;
     longint       response_cycle = 0;
+    longint       accept_cycle = 0;
     bit           read_pending = 1'b0;
     logic [3:0]   write_strobe = 4'hF;
     int           bready_delay = 0;
@@ -430,6 +442,19 @@ module heq_tb;
         end
     end
 
+    // Handshakes against the core reset. One may complete up to LAST_ACCEPT_EDGE core edges after
+    // core_rst_n falls, and none after that until as many edges after it rises. The check looks just
+    // before each axi_clk edge, once the master has driven its valid signals for that edge.
+    always @(negedge core_clk) begin
+        #0.2;
+        if (monitor_on && axi_clk == 1'b0 &&
+            ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) &&
+            cycle + 1 > core_reset_cycle + LAST_ACCEPT_EDGE &&
+            (!core_rst_n || cycle + 1 <= core_release_cycle + LAST_ACCEPT_EDGE))
+            fail($sformatf("AXI handshake on core edge %0d after core_rst_n fell, with the request logic in reset",
+                           cycle + 1 - core_reset_cycle));
+    end
+
     // AXI transfers. A transfer ends ABORTED when axi_rst_n is low, as the master is reset with the slave.
 
     task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output int response,
@@ -475,6 +500,7 @@ module heq_tb;
             if (address_fire) begin
                 s_axi_awvalid = 1'b0;
                 address_sent = 1'b1;
+                accept_cycle = cycle - 1;
             end
             if (data_fire) begin
                 s_axi_wvalid = 1'b0;
@@ -560,6 +586,7 @@ module heq_tb;
             axi_step();
             if (address_fire) begin
                 s_axi_arvalid = 1'b0;
+                accept_cycle = cycle - 1;
                 break;
             end
             if (!axi_rst_n) begin
@@ -1074,13 +1101,67 @@ module heq_tb;
         end
     endtask
 
+    // A tap write into the held bank that lands near the cycle a timed pass falls due, `offset` cycles
+    // from it. The pass is either skipped, because the write came first, or it starts and is discarded
+    // by the write. It never runs to its write-back, the word written stays in the store, stale is set,
+    // and no pass starts until a reload. Returns 1 for a discarded pass, 0 for a skipped one.
+    task automatic tap_write_at_due(input int offset, input logic [127:0] word, output int outcome);
+        logic [31:0] status;
+        longint enabled;
+        int completed;
+        int discarded;
+        int now_completed;
+        int now_discarded;
+
+        outcome = -1;
+        for (int i = 0; i < 4; i++)
+            write_ok(ADDR_TAP_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+        write_ok(ADDR_TAP_ADDR, {24'h0, word_address(GAIN_A, config_words[6])});
+        read_pass_count(completed, discarded);
+        write_ok(ADDR_CTRL, CTRL_LMS_ENABLE);
+        enabled = cycle;
+        ticks(enabled + 16384 - DUE_LEAD + offset - cycle);
+        write_ok(ADDR_TAP_CMD, TAP_CMD_WRITE);
+        ticks(PASS_WINDOW);
+
+        read_pass_count(now_completed, now_discarded);
+        if (now_completed == completed && now_discarded == discarded)
+            outcome = 0;
+        else if (now_completed == completed && now_discarded == discarded + 1)
+            outcome = 1;
+        else
+            fail($sformatf("tap write %0d cycles from a due pass: PASS_COUNT %0d/%0d after %0d/%0d", offset,
+                           now_completed, now_discarded, completed, discarded));
+        read_status(status);
+        if ((status & (STATUS_STALE | STATUS_PASS_ACTIVE)) != STATUS_STALE)
+            fail($sformatf("tap write %0d cycles from a due pass: STATUS %08h", offset, status));
+        write_ok(ADDR_CTRL, 0);
+        check_bank_word(GAIN_A, config_words[6], word, $sformatf("word written %0d cycles from a due pass",
+                                                                  offset));
+
+        // No pass while stale, then a reload makes the word current
+        write_ok(ADDR_COMMAND, COMMAND_PASS);
+        ticks(40);
+        read_status(status);
+        if (status[2])
+            fail("a pass started while the held bank was stale");
+        expect_pass_count(now_completed, now_discarded, "pass command while stale");
+        write_ok(ADDR_COMMAND, COMMAND_RELOAD);
+        wait_bank(GAIN_A);
+        wait_status(STATUS_STALE, 0, 100, "stale after a reload");
+    endtask
+
     task automatic test_periodic();
         longint enabled;
         longint seen [0:3];
         int completed;
         int discarded;
+        int outcome;
+        int first_discarded;
+        int set;
+        string outcomes;
 
-        watchdog_cycles = 100000;
+        watchdog_cycles = 280000;
         start_up(GAIN_A);
         use_bank(GAIN_A, SET_A);
         stream_start(SOURCE_BLOCK, -1, 0);
@@ -1123,6 +1204,32 @@ module heq_tb;
         stream_stop();
         drain(2000);
         check_bank(GAIN_A, SET_A, "bank after passes with no bins");
+
+        // Tap write into the held bank in each axi_clk cycle around a due pass, each time from a fresh
+        // enable. A register write is performed on one core_clk phase, and the due cycle lies an odd
+        // count after the enabling write, so the steps are two core cycles and one of them lands in
+        // the due cycle itself. The words written alternate, so every point changes the store.
+        stream_start(SOURCE_BLOCK, -1, 0);
+        outcomes = "";
+        first_discarded = 2 * DUE_SWEEP + 1;
+        for (int offset = -2 * DUE_SWEEP; offset <= 2 * DUE_SWEEP; offset += 2) begin
+            set = outcomes.len() % 2 == 0 ? SET_A_WORD : SET_A;
+            expect_change(set);
+            tap_write_at_due(offset, set_word(set, config_words[6]), outcome);
+            settle_sets();
+            outcomes = {outcomes, outcome == 1 ? "D" : outcome == 0 ? "S" : "?"};
+            if (outcome == 1 && first_discarded > 2 * DUE_SWEEP)
+                first_discarded = offset;
+            if (outcome == 0 && first_discarded <= 2 * DUE_SWEEP)
+                fail($sformatf("pass skipped by a tap write at %0d after one at %0d was discarded", offset,
+                               first_discarded));
+        end
+        note($sformatf("tap write from %0d to %0d cycles around a due pass: %s (S skipped, D discarded)",
+                       -2 * DUE_SWEEP, 2 * DUE_SWEEP, outcomes));
+        if (outcomes.substr(0, 0) != "S" || outcomes.substr(2 * DUE_SWEEP, 2 * DUE_SWEEP) != "D")
+            fail("the tap writes did not straddle the due pass");
+        stream_stop();
+        drain(2000);
     endtask
 
     // ------------------------------------------------------------------------------------------
@@ -1440,36 +1547,43 @@ module heq_tb;
         longint requested;
         longint reset_at;
         longint answered;
+        longint accepted;
 
         address = word_address(GAIN_SCRATCH, 3);
         tap_store_read(address, previous);
         outcomes = "";
-        for (int j = 0; j < cycles; j++) begin
+        for (int j = -1; j < cycles; j++) begin
             for (int i = 0; i < 4; i++)
                 value[32 * i +: 32] = $urandom | 32'h0001_0001;
             for (int i = 0; i < 4; i++)
                 write_ok(ADDR_TAP_DATA0 + 12'(4 * i), value[32 * i +: 32]);
             write_ok(ADDR_TAP_ADDR, {24'h0, address});
-            // Either response is allowed, but OKAY only with the word stored and SLVERR only without
+            // Either response is allowed, but OKAY only with the word stored and SLVERR only without.
+            // AWVALID rises one axi_clk cycle after the fork, so that core_rst_n can fall one cycle
+            // before it (j = -1) and the handshake lands on the last edge that can take it.
             axi_step();
             fork
-                axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response, 1'b1);
+                begin
+                    ticks(2);
+                    axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response, 1'b1);
+                end
                 begin
                     // Variants 1 and 2 start a bank load in the cycle of the request or the next, so that
                     // the write waits for the loader and is performed on the other core_clk phase.
                     if (variant > 0) begin
-                        ticks(variant - 1);
+                        ticks(variant + 1);
                         select_gain(agc_gain == GAIN_A ? GAIN_B : GAIN_A);
                     end
                 end
                 begin
-                    ticks(j);
+                    ticks(j + 2);
                     pulse_core_reset(CORE_RESET_MIN);
                 end
             join
             requested = request_cycle;
             reset_at = core_reset_cycle;
             answered = response_cycle;
+            accepted = accept_cycle;
             wait_bank(agc_gain);
             tap_store_read(address, stored);
             if (response == OKAY && stored !== value)
@@ -1480,41 +1594,54 @@ module heq_tb;
                                j, variant, stored, previous, requested, reset_at, answered));
             else if (response != OKAY && response != SLVERR)
                 fail($sformatf("reset %0d cycles into a tap write: outcome %0d", j, response));
-            outcomes = {outcomes, response == OKAY ? "O" : "S"};
+            outcomes = {outcomes, $sformatf(" %0d%s", accepted - reset_at, response == OKAY ? "O" : "S")};
             previous = stored;
         end
-        note($sformatf("core reset in each cycle of a tap write, variant %0d: %s (O okay, S slverr)", variant,
-                       outcomes));
+        note($sformatf("core reset in each cycle of a tap write, variant %0d, by AWREADY edge from the fall:%s %s",
+                       variant, outcomes, "(O okay, S slverr)"));
     endtask
 
     task automatic core_reset_in_read(input int cycles);
         logic [31:0] pattern;
+        logic [31:0] expected;
         logic [31:0] data;
         int response;
         string outcomes;
 
+        // ARVALID rises two axi_clk cycles after the fork, so that core_rst_n can also fall up to three
+        // cycles before it. A read that the AXI side still takes then lands on the last edges that may
+        // accept it, and one that it holds back is accepted after the reset and reads the reset value.
         outcomes = "";
-        for (int j = 0; j < cycles; j++) begin
+        for (int j = -3; j < cycles; j++) begin
             pattern = {21'h0, 3'($urandom), 8'($urandom | 1)};
             write_ok(ADDR_BIN0, pattern);
             axi_step();
             fork
-                axi_read(ADDR_BIN0, data, response, 1'b1);
                 begin
-                    ticks(j);
+                    ticks(4);
+                    axi_read(ADDR_BIN0, data, response, 1'b1);
+                end
+                begin
+                    ticks(j + 4);
                     pulse_core_reset(CORE_RESET_MIN);
                 end
             join
-            // The read data that comes with SLVERR is not defined here, so only OKAY data is compared
-            if (response == OKAY && data !== pattern)
-                fail($sformatf("reset %0d cycles into a read: OKAY with %08h, register held %08h", j, data, pattern));
+            // The read data that comes with SLVERR is not defined here, so only OKAY data is compared.
+            // A read accepted by LAST_ACCEPT_EDGE, or after the reset, is performed, so it must answer OKAY.
+            expected = accept_cycle > core_release_cycle ? 32'd0 : pattern;
+            if (response == OKAY && data !== expected)
+                fail($sformatf("reset %0d cycles into a read: OKAY with %08h, expected %08h", j, data, expected));
             else if (response != OKAY && response != SLVERR)
                 fail($sformatf("reset %0d cycles into a read: outcome %0d", j, response));
-            outcomes = {outcomes, response == OKAY ? "O" : "S"};
+            else if (response != OKAY &&
+                     (accept_cycle <= core_reset_cycle + LAST_ACCEPT_EDGE || accept_cycle > core_release_cycle))
+                fail($sformatf("reset %0d cycles into a read: accepted on core edge %0d after the fall, answered %0d",
+                               j, accept_cycle - core_reset_cycle, response));
+            outcomes = {outcomes, $sformatf(" %0d%s", accept_cycle - core_reset_cycle, response == OKAY ? "O" : "S")};
             wait_bank(agc_gain);
             expect_read(ADDR_BIN0, 0, "BIN0 after a core reset");
         end
-        note($sformatf("core reset in each cycle of a read: %s", outcomes));
+        note($sformatf("core reset in each cycle of a read, by ARREADY edge from the fall:%s", outcomes));
     endtask
 
     task automatic test_reset_core();
