@@ -5,7 +5,8 @@ Trial synthesis and placement (TAPS)
 The first full synthesis of the RTL at the planned TAPS = 3 gave far more cells than the plan's
 estimate of 45,500. We therefore ran the flow through placement at TAPS = 3 and TAPS = 2 (runs 1
 and 2) with the same scripts, and chose TAPS from the placed count, which must come nearest
-50,000. Run 3 is the flow as committed, on the RTL of TAPS = 2 with the later crossing fixes.
+50,000. Run 3 is the flow as committed at 933982d (TAPS = 2 with the later crossing fixes), run by
+``make test`` from a clean clone as CI runs it; it took 24 minutes with the function checks.
 
 .. table::
 
