@@ -25,7 +25,7 @@ ZIPPED := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(foreac
 	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz))))
 LIBS := $(patsubst %.gz,$(LIB_CACHE)/%,$(notdir $(ZIPPED)))
 
-.PHONY: all synth floorplan pdn scan slices place image picture check ci test clean FORCE
+.PHONY: all synth floorplan pdn scan slices place image picture check ci test signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place image
@@ -111,6 +111,21 @@ test:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
 
 include flow/backend.mk
+include checks/checks.mk
+
+# Full sign-off from a clean checkout: every stage to GDS and the views, the signoff
+# command, then our own checks on the final database. Every check runs even when one
+# before it fails, and the target fails if any did.
+signoff: $(BUILD)/final.gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_vt.log checks/vt_share.tcl || status=1; \
+	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_slices_final.log flow/check_slices.tcl || status=1; \
+	$(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
