@@ -61,6 +61,13 @@ flow/backend.mk. Each stage keeps its database under build/heq/ and reruns only 
 of its inputs changes. `CPUS=` and `THREADS=` set the cores (default 0-7 and 8 threads).
 `make picture` renews runs/place.png from the placed layout.
 
+`make signoff` builds every stage to GDS and the hand-off views, runs `signoff run signoff/heq.toml`
+and then our own checks, which the command does not make: insertion delay, skew and clock slew
+(checks/clock_tree.tcl), a scan shift through every chain (checks/scan_shift.sh), a four-state
+start-up simulation in Icarus (checks/xprop.sh), the SLVT share (checks/vt_share.tcl), the
+bit-slice placement (flow/check_slices.tcl) and the floorplan targets (flow/check_floorplan.tcl).
+It has not yet been run to the end on this design.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off),
