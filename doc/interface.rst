@@ -332,8 +332,9 @@ Commands, gain and registers
                                                                  value acts from the next pass
    a BIN register written during a pass                          an entry that has not yet begun uses the new value, an entry
                                                                  that has begun keeps the old one
-   a pass starting in the cycle of a tap write to the held bank  the pass starts and is then discarded, stale is set and
-                                                                 PASS_COUNT.discarded counts the pass
+   a tap write into the held bank performed in the cycle in      the pass does not start and is not counted, stale is set; a
+   which a pass falls due                                        write performed after the pass has started discards it and
+                                                                 PASS_COUNT.discarded counts it
    ============================================================  ============================================================
 
 Resets against transfers and work in progress
