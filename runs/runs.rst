@@ -14,6 +14,8 @@ The record of each run is the file named in the last column.
    1     2026-12-24  3       placement  -29.3    -35.9    -9.1       n/a       n/a  10,172    68,815  trial-placement.rst
    2     2026-12-24  2       placement  +8.3     0        -9.1       n/a       n/a  9,150     61,929  trial-placement.rst
    3     2026-12-24  2       placement  +4.6     0        -9.1       n/a       n/a  9,140     61,713  trial-placement.rst
+   4     2026-12-24  3       glob. rt.  -10.2    -66.6    -53.0      0         n/a  n/a       79,718  cts-first-try.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
-Overflow and DRC counts start at global and detailed routing, which these runs did not reach.
+Overflow counts start at global routing and DRC counts at detailed routing, which no run has
+finished yet. Run 4 counts the cells after the clock tree.
