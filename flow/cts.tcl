@@ -27,6 +27,14 @@ foreach inst [find_macros] {
     }
 }
 
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc box_centre_microns {box} {
+    return [lmap value [box_centre $box] { microns $value }]
+}
+
 # Clock gates
 # The wrapper instantiates the smallest gate, which is too weak to drive the root of its
 # branch, so every gate is sized up before the trees are built.
@@ -34,6 +42,21 @@ set clock_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach cell [get_cells -filter "is_clock_gate==1" *] {
     [sta::sta_to_db_inst $cell] swapMaster $clock_gate
 }
+
+# The placer puts each gate beside its enable logic, up to 70 um from its registers, and
+# the branch then starts with a long trunk. Each gate is moved to the centre of its
+# registers, and the enable path is repaired after the tree.
+foreach cell [get_cells -filter "is_clock_gate==1" *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend sinks [box_centre [$iterm getBBox]] }
+    }
+    if {![llength $sinks]} continue
+    $inst setLocation [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+}
+detailed_placement
 
 # Clock trees
 # Both trees start at the north-centre pins and use one buffer, the SLVT BUFx12. With
@@ -73,14 +96,10 @@ proc register_tree_leaves {net_name} {
     return $leaves
 }
 
-proc box_centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # SRAMs on the register tree
-# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer, fed from
-# the same net, so that it is clocked with the registers. The new buffer drives the wire
-# to the SRAM, which keeps that wire off the net shared with the leaves.
+# Each SRAM clock pin gets a buffer of its own at the pin, fed from the net of the nearest
+# leaf buffer, so that it is clocked with the registers. The pin has 25 fF, which a
+# buffer beside the leaf drove over up to 40 um at 67 ps of slew at TT.
 set leaves {}
 foreach entry $sram_clocks {
     set root [lindex $entry 1]
@@ -95,15 +114,15 @@ foreach entry $sram_clocks {
         lassign [box_centre [[lindex $leaf 0] getBBox]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best [concat $leaf $x $y]
+            set best $leaf
             set best_distance $distance
         }
     }
     if {![llength $best]} { error "no register tree below $root for [[$iterm getInst] getName]" }
-    lassign $best leaf feed x y
-    $iterm connect $feed
+    lassign $best leaf feed
+    connect_pin [get_nets [$feed getName]] $pin
     insert_buffer -net [$feed getName] -load_pins $pin \
-        -buffer_cell $clock_buffer -location [list [microns $x] [microns $y]] \
+        -buffer_cell $clock_buffer -location [list [microns $pin_x] [microns $pin_y]] \
         -buffer_name clkbuf_sram -net_name clknet_sram
     puts [format "clock tree: %s hung below %s, %.1f um from its leaf buffer" \
         [[$iterm getInst] getName] [$leaf getName] [microns $best_distance]]
@@ -120,6 +139,94 @@ foreach clock {core_clk axi_clk} {
         -location [list [microns $x] [expr {$core_top - $row_height}]] \
         -buffer_name clkbuf_pin_$clock -net_name ${clock}_pin
 }
+
+# Long clock wires
+# The builder shares the sinks of a region evenly between its branch points, so a leaf
+# branch point can drive loads up to 130 um away, which brings the slew far over the
+# limit. Loads further than 50 um from their driver get a buffer at their centre and
+# repeaters back to the driver, so that no clock wire is longer.
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets [lmap clock {core_clk axi_clk} { get_nets [[[$block findBTerm $clock] getNet] getName] }]
+    set found {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            lappend found $net
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                if {![get_property $cell is_buffer] && ![get_property $cell is_clock_gate]} continue
+                set output [get_pins -of_objects $cell -filter "direction==output"]
+                lappend next [get_nets -of_objects $output]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc pin_location {pin} {
+    return [box_centre_microns [[sta::sta_to_db_pin $pin] getBBox]]
+}
+
+proc buffer_inputs_after {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+}
+
+proc shorten_clock_net {net} {
+    global clock_buffer max_clock_wire
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} { return 0 }
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        lassign [pin_location $pin] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $max_clock_wire} { lappend far [list $pin $x $y $distance] }
+    }
+    set added 0
+    set far [lsort -real -decreasing -index 3 $far]
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load pin x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $max_clock_wire} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far $rest
+        set pins [lmap load $group { lindex $load 0 }]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+        if {[llength $pins] > 1} {
+            insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell $clock_buffer \
+                -location [list $x $y] -buffer_name clkbuf_wire -net_name clknet_wire
+            incr added
+            set pins [buffer_inputs_after [lindex $pins 0]]
+        }
+        while {abs($x - $driver_x) + abs($y - $driver_y) > $max_clock_wire} {
+            set step_x [expr {min(abs($driver_x - $x), $max_clock_wire)}]
+            set step_y [expr {min(abs($driver_y - $y), $max_clock_wire - $step_x)}]
+            set x [expr {$x + ($driver_x > $x ? $step_x : -$step_x)}]
+            set y [expr {$y + ($driver_y > $y ? $step_y : -$step_y)}]
+            insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell $clock_buffer \
+                -location [list $x $y] -buffer_name clkbuf_wire -net_name clknet_wire
+            incr added
+            set pins [buffer_inputs_after [lindex $pins 0]]
+        }
+    }
+    return $added
+}
+
+set max_clock_wire 50.0
+set added 0
+foreach net [clock_tree_nets] { incr added [shorten_clock_net $net] }
+puts "clock tree: $added buffers on long wires"
 global_connect
 detailed_placement
 
@@ -136,9 +243,12 @@ estimate_parasitics -placement
 # mean arrival of its registers is near that of the latest branch (the first round stays
 # short of it). A branch below a clock gate gets its chain ahead of the gate, less what
 # the gates above it got. Ungated registers get theirs between their leaf buffer and
-# themselves, so that no other branch is delayed with them. Both clocks are balanced
+# themselves, placed at their centre, so that no other branch is delayed with them and
+# the last buffer of the chain drives no long wire. Both clocks are balanced
 # together, because the AXI crossing is timed as synchronous.
-proc sink_arrival {pin} {
+
+# Clock arrival at SS at a pin of the tree, midway between early and late
+proc clock_arrival {pin} {
     set times {}
     foreach side {min max} {
         set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
@@ -186,7 +296,7 @@ proc gates_above {pin} {
 proc branches {} {
     set found {}
     foreach pin [sta::all_registers -clock_pins] {
-        set time [sink_arrival $pin]
+        set time [clock_arrival $pin]
         set driver [driver_cell $pin]
         if {$time eq "" || ![llength $driver]} continue
         set gates [gates_above $pin]
@@ -247,7 +357,9 @@ foreach round {1 2} {
     dict for {root count} $counts {
         if {[get_property $root is_clock_gate] || $count < 1} continue
         set pins [lmap sink [dict get $found $root] { lindex $sink 0 }]
-        set location [lmap value [[sta::sta_to_db_inst $root] getLocation] { microns $value }]
+        set points [lmap pin $pins { pin_location $pin }]
+        set location [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
         delay_chain $pins $count $location
         incr added $count
     }
@@ -267,7 +379,13 @@ set balance_time [expr {[clock seconds] - $stage_start - $tree_time}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+
+# The platform bars the HB delay cells with its other weak cells. Hold repair may use
+# them, since one gives the delay of several buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+set_dont_use $delay_cells
 set repair_time [expr {[clock seconds] - $stage_start - $tree_time - $balance_time}]
 
 # Legalisation
@@ -293,20 +411,7 @@ check_placement
 # Clock nets
 # The nets that insert_buffer made are marked as clock nets too, so that the router
 # keeps the whole trees on the clock layers.
-set nets [lmap clock {core_clk axi_clk} { get_nets [[[$block findBTerm $clock] getNet] getName] }]
-while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-        [sta::sta_to_db_net $net] setSigType CLOCK
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-            set cell [get_cells -of_objects $pin]
-            if {![get_property $cell is_buffer] && ![get_property $cell is_clock_gate]} continue
-            set output [get_pins -of_objects $cell -filter "direction==output"]
-            lappend next [get_nets -of_objects $output]
-        }
-    }
-    set nets $next
-}
+foreach net [clock_tree_nets] { [sta::sta_to_db_net $net] setSigType CLOCK }
 
 # Reports
 estimate_parasitics -placement

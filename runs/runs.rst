@@ -15,6 +15,7 @@ The record of each run is the file named in the last column.
    2     2026-12-24  2       placement  +8.3     0        -9.1       n/a       n/a  9,150     61,929  trial-placement.rst
    3     2026-12-24  2       placement  +4.6     0        -9.1       n/a       n/a  9,140     61,713  trial-placement.rst
    4     2026-12-24  3       glob. rt.  -10.2    -66.6    -53.0      0         n/a  n/a       79,718  cts-first-try.rst
+   5     2026-12-24  2       glob. rt.  +4.2     0        +9.2       0         n/a  n/a       n/a     cts-second-try.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing, which no run has

@@ -15,8 +15,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement are in place; the
-clock tree, routing, GDS and the whole sign-off run have not yet been completed on this design.
+**Status: not signed off.** The RTL, the testbench and the flow through placement are in place. The
+clock tree still misses its insertion and skew targets, and routing, GDS and the whole sign-off run
+have not yet been completed on this design.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ figures are before the clock tree, with ideal clocks and estimated wires.
 | SLVT share | at most 28% of cells | 8.1% | placement, runs/ run 3 |
 | bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) at placement; after the tree not measured | placement, runs/ run 3 |
 | scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15 core_clk chains | placement, runs/ run 3 |
-| insertion, skew | at most 350 ps, within 80 ps | not measured yet | |
+| insertion, skew | at most 350 ps, within 80 ps | 390.9 ps max and 92.5 ps skew at SS after the tree (placement estimate); clock slew within 60 ps at TT | clock tree, runs/ run 5 |
 | static IR drop | within 2% on VDD and VSS | not measured yet | |
 | setup and hold in both modes, DRC, LVS | sign-off | not run yet | |
 | function sign-off | bench, coverage, mutants | pass; coverage 98.5% of lines, 98.2% of branches; mutants 30 of 30 and 20 of 20 caught | `make test` |
