@@ -14,11 +14,11 @@ finish: $(BUILD)/final.gds
 views: $(VIEWS)
 
 # Content stamps
-$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)
-$(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)
-$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)
 $(BUILD)/final.sha: $(BUILD)/eco.odb flow/finish.tcl flow/common.tcl FORCE
 	$(stamp)

@@ -1,6 +1,7 @@
 # Clock trees, post-tree repair and legalisation
 
 source flow/common.tcl
+source flow/scan_ports.tcl
 open_stage place
 read_mode_sdc func
 set report_dir $build_dir/reports
@@ -35,27 +36,165 @@ proc box_centre_microns {box} {
     return [lmap value [box_centre $box] { microns $value }]
 }
 
+# Tie cells
+# Synthesis gives one tie cell of each kind to the whole design, and the TIELO drove 52
+# loads across the die at up to 1.39 ns of slew. Each load gets a tie cell of its own
+# beside it.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
+# Port buffers
+# Each data port meets one buffer beside its pin, and the logic meets only the buffer.
+# The clock ports get theirs once the trees are built.
+proc port_has_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} { return 0 }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return 0 }
+    set iterm [lindex $iterms 0]
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    return [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+}
+
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {core_clk axi_clk} || [port_has_buffer $bterm]} continue
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+    set inner [odb::dbNet_create $block "port_net_$name"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        # The port drives the buffer, and the buffer every load.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        # The logic drives the buffer, and the buffer the port. The port keeps its net,
+        # whose name the netlist gives to the port.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    lassign [box_centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [dbu 1.0])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [dbu $row_height])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {core_clk axi_clk}} continue
+    if {![port_has_buffer $bterm]} { error "port [$bterm getName] has no buffer of its own" }
+}
+puts "ports: $port_buffers buffers added"
+global_connect
+detailed_placement
+
 # Clock gates
-# The wrapper instantiates the smallest gate, which is too weak to drive the root of its
-# branch, so every gate is sized up before the trees are built.
-set clock_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# The wrapper instantiates the smallest LVT gate, which is too weak and too slow to drive
+# its branch, so every gate becomes the SLVT ICGx4 before the trees are built.
+set clock_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach cell [get_cells -filter "is_clock_gate==1" *] {
     [sta::sta_to_db_inst $cell] swapMaster $clock_gate
 }
 
-# The placer puts each gate beside its enable logic, up to 70 um from its registers, and
-# the branch then starts with a long trunk. Each gate is moved to the centre of its
-# registers, and the enable path is repaired after the tree.
-foreach cell [get_cells -filter "is_clock_gate==1" *] {
-    set inst [sta::sta_to_db_inst $cell]
+# Clock gate clones
+# A gate's registers can spread over 80 um, on both sides of the tap store, and its
+# branch then needs a tree and repeaters of its own below the gate: those branches were
+# the latest, at up to 415 ps. Each gate is therefore cloned, one copy for each group of
+# at most 20 of its sinks within 30 um (half perimeter), found by splitting the sinks
+# at the median of their wider side. The copies share the gate's clock, enable and
+# scan enable, so each register sees the same gated clock. Each copy stands at the
+# centre of its group, so the gates become leaves of the main tree. Gates behind other
+# gates are cloned first, so that their copies count as sinks of the gate above.
+set max_gate_sinks 16
+set max_gate_span [dbu 25.0]
+
+proc split_sinks {sinks max_sinks max_span} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+        [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne [$::clock_gate getName]} break
+        incr depth
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return $depth
+}
+
+set gates [lmap cell [get_cells -filter "is_clock_gate==1" *] { sta::sta_to_db_inst $cell }]
+set gates [lsort -integer -decreasing -command {apply {{a b} {
+    expr {[gate_depth $a] - [gate_depth $b]}
+}}} $gates]
+set gate_copies 0
+foreach inst $gates {
+    set gated_net [[$inst findITerm GCLK] getNet]
     set sinks {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm getInst] ne $inst} { lappend sinks [box_centre [$iterm getBBox]] }
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [box_centre [$iterm getBBox]] x y
+        lappend sinks [list $iterm $x $y]
     }
     if {![llength $sinks]} continue
-    $inst setLocation [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}] \
-        [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+    set index 0
+    foreach group [split_sinks $sinks $max_gate_sinks $max_gate_span] {
+        if {$index == 0} {
+            set copy $inst
+        } else {
+            set name "[$inst getName]_copy$index"
+            set copy [odb::dbInst_create $block $clock_gate $name]
+            foreach term {CLK ENA SE} {
+                [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
 }
+puts "clock gates: [llength $gates] gates, $gate_copies copies added"
+global_connect
 detailed_placement
 
 # Clock trees
@@ -64,18 +203,21 @@ detailed_placement
 # the builder cannot find a layout for the one that it picks.
 set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis \
+    -clk_nets {core_clk axi_clk} \
     -root_buf $clock_buffer \
     -buf_list $clock_buffer \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 25 \
+    -macro_clustering_size 16 \
+    -macro_clustering_max_diameter 25 \
     -repair_clock_nets \
     -dont_use_dummy_load
 set tree_time [expr {[clock seconds] - $stage_start}]
 
-# Leaf buffers of the free-running register tree below a net: buffers whose output
-# reaches a register directly. Clock gates and their branches are not followed.
-proc register_tree_leaves {net_name} {
+# Leaf buffers below a net: buffers whose output reaches a register or a clock gate
+# directly. Clock gates and their branches are not followed.
+proc tree_leaves {net_name} {
     set leaves {}
     set nets [list [get_nets $net_name]]
     while {[llength $nets]} {
@@ -86,9 +228,12 @@ proc register_tree_leaves {net_name} {
                 if {![get_property $cell is_buffer]} continue
                 set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
                 lappend next $output_net
-                if {[llength [get_pins -quiet -of_objects $output_net -filter "is_register_clock==1"]]} {
-                    lappend leaves [list [sta::sta_to_db_inst $cell] [sta::sta_to_db_net $net]]
+                set loads [get_pins -quiet -of_objects $output_net -filter "direction==input"]
+                set leaf [llength [get_pins -quiet -of_objects $output_net -filter "is_register_clock==1"]]
+                foreach load $loads {
+                    if {[get_property [get_cells -of_objects $load] is_clock_gate]} { set leaf 1 }
                 }
+                if {$leaf} { lappend leaves [list [sta::sta_to_db_inst $cell] [sta::sta_to_db_net $net]] }
             }
         }
         set nets $next
@@ -98,12 +243,14 @@ proc register_tree_leaves {net_name} {
 
 # SRAMs on the register tree
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the net of the nearest
-# leaf buffer, so that it is clocked with the registers. The pin has 25 fF, which a
+# leaf buffer, so that it is clocked with the registers. Leaves that feed clock gates
+# count too: with the free-running registers' leaves alone, the nearest was up to 39 um
+# away, and the capture buffers were the latest sinks before balancing. The pin has 25 fF, which a
 # buffer beside the leaf drove over up to 40 um at 67 ps of slew at TT.
 set leaves {}
 foreach entry $sram_clocks {
     set root [lindex $entry 1]
-    if {![dict exists $leaves $root]} { dict set leaves $root [register_tree_leaves $root] }
+    if {![dict exists $leaves $root]} { dict set leaves $root [tree_leaves $root] }
 }
 foreach entry $sram_clocks {
     lassign $entry iterm root pin
@@ -143,8 +290,10 @@ foreach clock {core_clk axi_clk} {
 # Long clock wires
 # The builder shares the sinks of a region evenly between its branch points, so a leaf
 # branch point can drive loads up to 130 um away, which brings the slew far over the
-# limit. Loads further than 50 um from their driver get a buffer at their centre and
-# repeaters back to the driver, so that no clock wire is longer.
+# limit. Loads further than 65 um from their driver get a buffer at their centre and
+# repeaters evenly spaced back to the driver, so that no clock wire is longer. At 50 um,
+# the trunks from the pins to the roots and from the roots to the first branch points,
+# each just over it, got a repeater that cost every register 25 ps.
 proc clock_tree_nets {} {
     set block [ord::get_db_block]
     set nets [lmap clock {core_clk axi_clk} { get_nets [[[$block findBTerm $clock] getNet] getName] }]
@@ -209,13 +358,15 @@ proc shorten_clock_net {net} {
             incr added
             set pins [buffer_inputs_after [lindex $pins 0]]
         }
-        while {abs($x - $driver_x) + abs($y - $driver_y) > $max_clock_wire} {
-            set step_x [expr {min(abs($driver_x - $x), $max_clock_wire)}]
-            set step_y [expr {min(abs($driver_y - $y), $max_clock_wire - $step_x)}]
-            set x [expr {$x + ($driver_x > $x ? $step_x : -$step_x)}]
-            set y [expr {$y + ($driver_y > $y ? $step_y : -$step_y)}]
+        # Repeaters evenly spaced back to the driver, the nearest to the group first
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set repeaters [expr {int(ceil($distance / $max_clock_wire)) - 1}]
+        for {set k $repeaters} {$k >= 1} {incr k -1} {
+            set fraction [expr {double($k) / ($repeaters + 1)}]
+            set location [list [expr {$driver_x + ($x - $driver_x) * $fraction}] \
+                [expr {$driver_y + ($y - $driver_y) * $fraction}]]
             insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell $clock_buffer \
-                -location [list $x $y] -buffer_name clkbuf_wire -net_name clknet_wire
+                -location $location -buffer_name clkbuf_wire -net_name clknet_wire
             incr added
             set pins [buffer_inputs_after [lindex $pins 0]]
         }
@@ -223,29 +374,82 @@ proc shorten_clock_net {net} {
     return $added
 }
 
-set max_clock_wire 50.0
+# Tree buffers at the centre of their loads
+# The builder keeps its branch points off the macros, and those of the west half came
+# to stand on the tap store's east edge: the west registers were reached over a 54 um
+# wire back west, 60 ps later than the rest. Each tree buffer is moved to the centre of
+# its loads, the deepest first, so that every branch point sits between its branches
+# again; the pin buffers stay at their pins, and the legaliser moves a buffer that
+# lands on a macro to the nearest row.
+proc clock_tree_depths {} {
+    set block [ord::get_db_block]
+    set depths {}
+    set nets [lmap clock {core_clk axi_clk} { [$block findBTerm $clock] getNet }]
+    set depth 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set output [$inst getFirstOutput]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                set master [[$inst getMaster] getName]
+                if {![string match BUF* $master] && ![string match ICG* $master]} continue
+                dict set depths $inst $depth
+                lappend next [$output getNet]
+            }
+        }
+        set nets $next
+        incr depth
+    }
+    return $depths
+}
+
+set moved 0
+set depths [clock_tree_depths]
+foreach inst [lsort -command {apply {{a b} {
+    expr {[dict get $::depths $b] - [dict get $::depths $a]}
+}}} [dict keys $depths]] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_pin_* [$inst getName]]} continue
+    set points {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend points [box_centre [$iterm getBBox]] }
+    }
+    if {![llength $points]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "clock tree: $moved buffers moved to the centre of their loads"
+detailed_placement
+
+set max_clock_wire 65.0
 set added 0
 foreach net [clock_tree_nets] { incr added [shorten_clock_net $net] }
 puts "clock tree: $added buffers on long wires"
 global_connect
 detailed_placement
 
-# Port budgets follow the built tree, so the constraints are read again. The scan enable
-# is then left free, so that the shift paths get their hold repair with the functional ones.
+# Port budgets follow the built tree, so the constraints are read again. The scan ports
+# are then freed, so that the shift paths get their hold repair with the functional ones.
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
+free_scan_ports
 estimate_parasitics -placement
 
 # Branch balance
-# The tree builder balances the branches below the clock gates only coarsely: their means
-# spread from 150 to 350 ps at SS. Each branch is delayed by a chain of buffers until the
-# mean arrival of its registers is near that of the latest branch (the first round stays
-# short of it). A branch below a clock gate gets its chain ahead of the gate, less what
-# the gates above it got. Ungated registers get theirs between their leaf buffer and
-# themselves, placed at their centre, so that no other branch is delayed with them and
-# the last buffer of the chain drives no long wire. Both clocks are balanced
-# together, because the AXI crossing is timed as synchronous.
+# The tree builder balances the macro-like gate tree against the register tree only
+# coarsely, and the branches west of the tap store come out later than the rest.
+# Every register is brought near the latest arrival at SS (midway between early and
+# late) by delay buffers placed as high in the tree as they can serve: each tree pin
+# gets the delay that every register below it still lacks, less what the pins above it
+# got. A register gets a chain of its own only where it lacks a buffer's delay more than
+# the others on its leaf net, as beside an SRAM clock buffer. Both clocks are balanced
+# together, because the AXI crossing is timed as synchronous. Two more rounds correct
+# the estimate of one buffer's delay (21 ps at SS, measured on a first run).
 
 # Clock arrival at SS at a pin of the tree, midway between early and late
 proc clock_arrival {pin} {
@@ -264,108 +468,94 @@ proc clock_arrival {pin} {
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
-proc driver_cell {pin} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} { return {} }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {![llength $driver]} { return {} }
-    return [get_cells -of_objects $driver]
+# Loads of the clock tree cell whose input is this pin
+proc tree_loads {pin} {
+    set cell [get_cells -of_objects $pin]
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    return [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
 }
 
-proc clock_input {cell} {
-    return [get_pins -of_objects $cell -filter "direction==input && is_clock==1"]
+proc is_tree_cell {pin} {
+    set cell [get_cells -of_objects $pin]
+    return [expr {[get_property $cell is_buffer] || [get_property $cell is_clock_gate]}]
 }
 
-# Clock gates above a clock pin, nearest first
-proc gates_above {pin} {
-    set gates {}
-    set cell [driver_cell $pin]
-    while {[llength $cell]} {
-        if {[get_property $cell is_clock_gate]} {
-            lappend gates $cell
-            set cell [driver_cell [clock_input $cell]]
-        } else {
-            set cell [driver_cell [get_pins -of_objects $cell -filter "direction==input"]]
+# Delay still lacking below a pin: a register's own, or the least among the loads of
+# a tree cell. Pins with no clock arrival (no register below) lack nothing.
+proc lacking {pin target} {
+    global lack_of
+    set name [get_full_name $pin]
+    if {[dict exists $lack_of $name]} { return [dict get $lack_of $name] }
+    if {[is_tree_cell $pin]} {
+        set values {}
+        foreach load [tree_loads $pin] {
+            set value [lacking $load $target]
+            if {$value ne ""} { lappend values $value }
         }
-    }
-    return $gates
-}
-
-# Branches: the nearest clock gate above a register, or else its own driver, with the
-# register clock pins and their arrivals
-proc branches {} {
-    set found {}
-    foreach pin [sta::all_registers -clock_pins] {
+        set result [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
+    } else {
         set time [clock_arrival $pin]
-        set driver [driver_cell $pin]
-        if {$time eq "" || ![llength $driver]} continue
-        set gates [gates_above $pin]
-        set root [expr {[llength $gates] ? [lindex $gates 0] : $driver}]
-        dict lappend found $root [list $pin $time]
+        set result [expr {$time eq "" ? "" : max($target - $time, 0.0)}]
     }
-    return $found
+    dict set lack_of $name $result
+    return $result
 }
 
-proc delay_chain {pins count location} {
-    global clock_buffer
+# Delay chains from the top: a tree pin gets buffers for what it lacks beyond what the
+# pins above it were given; registers get none.
+proc plan_delays {pin given step round} {
+    global lack_of
+    set value [dict get $lack_of [get_full_name $pin]]
+    if {$value eq ""} { return {} }
+    set count [expr {($value - $given) / $step}]
+    set count [expr {$round < 3 || ![is_tree_cell $pin] ? int($count) : round($count)}]
+    set plan {}
+    if {$count >= 1} {
+        lappend plan [list $pin $count]
+        set given [expr {$given + $count * $step}]
+    }
+    if {[is_tree_cell $pin]} {
+        foreach load [tree_loads $pin] { lappend plan {*}[plan_delays $load $given $step $round] }
+    }
+    return $plan
+}
+
+proc delay_chain {pin count} {
+    global balance_buffer
+    set location [pin_location $pin]
     for {set i 0} {$i < $count} {incr i} {
-        set net [get_nets -of_objects [lindex $pins 0]]
-        insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell $clock_buffer \
-            -location $location -buffer_name clkbuf_balance -net_name clknet_balance
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+            -buffer_cell $balance_buffer -location $location \
+            -buffer_name clkbuf_balance -net_name clknet_balance
     }
 }
 
-set step 18.0
+# One buffer of the chain drives one tree pin, so a small one serves.
+set balance_buffer BUFx4_ASAP7_75t_SL
+set step 21.0
 set added 0
-foreach round {1 2} {
+set roots [concat {*}[lmap clock {core_clk axi_clk} {
+    get_pins -of_objects [get_nets [[[$block findBTerm $clock] getNet] getName]] -filter "direction==input"
+}]]
+foreach round {1 2 3} {
     sta::worst_slack_cmd max
-    set found [branches]
-    set means {}
-    dict for {root sinks} $found {
-        set times [lmap sink $sinks { lindex $sink 1 }]
-        dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set arrivals [lmap pin [sta::all_registers -clock_pins] { clock_arrival $pin }]
+    set arrivals [lsearch -all -inline -not -exact $arrivals {}]
+    if {$round == 1} { set target [tcl::mathfunc::max {*}$arrivals] }
+    set lack_of {}
+    set plan {}
+    foreach root $roots {
+        lacking $root $target
+        lappend plan {*}[plan_delays $root 0.0 $step $round]
     }
-    if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $means]] }
-    set counts {}
-    dict for {root mean} $means {
-        set count [expr {($target - $mean) / $step}]
-        dict set counts $root [expr {$round == 1 ? int($count) : round($count)}]
+    set count 0
+    foreach entry $plan {
+        delay_chain {*}$entry
+        incr count [lindex $entry 1]
     }
-
-    # Gates first, from the top, each less the chains above it
-    set gates {}
-    dict for {root count} $counts {
-        if {[get_property $root is_clock_gate]} {
-            lappend gates [list $root [gates_above [clock_input $root]]]
-        }
-    }
-    set given {}
-    foreach entry [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $gates] {
-        lassign $entry gate above
-        set count [dict get $counts $gate]
-        foreach upper $above {
-            if {[dict exists $given $upper]} { incr count -[dict get $given $upper] }
-        }
-        dict set given $gate [expr {max($count, 0)}]
-        if {$count < 1} continue
-        set location [lmap value [[sta::sta_to_db_inst $gate] getLocation] { microns $value }]
-        delay_chain [clock_input $gate] $count $location
-        incr added $count
-    }
-
-    # Ungated registers below their leaf buffer
-    dict for {root count} $counts {
-        if {[get_property $root is_clock_gate] || $count < 1} continue
-        set pins [lmap sink [dict get $found $root] { lindex $sink 0 }]
-        set points [lmap pin $pins { pin_location $pin }]
-        set location [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
-        delay_chain $pins $count $location
-        incr added $count
-    }
-    puts [format "clock balance: round %d, %d branches from %.1f to %.1f ps at SS" \
-        $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
-        [tcl::mathfunc::max {*}[dict values $means]]]
+    incr added $count
+    puts [format "clock balance: round %d, registers from %.1f to %.1f ps at SS, %d buffers at %d pins" \
+        $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $count [llength $plan]]
     estimate_parasitics -placement
 }
 puts "clock balance: $added buffers added"
@@ -407,6 +597,8 @@ detailed_placement
 foreach entry $slice_registers { [lindex $entry 0] setPlacementStatus PLACED }
 optimize_mirroring
 check_placement
+# Cells added by the repairs get their supply pins on the supply nets.
+global_connect
 
 # Clock nets
 # The nets that insert_buffer made are marked as clock nets too, so that the router
@@ -458,10 +650,11 @@ puts $channel [join $summary \n]
 close $channel
 puts [join $summary \n]
 
+save_stage cts
+
 report_clock_latency > $report_dir/cts_latency.txt
 report_checks -corner ss -path_delay max -group_path_count 10 -fields {fanout cap slew} \
     -format full_clock_expanded > $report_dir/cts_setup.txt
 report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded \
     > $report_dir/cts_hold.txt
 
-save_stage cts

@@ -1,13 +1,15 @@
 # ECO round on the routed database: leftover setup, hold, slew and capacitance
 
 source flow/common.tcl
+source flow/scan_ports.tcl
 open_stage route
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
+free_scan_ports
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 set stage_start [clock seconds]
+file delete -force $report_dir/eco_drc.rpt
 
 # Extracted parasitics
 # The platform has one set of extraction rules, so both corners read the same file.
@@ -49,9 +51,16 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
         }
     }
 
-    # Cells before the repair
-    set masters {}
-    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    # Cells before the repair, with their places and nets
+    set before_cells {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+        }
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
 
     # Repair
     # Pin swaps are left out, since they change nets without changing any cell.
@@ -64,28 +73,51 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
 
-    # Cells added, resized or removed
+    # Cells added, resized, moved or removed, and the nets on their pins
     set edits 0
+    set touched {}
+    set present {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            incr edits
+        dict set present $name 1
+        if {[dict exists $before_cells $name]} {
+            lassign [dict get $before_cells $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        }
+        incr edits
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
         }
     }
-    incr edits [expr {[dict size $masters] - [llength [$block getInsts]] > 0}]
+    dict for {name entry} $before_cells {
+        if {[dict exists $present $name]} continue
+        incr edits
+        foreach net [lindex $entry 2] { dict set touched $net 1 }
+    }
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-    puts "eco: $edits cells added or resized"
+    puts "eco: $edits cells added, resized, moved or removed, [dict size $touched] nets to route again"
 
     # Rerouting
-    # Incremental detailed routing beside the old wires left broken nets here, so every
-    # signal wire is removed and the whole design is routed again along the new guides.
+    # The wires of the touched nets are removed and the router completes them beside the
+    # others. Should it stop, every signal wire is removed and the whole design is
+    # routed again along the new guides.
     if {$edits} {
-        foreach net [$block getNets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL" && ![$net isSpecial]} { odb::dbWire_destroy $wire }
-        }
         set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
-        detailed_route {*}$route_arguments
+        foreach name [dict keys $touched] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        if {[catch {detailed_route {*}$route_arguments} message]} {
+            puts "eco: incremental route stopped ($message), routing every net again"
+            foreach net [$block getNets] {
+                set wire [$net getWire]
+                if {$wire ne "NULL" && ![$net isSpecial]} { odb::dbWire_destroy $wire }
+            }
+            detailed_route {*}$route_arguments
+        }
         for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
             repair_antennas
             detailed_route {*}$route_arguments
@@ -100,6 +132,22 @@ set summary {}
 foreach {key unit} {setup ps hold ps slew "" capacitance ""} {
     lappend summary [format "%-22s %10.1f %10.1f %s" $key [dict get $before $key] [dict get $after $key] $unit]
 }
+# Every signal net with more than one pin must have wires, and the router's own
+# violations are counted.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+lappend summary [format "%-22s %10d" "router violations" $markers]
+lappend summary [format "%-22s %10d" "unrouted nets" $unrouted]
 lappend summary [format "%-22s %10d s" "stage" [expr {[clock seconds] - $stage_start}]]
 set channel [open $report_dir/eco_summary.txt w]
 puts $channel [format "%-22s %10s %10s" "" before after]
@@ -112,5 +160,6 @@ report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock
 report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded \
     > $report_dir/eco_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
+if {$unrouted} { error "$unrouted nets are not routed" }
 
 save_stage eco

@@ -1,10 +1,11 @@
 # Global route, repair, antenna repair and detailed route
 
 source flow/common.tcl
+source flow/scan_ports.tcl
 open_stage cts
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
+free_scan_ports
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -37,6 +38,8 @@ set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+# Cells added by the repairs get their supply pins on the supply nets.
+global_connect
 estimate_parasitics -global_routing
 set global_summary [list \
     [format "%-30s %8.1f ps" "global route setup slack ss" [sta::worst_slack -max -corner ss]] \
