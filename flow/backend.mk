@@ -3,7 +3,8 @@
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+	$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_slice_map.txt
 
 .PHONY: cts route eco finish views check-clocks
 
@@ -50,6 +51,14 @@ $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN
 $(VIEWS_DIR)/$(DESIGN)_shift.sdc: \
 		$(BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef flow/views.tcl $(SDC)
 	VIEW=shift $(OPENROAD) -log $(LOGS)/views_shift.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_slice_map.txt: $(BUILD)/slice_map.txt
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # Insertion delay, skew and clock slew on the final layout, in both modes
 check-clocks: $(BUILD)/final.odb

@@ -11,11 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails follow the rows on M1 and M2. M5, M6 and M7 carry the straps over the cells,
-# and M8 and M9 the wide feed straps, with the block's supply pins on M9.
+# and M8 and M9 the wide feed straps, with the block's supply pins on M9. The M5 pitch
+# is half that of M6, because the SRAMs draw their current from their M4 bars through
+# the M5 straps alone: at 5.4 um the capture buffers dropped 2.01% (12.7 mV) of VDD.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0

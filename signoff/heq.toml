@@ -3,14 +3,14 @@ include = "signoff/heq.limits.toml"
 design = "design.json"
 patience = 3
 
-# -D stage=place judges an earlier database while the layout is not finished
+# -D stage=place judges an earlier database (and its GDS, if any) while the layout is not finished
 [vars]
 stage = "final"
 
 [files]
 synth = "build/heq/synth.v"
 odb = "build/heq/$stage.odb"
-gds = "build/heq/final.gds"
+gds = "build/heq/$stage.gds"
 
 [[macro]]
 name = "fakeram_256x128"
