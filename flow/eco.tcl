@@ -11,6 +11,28 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 file delete -force $report_dir/eco_drc.rpt
 
+# Names
+# The clock tree stage names each port buffer and its net after the port, brackets and
+# all, and the netlist and SPEF writers then read those brackets as bus bits: sign-off
+# found 570 nets without parasitics. Every such cell and net, except the ports' own
+# nets, gets the name with underscores.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {(^|[^\\])[][]} $name]} {
+        $inst rename [string map {[ _ ] _} $name]
+        incr renamed
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![regexp {(^|[^\\])[][]} $name]} continue
+    if {$name in [lmap bterm [$net getBTerms] { $bterm getName }]} continue
+    $net rename [string map {[ _ ] _} $name]
+    incr renamed
+}
+puts "eco: $renamed cells and nets renamed"
+
 # Extracted parasitics
 # The platform has one set of extraction rules, so both corners read the same file.
 proc extract {} {
@@ -96,28 +118,19 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
         foreach net [lindex $entry 2] { dict set touched $net 1 }
     }
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-    puts "eco: $edits cells added, resized, moved or removed, [dict size $touched] nets to route again"
+    puts "eco: $edits cells added, resized, moved or removed, on [dict size $touched] nets"
 
     # Rerouting
-    # The wires of the touched nets are removed and the router completes them beside the
-    # others. Should it stop, every signal wire is removed and the whole design is
-    # routed again along the new guides.
+    # Detailed routing beside the old wires, with only the touched nets removed, ended in
+    # 1.6 million violations and a crash here, so every signal wire is removed and the
+    # whole design is routed again along the new guides.
     if {$edits} {
         set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
-        foreach name [dict keys $touched] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} continue
+        foreach net [$block getNets] {
             set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            if {$wire ne "NULL" && ![$net isSpecial]} { odb::dbWire_destroy $wire }
         }
-        if {[catch {detailed_route {*}$route_arguments} message]} {
-            puts "eco: incremental route stopped ($message), routing every net again"
-            foreach net [$block getNets] {
-                set wire [$net getWire]
-                if {$wire ne "NULL" && ![$net isSpecial]} { odb::dbWire_destroy $wire }
-            }
-            detailed_route {*}$route_arguments
-        }
+        detailed_route {*}$route_arguments
         for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
             repair_antennas
             detailed_route {*}$route_arguments
