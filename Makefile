@@ -25,7 +25,7 @@ ZIPPED := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(foreac
 	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz))))
 LIBS := $(patsubst %.gz,$(LIB_CACHE)/%,$(notdir $(ZIPPED)))
 
-.PHONY: all synth floorplan pdn scan slices place image picture check ci test signoff clean FORCE
+.PHONY: all synth floorplan pdn scan slices place image picture picture-final check ci test signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place image
@@ -86,9 +86,15 @@ $(BUILD)/place.odb: $(BUILD)/place.sha | $(LIBS)
 $(REPORTS)/place.png: $(BUILD)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/image.log flow/image.tcl
 
-# The committed picture is the placed layout at 800 pixels wide.
+$(REPORTS)/final.png: $(BUILD)/final.odb flow/image.tcl
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/image_final.log flow/image.tcl
+
+# The committed pictures are the placed and the routed layout at 800 pixels wide.
 picture: $(REPORTS)/place.png
 	convert $< -resize 800x -colors 64 runs/place.png
+
+picture-final: $(REPORTS)/final.png
+	convert $< -resize 800x -colors 64 runs/final.png
 
 # Checks on the placed database
 # CHECK_STAGE names another database (for example cts) to hold to the same targets.

@@ -33,6 +33,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed cells and nets renamed"
 
+# Databases are saved before each extraction, because extract_parasitics drops the
+# router's patch wires: run 8's ECO database, saved after it, had 16,052 V1 enclosure
+# and 4,000 corner spacing violations that the router had fixed.
+save_stage eco
+
 # Extracted parasitics
 # The platform has one set of extraction rules, so both corners read the same file.
 proc extract {} {
@@ -136,6 +141,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
             detailed_route {*}$route_arguments
         }
         global_connect
+        save_stage eco
         extract
     }
     set after [violations]
@@ -174,5 +180,3 @@ report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock
     > $report_dir/eco_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
 if {$unrouted} { error "$unrouted nets are not routed" }
-
-save_stage eco

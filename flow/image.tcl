@@ -1,10 +1,11 @@
-# Picture of the placed block
+# Picture of the placed or routed block
 
 source flow/common.tcl
-read_db $build_dir/place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_db $build_dir/$stage.odb
 
-# Cells, macros and pins, without the power grid
+# Cells, macros, pins and wires, without the power grid
 save_image -width 1600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $build_dir/reports/place.png
+    $build_dir/reports/$stage.png
