@@ -12,7 +12,8 @@ Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the 
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
 reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The tone tests of the
 model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
-the placed design, and the trial runs of the flow through placement.
+the placed design, checks/scan_shift.sh, which flushes every chain of the routed netlist, and the
+runs recorded in runs/ (run 8 is the routed design that sign-off judged).
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -96,8 +97,8 @@ the placed design, and the trial runs of the flow through placement.
        about 110 flops against about 531 per chain.
      - low
      - One short axi_clk chain and 15 core_clk chains balanced within one flop.
-     - flow/check_floorplan.tcl (chain count, lengths and balance). The scan shift simulation
-       through every chain is not written yet.
+     - flow/check_floorplan.tcl (chain count, lengths and balance), checks/scan_shift.sh (a pattern
+       through all 16 chains of the routed netlist of run 8), sign-off's hold in ``shift`` mode
    * - R10
      - The fakeram pins are on the west edge in R0, so the tap store in the south-west corner faced
        the filter bank instead of the loader.
@@ -113,7 +114,7 @@ the placed design, and the trial runs of the flow through placement.
      - TAPS is chosen from the placed count, confirmed after the clock tree, not from the synthesis
        count. TAPS = 2 places at 61,929 cells and TAPS = 3 at 68,815, so TAPS is 2.
      - the trial runs of the flow through placement (synthesized and placed counts at TAPS 2 and
-       3). The count after the clock tree is not measured yet.
+       3), and run 8 (cells after the clock tree, hold repair and routing, runs/runs.rst)
 
 .. list-table:: Cases from the second reading
    :header-rows: 1

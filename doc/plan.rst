@@ -552,9 +552,9 @@ synchronizer. Clock gates are transparent while ``scan_en`` is high (``heq_clock
 SE pin from ``scan_en``).
 
 There are 16 chains and no chain crosses between the clock domains, so no lockup latch is needed.
-The ``axi_clk`` flops (about 110) form one short chain. The other 15 chains hold the ``core_clk``
-flops and are balanced within one flop. The synthesized netlist at TAPS = 2 has 8,803 flops, so a
-chain holds about (8,803 - 110) / 15 = 580 flops and takes 2.9 us to load at 200 MHz. Scan flops
+The 82 ``axi_clk`` flops form one short chain. The other 15 chains hold the ``core_clk`` flops and
+are balanced within one flop. The frozen netlist has 8,807 flops, so a chain holds 581 or 582 flops
+and takes 2.9 us to load at 200 MHz. Scan flops
 replace the plain flops after the floorplan, and the chains are stitched by location after global
 placement. The scan ports stand in the RTL, with ``scan_out`` tied low, and are connected by the
 flow.
@@ -581,29 +581,39 @@ Both lie well above the planning estimate of 45,500 logic cells for TAPS = 3, an
 nearest 50,000, so TAPS is 2. The clock tree and hold repair will still add buffers (design review
 R11). The SRAM inputs need a 50 ps hold at every corner, which takes about five buffers on each of
 434 inputs (tap store 128 + 8 + 2, each capture buffer 64 + 8 + 2), or about 2,200 cells, and
-shift-mode hold needs about 2,350. The count after the clock tree has not been measured yet, and
-TAPS is confirmed from it.
+shift-mode hold needs about 2,350. After the clock tree, hold repair and routing the design has
+68,467 cells (run 8), 37% over the goal, and TAPS stays at 2, the smallest that the plan accepts.
 
 The core is a 1.5:1 rectangle, wider than tall, sized so that the synthesized cells and the macros
-fill 48% of it. The areas below are those of the TAPS = 2 trial run.
+fill 48% of it.
 
-.. table:: Core area
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 933982d, the netlist that runs 3, 6 and 7 placed and routed. Its
+synthesized areas fix the outline:
+
+.. table:: Frozen areas and outline
 
    ==========================================  ===========
    item                                        um2
    ==========================================  ===========
-   60,993 standard cells, 8,803 of them flops  8,413
-   tap store, 16.72 x 84                       1,404
-   capture buffers, 4 x 16.72 x 42             2,809
-   total                                       12,627
-   core at 48%, 12,627 / 0.48                  26,305
+   61,013 standard cells, 8,807 of them flops  8,415.6
+   tap store, 16.72 x 84                       1,404.5
+   capture buffers, 4 x 16.72 x 42             2,808.9
+   total                                       12,629.0
+   core at 48%, 12,629.0 / 0.48                26,310.4
+   core as built, 198.45 x 132.30 um           26,254.9
+   die as built, 204.93 x 136.62 um            27,997.5
    ==========================================  ===========
 
-A 1.5:1 rectangle of 26,305 um2 is 198.6 x 132.4 um. The floorplan script rounds the height to an
-even number of rows and the width to the site grid, which gives 198.45 x 132.30 um (26,255 um2,
-48.1%). The macros take 16% of it. Scan flops, which replace the plain flops after the floorplan,
-are larger, so the placed utilization ends higher (51.3% in the TAPS = 3 trial run). The outline is
-fixed at RTL freeze from the frozen netlist.
+A 1.5:1 rectangle of 26,310 um2 is 198.7 x 132.4 um. The floorplan script rounds the height to an
+even number of rows and the width to the site grid, which gives 198.45 x 132.30 um at 48.10%. The
+die adds 8 rows above and below and 1.5 times that at the sides, so it is 1.5:1 as well. The macros
+take 16% of the core. Scan flops, which replace the plain flops after the floorplan, and the cells
+that the clock tree and the repairs add bring the routed utilization to about 55%. A later RTL
+change needs a reason from a report, a review finding or a failing test, and it reopens this
+outline.
 
 Floorplan
 ---------
@@ -676,10 +686,30 @@ must be at most 350 ps at SS and skew within 80 ps, on each clock and across bot
 script at every register and macro clock pin. The converter interface and the channelizer are
 built to the same figure.
 
-We plan an LVT BUFx12 tree, estimated with M5 wire RC and routed on M5 and above. The SRAM clock pins
-are hung on the register tree after it is built, and the tap registers get no useful skew. The
-estimate is 290 to 340 ps of insertion at SS, which leaves 10 to 60 ps under the cap, so SLVT clock
-buffers are the reserve.
+The tree is built by flow/cts.tcl in these steps, each for a reason that a run showed (runs/
+cts-first-try.rst, cts-second-try.rst and route-first-pass.rst):
+
+1. Every clock gate becomes the SLVT ICGx4 and is cloned, one copy for each group of at most 16 of
+   its registers within 25 um (half perimeter), found by splitting the registers at the median of
+   their wider side. The copies share the gate's clock, enable and scan enable, so every register
+   sees the same gated clock; equivalence with the synthesized netlist is proved by sign-off. The
+   gates are then leaves of the main tree instead of roots of trees of their own, which had made
+   the gated branches the latest, at up to 415 ps.
+2. The tree builder gets only the two port nets. It builds one tree over the gate copies (clusters
+   of 16 within 25 um) and one over the free-running registers (20 within 25 um), with the SLVT
+   BUFx12 alone.
+3. Each tree buffer is moved to the centre of its loads, the deepest first. The builder keeps its
+   branch points off the macros, and those of the west half had collapsed onto the tap store's east
+   edge, 60 ps late.
+4. The SRAM clock pins, taken off the net before the tree, each get a BUFx12 at the pin, fed from
+   the nearest leaf net of either tree. Each clock port gets a BUFx12 beside its pin.
+5. Loads more than 65 um from their driver get a buffer at their centre and evenly spaced
+   repeaters back to it.
+6. Every register is brought near the latest arrival at SS by SLVT BUFx4 delay buffers placed as
+   high in the tree as they can serve, both clocks together.
+
+The trees are estimated with M5 wire RC and routed on M5 to M7. The tap registers get no useful
+skew.
 
 Timing budgets
 --------------
@@ -729,8 +759,10 @@ edge. The output registers sit against the east pins for the same reason.
 Power grid and IR drop
 ----------------------
 
-Rails are on M1 and M2 as in the platform grid. Straps run on M5, M6 and M7, the feed straps on M8
-and M9, and the block's VDD and VSS pins are on M9. Static IR drop must be within 2% on each net,
+Rails are on M1 and M2 as in the platform grid. Straps run on M5 (2.7 um pitch), M6 (5.4 um) and M7
+(10.8 um), the feed straps on M8 and M9 (21.6 um), and the block's VDD and VSS pins are on M9. The
+SRAMs draw their current from their M4 bars through the M5 straps alone, so M5 has half the pitch
+of M6: at 5.4 um a capture buffer dropped 2.01% in run 6. Static IR drop must be within 2% on each net,
 12.6 mV at 0.63 V, measured from the M9 pins. Each SRAM counts as 6 mW, that is 9.5 mA at 0.63 V,
 or 30 mW for the five macros. The standard-cell power comes from the activity of the workload run.
 
@@ -738,7 +770,8 @@ Threshold voltage mix
 ---------------------
 
 Synthesis uses LVT first, and RVT and SLVT are allowed. SLVT is limited to 28% of the cells, the
-product's Vt mix. LVT is unrestricted.
+product's Vt mix. LVT is unrestricted. The clock tree is SLVT throughout (buffers, delay buffers and
+the gate copies, about 2,000 cells), which keeps insertion under its cap.
 
 Registers
 =========

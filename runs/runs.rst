@@ -16,7 +16,12 @@ The record of each run is the file named in the last column.
    3     2026-12-24  2       placement  +4.6     0        -9.1       n/a       n/a  9,140     61,713  trial-placement.rst
    4     2026-12-24  3       glob. rt.  -10.2    -66.6    -53.0      0         n/a  n/a       79,718  cts-first-try.rst
    5     2026-12-24  2       glob. rt.  +4.2     0        +9.2       0         n/a  n/a       n/a     cts-second-try.rst
+   6     2026-12-24  2       routed     -9.4     -9.4     -50.4      0         0    10,225    69,176  route-first-pass.rst
+   7     2026-12-24  2       routed     +12.6    0        -28.2      0         0    10,051    68,456  route-first-pass.rst
+   8     2026-12-24  2       ECO        +10.9    0        +5.4       0         0    10,052    68,467  route-first-pass.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
-Overflow counts start at global routing and DRC counts at detailed routing, which no run has
-finished yet. Run 4 counts the cells after the clock tree.
+Overflow counts start at global routing and DRC counts at detailed routing (the router's own
+count). Run 4 counts the cells after the clock tree. From run 6 on, slack is sign-off's on the
+extracted layout, worst over both modes and every corner; run 8's setup and hold come from its
+whole sign-off run.

@@ -6,38 +6,46 @@ into four complex sub-bands with a polyphase filter bank, builds the x^2 and x·
 terms of each band, filters them with adaptive two-tap complex FIRs and subtracts each from the band
 where its harmonic lands. An LMS engine adapts the taps of the active gain state from captured data,
 and software reaches the registers, the tap store and the capture buffers over AXI4-Lite. The block
-is hardened flat in ASAP7 with our own Yosys and OpenROAD flow: about 61,700 placed cells and five
-SRAMs (one 256x128 tap store, four 256x64 capture buffers).
+is hardened flat in ASAP7 with our own Yosys and OpenROAD flow: about 68,500 cells after the clock
+tree and routing, and five SRAMs (one 256x128 tap store, four 256x64 capture buffers).
 
-![Placed layout: tap store and capture buffers on the south edge, ADC pins west, channelizer pins east](runs/place.png)
+![Routed layout: tap store and capture buffers on the south edge, ADC pins west, channelizer pins east](runs/final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) for
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement are in place. The
-clock tree still misses its insertion and skew targets, and routing, GDS and the whole sign-off run
-have not yet been completed on this design.
+**Status: not signed off.** The RTL is frozen at commit 933982d (doc/plan.rst, RTL freeze: 8,415.6
+um2 of standard cells and 4,213.4 um2 of SRAM, a 198.45 x 132.30 um core at 48.10% and a die of
+27,997.5 um2). Later RTL changes need a reason from a report, a review or a failing test. The
+design has been taken through routing, ECO and GDS, and judged by a whole sign-off run in both modes (runs/ run 8,
+runs/signoff.csv). Setup and hold are met in both modes at every corner, and so are the clock,
+power, IR-drop, parasitics and function checks, but the run fails. The ECO stage saved its database
+after extraction, which drops the router's patch wires, so routing and DRC fail by thousands of
+markers (run 7's routed database, without the ECO, passed both); eco.tcl is fixed and has not been
+rerun. Six enable pins are 3 ps over the slew limit, and the GDS lacks 4 M2 shapes. Every miss
+stands in signoff/pending with its figure.
 
 ## Targets and results
 
-Figures come from the run named in the last column, at commit 933982d unless stated. "Placement"
-figures are before the clock tree, with ideal clocks and estimated wires.
+Figures come from the run named in the last column. Run 8 is the routed design, made with the
+stage scripts as committed here, on 8 threads. "Sign-off" is `signoff run signoff/heq.toml` on its
+final database, and our own checks ran on the same database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +4.6 ps worst setup slack, TNS 0 | placement, runs/ run 3 |
-| hold | 8 ps uncertainty, also at FF | -9.1 ps worst hold (not repaired before the clock tree) | placement, runs/ run 3 |
+| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +10.9 ps worst setup slack at SS (func), +524 ps in shift | sign-off, run 8 |
+| hold | 8 ps uncertainty, every corner, both modes | +5.4 ps worst (FF, both modes) | sign-off, run 8 |
 | throughput | 4 samples per cycle | 4.00 | testbench, test=workload |
 | latency, pin to pin | at most 28 core cycles | 23 | testbench, test=workload |
-| size | about 50,000 placed cells (TAPS 2 to 4) | 61,713 placed at TAPS = 2 (61,013 synthesized) | placement, runs/ run 3 |
-| outline | 1.5:1 at 48% starting utilization | core 198.45 x 132.30 um, 48.10% | floorplan, runs/ run 3 |
-| SLVT share | at most 28% of cells | 8.1% | placement, runs/ run 3 |
-| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) at placement; after the tree not measured | placement, runs/ run 3 |
-| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15 core_clk chains | placement, runs/ run 3 |
-| insertion, skew | at most 350 ps, within 80 ps | 390.9 ps max and 92.5 ps skew at SS after the tree (placement estimate); clock slew within 60 ps at TT | clock tree, runs/ run 5 |
-| static IR drop | within 2% on VDD and VSS | not measured yet | |
-| setup and hold in both modes, DRC, LVS | sign-off | not run yet | |
+| size | about 50,000 placed cells (TAPS 2 to 4) | 68,467 after routing at TAPS = 2 (61,013 synthesized) | run 8 |
+| outline | 1.5:1 at 48% starting utilization | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | floorplan, run 8 |
+| SLVT share | at most 28% of cells | 11.5% | checks/vt_share.tcl, run 8 |
+| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | flow/check_slices.tcl, run 8 |
+| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15; shift simulation passes | checks/scan_shift.sh, run 8 |
+| insertion, skew | at most 350 ps, within 80 ps | 293.0 ps max and 43.2 ps skew at SS, 190.2 ps and 29.9 ps at FF, both modes | checks/clock_tree.tcl, run 8 |
+| static IR drop | within 2% on VDD and VSS | 1.59% (10.0 mV) worst, on VDD | sign-off, run 8 |
+| routing, DRC, LVS | sign-off | fail on run 8 (lost patch wires, 4 M2 shapes missing from the GDS); routing, DRC and LVS passed on run 7's routed database without ECO | sign-off, runs 7 and 8 |
 | function sign-off | bench, coverage, mutants | pass; coverage 98.5% of lines, 98.2% of branches; mutants 30 of 30 and 20 of 20 caught | `make test` |
 
 Known limits, from the specification and its tests:
@@ -45,8 +53,8 @@ Known limits, from the specification and its tests:
   (model/tone_tests.py measures the uncovered case).
 - A TAP_CMD or CAP_CMD transfer that the AXI side accepts in the first four core edges of a core
   reset is answered SLVERR with no effect; register accesses in that window are performed.
-- The placed cell count is 23% above the 50,000 goal even at the smallest accepted TAPS
-  (runs/trial-placement.rst).
+- The cell count is above the 50,000 goal even at the smallest accepted TAPS: 61,713 placed and
+  68,467 after the clock tree and routing (runs/trial-placement.rst, runs/route-first-pass.rst).
 
 ## Running it
 
@@ -60,14 +68,19 @@ the flow through placement with our floorplan, scan and slice checks (`make ci`)
 `pdn`, `scan`, `slices`, `place`, then `cts`, `route`, `eco`, `finish` and `views` from
 flow/backend.mk. Each stage keeps its database under build/heq/ and reruns only when the content
 of its inputs changes. `CPUS=` and `THREADS=` set the cores (default 0-7 and 8 threads).
-`make picture` renews runs/place.png from the placed layout.
+`make picture` and `make picture-final` renew runs/place.png and runs/final.png from the placed
+and the routed layout.
 
 `make signoff` builds every stage to GDS and the hand-off views, runs `signoff run signoff/heq.toml`
 and then our own checks, which the command does not make: insertion delay, skew and clock slew
 (checks/clock_tree.tcl), a scan shift through every chain (checks/scan_shift.sh), a four-state
 start-up simulation in Icarus (checks/xprop.sh), the SLVT share (checks/vt_share.tcl), the
 bit-slice placement (flow/check_slices.tcl) and the floorplan targets (flow/check_floorplan.tcl).
-It has not yet been run to the end on this design.
+Its stages and checks were run on run 8 one by one, in a build folder of their own; the target
+has not been run in one piece from a clean checkout. `make views` writes the hand-off views to
+build/heq/views/: GDS, abstract LEF, Liberty at SS and FF (each corner in its own session, from
+the constraints without set_driving_cell), SPEF, the routed netlist, the SDC of each mode and the
+slice map.
 
 ## Tools
 
