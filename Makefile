@@ -120,11 +120,12 @@ include flow/backend.mk
 include checks/checks.mk
 
 # Full sign-off from a clean checkout: every stage to GDS and the views, the signoff
-# command, then our own checks on the final database. Every check runs even when one
-# before it fails, and the target fails if any did.
+# command, which records its figures in runs/signoff.csv, then our own checks on the
+# final database. Every check runs even when one before it fails, and the target fails
+# if any did.
 signoff: $(BUILD)/final.gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml --record || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \

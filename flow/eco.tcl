@@ -91,8 +91,12 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
 
     # Repair
     # Pin swaps are left out, since they change nets without changing any cell.
+    # repair_design reads new wires by estimate, which on run 8 was too low: it buffered
+    # one clock gate enable net to its slew limit, and once routed and extracted six
+    # enable pins on it stood 1.7 to 3.2 ps over the 320 ps limit. It therefore repairs
+    # to 10% under the limits.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin 5
     detailed_placement

@@ -4,6 +4,124 @@ source flow/common.tcl
 open_stage eco
 set block [ord::get_db_block]
 
+# Wire ends across short segments
+# A routed wire can end in a segment shorter than half its width whose end point has an
+# extension of 0. KLayout joins such a wire into one path while streaming the DEF, and
+# that path ends at the short segment with no extension, so the 6 nm that the segment
+# before it covered past its end are lost (sign-off's lvs found 4 M2 shapes missing on
+# run 8). Such an end point gets the extension that the union of the two segments has.
+# Returns the numbers of the lines that were changed.
+proc mend_short_ends {def_file half_widths via_layers} {
+    set channel [open $def_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set section 0
+    set routed 0
+    set layer ""
+    set path {}
+    set mended {}
+    set expect ""
+    set point {}
+    set last {0 0}
+    set index -1
+    foreach line $lines {
+        incr index
+        if {!$section} {
+            if {[string match "NETS *" $line]} { set section 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        set tokens [regexp -all -inline {\S+} $line]
+        set position -1
+        foreach token $tokens {
+            incr position
+            if {!$routed} {
+                if {$token eq "ROUTED"} { set routed 1; set expect layer }
+                continue
+            }
+            if {$expect eq "layer"} { set layer $token; set expect ""; set path {}; continue }
+            if {$expect eq "rect"} {
+                if {$token eq ")"} { set expect "" }
+                continue
+            }
+            if {$expect eq "point"} {
+                if {$token ne ")"} { lappend point [list $token $index $position]; continue }
+                set expect ""
+                lassign $point xs ys es
+                set x [expr {[lindex $xs 0] eq "*" ? [lindex $last 0] : [lindex $xs 0]}]
+                set y [expr {[lindex $ys 0] eq "*" ? [lindex $last 1] : [lindex $ys 0]}]
+                set entry [list $x $y [expr {$es eq "" ? "" : [lindex $es 0]}] \
+                    [expr {$es eq "" ? "" : [lrange $es 1 2]}]]
+                if {[llength $path] && [lrange [lindex $path end] 0 1] eq [list $x $y]
+                        && [lindex $path end 2] eq ""} {
+                    lset path end $entry
+                } else {
+                    lappend path $entry
+                }
+                set last [list $x $y]
+                continue
+            }
+            switch -- $token {
+                ( { set expect point; set point {} }
+                NEW { mend_path; set expect layer }
+                ; - + { mend_path; set routed 0 }
+                TAPER {}
+                RECT {
+                    # A patch, given relative to the last point, which stays the current one
+                    mend_path
+                    set expect rect
+                    set path [list [list {*}$last "" ""]]
+                }
+                default {
+                    if {![dict exists $via_layers $token]} {
+                        error "unexpected $token in the routing of line [expr {$index + 1}]"
+                    }
+                    mend_path
+                    set pair [dict get $via_layers $token]
+                    set layer [lindex $pair [expr {[lindex $pair 0] eq $layer}]]
+                    set path [list [list {*}$last "" ""]]
+                }
+            }
+        }
+    }
+    set channel [open $def_file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    return $mended
+}
+
+# Checks both ends of the path on one layer collected so far, and sets the extension
+# where an end point of extension 0 lies less than half the width from a point in line
+# with the rest.
+proc mend_path {} {
+    upvar path path layer layer lines lines half_widths half_widths mended mended
+    if {[llength $path] >= 3 && [dict exists $half_widths $layer]} {
+        set half [dict get $half_widths $layer]
+        foreach ends {{0 1 2} {end end-1 end-2}} {
+            lassign $ends a b c
+            lassign [lindex $path $a] xa ya ea where
+            lassign [lindex $path $b] xb yb eb
+            lassign [lindex $path $c] xc yc
+            if {$ea ne "0" || $eb ne ""} continue
+            if {$ya == $yb && $yb == $yc} {
+                set d [expr {abs($xb - $xa)}]
+                set beyond [expr {($xa - $xb) * ($xb - $xc) > 0}]
+            } elseif {$xa == $xb && $xb == $xc} {
+                set d [expr {abs($yb - $ya)}]
+                set beyond [expr {($ya - $yb) * ($yb - $yc) > 0}]
+            } else continue
+            if {!$beyond || $d >= $half} continue
+            lassign $where line position
+            set tokens [regexp -all -inline {\S+} [lindex $lines $line]]
+            lset tokens $position [expr {$half - $d}]
+            regexp {^\s*} [lindex $lines $line] indent
+            lset lines $line "$indent[join $tokens]"
+            lappend mended [expr {$line + 1}]
+        }
+    }
+    set path {}
+}
+
 # Fill
 # Every gap left in the rows gets a filler of the flavour beside it, and the taps stay
 # where they are. Decap cells are left out because cells with metal placed after routing
@@ -16,6 +134,21 @@ check_placement
 
 save_stage final
 write_def $build_dir/final.def
+
+set tech [ord::get_db_tech]
+if {[$block getDefUnits] != [$tech getDbUnitsPerMicron]} {
+    error "the DEF's units differ from the database's, in which the widths are read"
+}
+set half_widths {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} { dict set half_widths [$layer getName] [expr {[$layer getWidth] / 2}] }
+}
+set via_layers {}
+foreach via [concat [$tech getVias] [$block getVias]] {
+    dict set via_layers [$via getName] [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set mended_lines [mend_short_ends $build_dir/final.def $half_widths $via_layers]
+puts "finish: [llength $mended_lines] wire ends across short segments given their extension"
 
 # GDS
 # KLayout reads the DEF with the platform's technology file and layer map, and the cells
@@ -52,14 +185,16 @@ set stream_log [read $channel]
 close $channel
 # KLayout reports a missing via or cell only as a warning. The unit warning is expected,
 # because the DEF has 1000 units to the micron and the platform's layout 4000. The note
-# that a wire with a segment shorter than its width was joined into one path is let
-# through as well, so that a GDS is written; on run 8 sign-off's lvs found 4 M2 shapes
-# missing at such joins (signoff/pending).
+# that a wire was joined into one path because of a short end segment is expected only
+# where a wire end was mended above; anywhere else it fails the stage. KLayout names the
+# line on which the wire's last point ends, which is the mended line or the one after.
 set problems {}
 foreach line [split $stream_log \n] {
-    if {[regexp {ERROR|[Ww]arning} $line] && ![regexp {DEF UNITS does not match|GDS_ALLOW_EMPTY|Joining path \(or parts of it\) because of short-edged} $line]} {
-        lappend problems $line
-    }
+    if {![regexp {ERROR|[Ww]arning} $line]} continue
+    if {[regexp {DEF UNITS does not match|GDS_ALLOW_EMPTY} $line]} continue
+    if {[regexp {Joining path \(or parts of it\) because of short-edged.*line=(\d+)} $line -> number]
+            && ($number in $mended_lines || $number - 1 in $mended_lines)} continue
+    lappend problems $line
 }
 if {[llength $problems]} { error "GDS stream:\n[join $problems \n]" }
 puts "finish: [file size $build_dir/final.gds] bytes of GDS"
