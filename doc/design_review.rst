@@ -13,7 +13,8 @@ Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the 
 reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The tone tests of the
 model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
 the placed design, checks/scan_shift.sh, which flushes every chain of the routed netlist, and the
-runs recorded in runs/ (run 8 is the routed design that sign-off judged).
+runs recorded in runs/ (run 9 is the routed design that sign-off passed, and run 10 rebuilt it
+from an empty build folder).
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -98,7 +99,7 @@ runs recorded in runs/ (run 8 is the routed design that sign-off judged).
      - low
      - One short axi_clk chain and 15 core_clk chains balanced within one flop.
      - flow/check_floorplan.tcl (chain count, lengths and balance), checks/scan_shift.sh (a pattern
-       through all 16 chains of the routed netlist of run 8), sign-off's hold in ``shift`` mode
+       through all 16 chains of the routed netlist of runs 9 and 10), sign-off's hold in ``shift`` mode
    * - R10
      - The fakeram pins are on the west edge in R0, so the tap store in the south-west corner faced
        the filter bank instead of the loader.
@@ -114,7 +115,7 @@ runs recorded in runs/ (run 8 is the routed design that sign-off judged).
      - TAPS is chosen from the placed count, confirmed after the clock tree, not from the synthesis
        count. TAPS = 2 places at 61,929 cells and TAPS = 3 at 68,815, so TAPS is 2.
      - the trial runs of the flow through placement (synthesized and placed counts at TAPS 2 and
-       3), and run 8 (cells after the clock tree, hold repair and routing, runs/runs.rst)
+       3), and runs 8 to 10 (cells after the clock tree, hold repair and routing, runs/runs.rst)
 
 .. list-table:: Cases from the second reading
    :header-rows: 1

@@ -582,7 +582,7 @@ nearest 50,000, so TAPS is 2. The clock tree and hold repair will still add buff
 R11). The SRAM inputs need a 50 ps hold at every corner, which takes about five buffers on each of
 434 inputs (tap store 128 + 8 + 2, each capture buffer 64 + 8 + 2), or about 2,200 cells, and
 shift-mode hold needs about 2,350. After the clock tree, hold repair and routing the design has
-68,467 cells (run 8), 37% over the goal, and TAPS stays at 2, the smallest that the plan accepts.
+68,476 cells (runs 9 and 10), 37% over the goal, and TAPS stays at 2, the smallest that the plan accepts.
 
 The core is a 1.5:1 rectangle, wider than tall, sized so that the synthesized cells and the macros
 fill 48% of it.

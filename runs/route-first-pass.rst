@@ -185,4 +185,4 @@ Open after run 8, each in signoff/pending: the routing and DRC markers of the lo
 (next, the ECO stage again with the fixed eco.tcl, then fill, GDS and a whole sign-off run), the 6
 enable pins over the slew limit, which the ECO's repair_design did not take, and the 4 M2 shapes
 that KLayout drops where it joins short wire segments. Not run: ``make signoff`` in one piece from
-a clean checkout.
+a clean checkout. All of these were settled by runs 9 and 10 (runs/first-signoff.rst).

@@ -19,9 +19,11 @@ The record of each run is the file named in the last column.
    6     2026-12-24  2       routed     -9.4     -9.4     -50.4      0         0    10,225    69,176  route-first-pass.rst
    7     2026-12-24  2       routed     +12.6    0        -28.2      0         0    10,051    68,456  route-first-pass.rst
    8     2026-12-24  2       ECO        +10.9    0        +5.4       0         0    10,052    68,467  route-first-pass.rst
+   9     2026-12-24  2       ECO        +17.4    0        +5.9       0         0    10,053    68,476  first-signoff.rst
+   10    2026-12-24  2       ECO        +17.4    0        +5.9       0         0    10,053    68,476  first-signoff.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing (the router's own
 count). Run 4 counts the cells after the clock tree. From run 6 on, slack is sign-off's on the
-extracted layout, worst over both modes and every corner; run 8's setup and hold come from its
-whole sign-off run.
+extracted layout, worst over both modes and every corner; runs 8 to 10 take setup and hold from
+their whole sign-off runs. Runs 9 and 10 pass sign-off (SIGNOFF PASS).

@@ -1,16 +1,16 @@
 name,figure,value
 heq,bench_latency_cycles,23
 heq,bench_samples_per_cycle,4
-heq,cell_area_um2,10052.1
+heq,cell_area_um2,10052.8
 heq,core_area_um2,26254.9
 heq,die_area_um2,27997.5
 heq,excepted_endpoints,8
 heq,exceptions,7
-heq,hold_slack_ns,0.005411
+heq,hold_slack_ns,0.005891
 heq,max_delays_ns,0.889
 heq,period_ns,0.889
-heq,power_mw,72.7616
-heq,setup_slack_ns,0.010902
+heq,power_mw,72.7579
+heq,setup_slack_ns,0.017382
 heq,synth_cells,61008
 heq,timed_endpoints,47551
-heq,wire_length_um,349198
+heq,wire_length_um,349266

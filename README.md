@@ -15,37 +15,36 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: not signed off.** The RTL is frozen at commit 933982d (doc/plan.rst, RTL freeze: 8,415.6
-um2 of standard cells and 4,213.4 um2 of SRAM, a 198.45 x 132.30 um core at 48.10% and a die of
-27,997.5 um2). Later RTL changes need a reason from a report, a review or a failing test. The
-design has been taken through routing, ECO and GDS, and judged by a whole sign-off run in both modes (runs/ run 8,
-runs/signoff.csv). Setup and hold are met in both modes at every corner, and so are the clock,
-power, IR-drop, parasitics and function checks, but the run fails. The ECO stage saved its database
-after extraction, which drops the router's patch wires, so routing and DRC fail by thousands of
-markers (run 7's routed database, without the ECO, passed both); eco.tcl is fixed and has not been
-rerun. Six enable pins are 3 ps over the slew limit, and the GDS lacks 4 M2 shapes. Every miss
-stands in signoff/pending with its figure.
+**Status: signed off.** `signoff run signoff/heq.toml` ends in SIGNOFF PASS on the routed design
+in both modes at SS, TT and FF (run 9, runs/first-signoff.rst, runs/signoff.csv), and our own
+checks pass on the same database. The RTL is frozen at commit 933982d (doc/plan.rst, RTL freeze:
+8,415.6 um2 of standard cells and 4,213.4 um2 of SRAM, a 198.45 x 132.30 um core at 48.10% and a
+die of 27,997.5 um2). Later RTL changes need a reason from a report, a review or a failing test.
+Nothing stands in signoff/pending. `make signoff` from an empty build folder on the same
+scripts (run 10, started as `make cts` then `make signoff`) rebuilt every stage to GDS, wrote the same DEF as run 9, and ended in SIGNOFF PASS
+with every own check passing.
 
 ## Targets and results
 
-Figures come from the run named in the last column. Run 8 is the routed design, made with the
-stage scripts as committed here, on 8 threads. "Sign-off" is `signoff run signoff/heq.toml` on its
-final database, and our own checks ran on the same database.
+Figures come from the run named in the last column. Run 9 is the routed design: run 8's routed
+database taken through the ECO, fill, GDS and views with the stage scripts as committed here, on
+8 threads. "Sign-off" is `signoff run signoff/heq.toml` on its final database, and our own checks
+ran on the same database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +10.9 ps worst setup slack at SS (func), +524 ps in shift | sign-off, run 8 |
-| hold | 8 ps uncertainty, every corner, both modes | +5.4 ps worst (FF, both modes) | sign-off, run 8 |
+| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +17.4 ps worst setup slack at SS (func), +524 ps in shift | sign-off, run 9 |
+| hold | 8 ps uncertainty, every corner, both modes | +5.9 ps worst (FF, both modes) | sign-off, run 9 |
 | throughput | 4 samples per cycle | 4.00 | testbench, test=workload |
 | latency, pin to pin | at most 28 core cycles | 23 | testbench, test=workload |
-| size | about 50,000 placed cells (TAPS 2 to 4) | 68,467 after routing at TAPS = 2 (61,013 synthesized) | run 8 |
-| outline | 1.5:1 at 48% starting utilization | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | floorplan, run 8 |
-| SLVT share | at most 28% of cells | 11.5% | checks/vt_share.tcl, run 8 |
-| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | flow/check_slices.tcl, run 8 |
-| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15; shift simulation passes | checks/scan_shift.sh, run 8 |
-| insertion, skew | at most 350 ps, within 80 ps | 293.0 ps max and 43.2 ps skew at SS, 190.2 ps and 29.9 ps at FF, both modes | checks/clock_tree.tcl, run 8 |
-| static IR drop | within 2% on VDD and VSS | 1.59% (10.0 mV) worst, on VDD | sign-off, run 8 |
-| routing, DRC, LVS | sign-off | fail on run 8 (lost patch wires, 4 M2 shapes missing from the GDS); routing, DRC and LVS passed on run 7's routed database without ECO | sign-off, runs 7 and 8 |
+| size | about 50,000 placed cells (TAPS 2 to 4) | 68,476 after routing at TAPS = 2 (61,013 synthesized) | run 9 |
+| outline | 1.5:1 at 48% starting utilization | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | floorplan, run 9 |
+| SLVT share | at most 28% of cells | 11.5% (7,868 of 68,476) | checks/vt_share.tcl, run 9 |
+| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | flow/check_slices.tcl, run 9 |
+| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15; shift simulation passes | checks/scan_shift.sh, run 9 |
+| insertion, skew | at most 350 ps, within 80 ps | 293.2 ps max and 43.5 ps skew at SS, 190.0 ps and 29.7 ps at FF, both modes | checks/clock_tree.tcl, run 9 |
+| static IR drop | within 2% on VDD and VSS | 1.59% (9.99 mV) on VDD, 1.49% on VSS | sign-off, run 9 |
+| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on the windows drawn; 0 shapes missing from the GDS | sign-off, run 9 |
 | function sign-off | bench, coverage, mutants | pass; coverage 98.5% of lines, 98.2% of branches; mutants 30 of 30 and 20 of 20 caught | `make test` |
 
 Known limits, from the specification and its tests:
@@ -54,7 +53,7 @@ Known limits, from the specification and its tests:
 - A TAP_CMD or CAP_CMD transfer that the AXI side accepts in the first four core edges of a core
   reset is answered SLVERR with no effect; register accesses in that window are performed.
 - The cell count is above the 50,000 goal even at the smallest accepted TAPS: 61,713 placed and
-  68,467 after the clock tree and routing (runs/trial-placement.rst, runs/route-first-pass.rst).
+  68,476 after the clock tree and routing (runs/trial-placement.rst, runs/first-signoff.rst).
 
 ## Running it
 
@@ -76,8 +75,11 @@ and then our own checks, which the command does not make: insertion delay, skew 
 (checks/clock_tree.tcl), a scan shift through every chain (checks/scan_shift.sh), a four-state
 start-up simulation in Icarus (checks/xprop.sh), the SLVT share (checks/vt_share.tcl), the
 bit-slice placement (flow/check_slices.tcl) and the floorplan targets (flow/check_floorplan.tcl).
-Its stages and checks were run on run 8 one by one, in a build folder of their own; the target
-has not been run in one piece from a clean checkout. `make views` writes the hand-off views to
+It records the command's figures in runs/signoff.csv. Run 10 ran it from an empty build folder, as
+`make cts` and then `make signoff` (held back 11 minutes so that its detailed routing would not
+share memory with another run's): 11:20 to 13:35 on 7 cores with 8 threads, detailed routing
+peaking at 25.1 GB.
+`make views` writes the hand-off views to
 build/heq/views/: GDS, abstract LEF, Liberty at SS and FF (each corner in its own session, from
 the constraints without set_driving_cell), SPEF, the routed netlist, the SDC of each mode and the
 slice map.
