@@ -104,3 +104,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# outline fixed at RTL freeze: a 1.5:1 core at 48% starting utilization (198.45 x 132.30 um)
+# in a 204.93 x 136.62 um die
+[[goal]]
+figure = "die_area_um2"
+min = 27997.0
+max = 27998.0
