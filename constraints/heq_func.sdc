@@ -68,5 +68,16 @@ set_false_path -hold -from $resets
 # scan_in reaches only SI inputs, which scan_en low leaves unused.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# Nothing outside reads scan_out in this mode, and the shift mode times it.
-set_case_analysis 0 [get_ports {scan_out[*]}]
+# scan_out carries the last flop of each chain, which toggles with the data in this mode
+# too, but no receiver samples it outside test: the chip passes it on only in shift mode,
+# which times it against the tester's budgets. Each port gets a zero budget at its chain's
+# clock, so that it is a constrained endpoint, and the exception below lifts the requirement.
+set core_scan_out {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_output_delay {*}$core_edge 0 [get_ports $core_scan_out]
+set_output_delay {*}$axi_edge 0 [get_ports {scan_out[0]}]
+# Exception: the 16 scan_out ports have no requirement in functional mode, since nothing
+# samples them outside test (above); the shift mode times the same paths.
+set_false_path -to [get_ports {scan_out[*]}]

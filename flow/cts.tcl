@@ -116,7 +116,7 @@ foreach cell [get_cells -filter "is_clock_gate==1" *] {
 # A gate's registers can spread over 80 um, on both sides of the tap store, and its
 # branch then needs a tree and repeaters of its own below the gate: those branches were
 # the latest, at up to 415 ps. Each gate is therefore cloned, one copy for each group of
-# at most 20 of its sinks within 30 um (half perimeter), found by splitting the sinks
+# at most 16 of its sinks within 25 um (half perimeter), found by splitting the sinks
 # at the median of their wider side. The copies share the gate's clock, enable and
 # scan enable, so each register sees the same gated clock. Each copy stands at the
 # centre of its group, so the gates become leaves of the main tree. Gates behind other
