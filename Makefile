@@ -7,7 +7,7 @@ REPORTS := $(BUILD)/reports
 LIB_CACHE := build/lib
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# Tools run on at most eight cores; CPUS= lifts the pinning.
+# Yosys, OpenROAD and the simulations run on cores 0-7 by default; CPUS= lifts the pinning.
 CPUS ?= 0-7
 THREADS ?= 8
 PIN := $(if $(CPUS),taskset -c $(CPUS))
@@ -120,9 +120,10 @@ include flow/backend.mk
 include checks/checks.mk
 
 # Full sign-off from a clean checkout: every stage to GDS and the views, the signoff
-# command, which records its figures in runs/signoff.csv, then our own checks on the
-# final database. Every check runs even when one before it fails, and the target fails
-# if any did.
+# command, which records its figures in runs/signoff.csv, then our own checks. The clock,
+# scan, SLVT, slice and floorplan checks read the final database, and the four-state
+# simulation the RTL and the synthesized netlist. Every check runs even when one before
+# it fails, and the target fails if any did.
 signoff: $(BUILD)/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --record || status=1; \
@@ -131,7 +132,7 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) check-xprop || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_vt.log checks/vt_share.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_slices_final.log flow/check_slices.tcl || status=1; \
-	$(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
+	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
 	exit $$status
 
 clean:

@@ -71,8 +71,9 @@ set_output_delay {*}$axi_edge -min 0 $axi_outputs
 
 # Resets
 # Both resets are asynchronous at the pins and enter two-flop synchronizers. Their wires
-# get a bound of one core period instead of a clocked budget, and no hold check. The
-# zero input delay only makes them timed inputs, since the bound replaces their budget.
+# get a bound of one functional core period (889 ps) instead of a clocked budget, and no
+# hold check. The zero input delay only makes them timed inputs, since the bound replaces
+# their budget.
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$axi_edge 0 [get_ports axi_rst_n]
 set resets [get_ports {core_rst_n axi_rst_n}]

@@ -566,7 +566,8 @@ Size
 ----
 
 TAPS moves the size most, by about 7,000 cells a tap. The trial runs of the flow through placement
-gave these counts of standard cells, with the five SRAMs left out:
+gave these cell counts. The synthesized count is the one that Yosys reports, with the five SRAMs,
+and the placed count leaves them out:
 
 .. table:: Cell counts of the trial runs
 
@@ -598,7 +599,7 @@ synthesized areas fix the outline:
    ==========================================  ===========
    item                                        um2
    ==========================================  ===========
-   61,013 standard cells, 8,807 of them flops  8,415.6
+   61,008 standard cells, 8,807 of them flops  8,415.6
    tap store, 16.72 x 84                       1,404.5
    capture buffers, 4 x 16.72 x 42             2,808.9
    total                                       12,629.0
@@ -624,7 +625,7 @@ combines. The corrected bands leave on the east edge.
 
 ::
 
-             north, M5:  scan_*   s_axi_*   clocks, resets   agc_gain
+             north, M5:  agc_gain, s_axi_*   clocks, resets   scan_*
    +-------------------------------------------------------------------------+
    | AXI slave and registers                                                 |
    +-----------+---------+---------+---------+---------+---------+-----------+
@@ -650,32 +651,39 @@ slice 0 (design review R10). Capture buffer b is centred under slice b with a ro
 pin side. All SRAM outputs are registered before use, because the fakeram has 218 ps from clock to
 output in a typical-only Liberty that sign-off derates by 10%.
 
-Pins are placed in bus order. The ADC pins use the whole west edge on M4, the ``chan_`` pins the
-east edge on M4, and the north pins are on M5 with the clocks and resets at the centre. M4 and M5
-have a 48 nm pitch, so the busiest edge (east, 113 pins on 132 um) uses under 5% of its tracks.
+Pins are placed in bus order (buses by name, bits from 0 up) and spread evenly over their span of
+the die edge, on the 48 nm tracks of M4 and M5. The ADC pins take the whole west edge and the
+``chan_`` pins the whole east edge, both on M4 with bit 0 at the south end. On the north edge (M5)
+the gain index and AXI pins take the western span, the clocks and resets the centre and the scan
+pins the eastern span. The densest span is the AXI one, 111 pins on 75.8 um, which uses 7% of its
+tracks.
 
 .. table:: Pins per edge
 
-   =====  ========  ===================================================  ======  =============
-   edge   layer     ports                                                pins    mean spacing
-   =====  ========  ===================================================  ======  =============
-   west   M4        ``adc_data``, ``adc_valid``                          49      2.7 um
-   east   M4        ``chan_data``, ``chan_strobe``                       113     1.2 um
-   north  M5        ``s_axi_*``, ``agc_gain``, clocks, resets, scan      148     1.3 um
-   south            none                                                 0
-   =====  ========  ===================================================  ======  =============
+   =====  ========  ===========================================  ===========  ======  =========
+   edge   layer     ports                                        span         pins    spacing
+   =====  ========  ===========================================  ===========  ======  =========
+   west   M4        ``adc_data``, ``adc_valid``                  whole edge   49      2.8 um
+   east   M4        ``chan_data``, ``chan_strobe``               whole edge   113     1.2 um
+   north  M5        ``agc_gain``, ``s_axi_*``                    10% to 47%   111     0.68 um
+   north  M5        clocks and resets                            48% to 52%   4       2.0 um
+   north  M5        ``scan_en``, ``scan_in``, ``scan_out``       53% to 90%   33      2.3 um
+   south            none                                                      0
+   =====  ========  ===========================================  ===========  ======  =========
 
-Bit slices. Each slice's basis, tap (the committed 8-bit copy) and accumulator registers are placed
-by our script in bit order, LSB nearest the band bus, before global placement. After repair and the
-clock tree at least 95% of them must still be within 2 um of their scripted site, as reported by the
-placement check, and the same must hold on the final database. The script also writes the slice map,
-which is a hand-off view.
+The spans on the north edge are counted from its west end.
 
-Routing layers. Signals use M2 to M7, with M1 inside the cells. The cross-band wires (three foreign
-branch outputs of about 24 bits into each band, and the four corrected bands going east) run
-horizontally across the slice columns on M4 and M6, while the multiplier trees use M2, M3 and M5.
-These wires cut across the bit-slice columns, so the transport register in the combiner gives them a
-full cycle.
+Bit slices. Each slice's basis, tap (the committed 8-bit copy), accumulator and FIR output
+registers, 160 a slice at TAPS = 2, are placed by our script in bit order, LSB nearest the band bus,
+before global placement. After repair and the clock tree at least 95% of them must still be within
+2 um of their scripted site, as reported by the placement check, and the same must hold on the final
+database. The script also writes the slice map, which is a hand-off view.
+
+Routing layers. Signals use M2 to M7, with M1 inside the cells, and the flow gives no net a layer of
+its own. The cross-band wires (three foreign branch outputs of about 24 bits into each band, and the
+four corrected bands going east) run horizontally across the slice columns, the preferred direction
+of M2, M4 and M6. These wires cut across the bit-slice columns, so the transport register in the
+combiner gives them a full cycle.
 
 Clock tree
 ----------
@@ -690,23 +698,26 @@ The tree is built by flow/cts.tcl in these steps, each for a reason that a run s
 cts-first-try.rst, cts-second-try.rst and route-first-pass.rst):
 
 1. Every clock gate becomes the SLVT ICGx4 and is cloned, one copy for each group of at most 16 of
-   its registers within 25 um (half perimeter), found by splitting the registers at the median of
-   their wider side. The copies share the gate's clock, enable and scan enable, so every register
+   its sinks within 25 um (half perimeter), found by splitting the sinks at the median of their
+   wider side. Gates behind other gates are cloned first, so that their copies count as sinks of
+   the gate above. The copies share the gate's clock, enable and scan enable, so every register
    sees the same gated clock; equivalence with the synthesized netlist is proved by sign-off. The
    gates are then leaves of the main tree instead of roots of trees of their own, which had made
    the gated branches the latest, at up to 415 ps.
 2. The tree builder gets only the two port nets. It builds one tree over the gate copies (clusters
    of 16 within 25 um) and one over the free-running registers (20 within 25 um), with the SLVT
    BUFx12 alone.
-3. Each tree buffer is moved to the centre of its loads, the deepest first. The builder keeps its
-   branch points off the macros, and those of the west half had collapsed onto the tap store's east
-   edge, 60 ps late.
-4. The SRAM clock pins, taken off the net before the tree, each get a BUFx12 at the pin, fed from
-   the nearest leaf net of either tree. Each clock port gets a BUFx12 beside its pin.
+3. The SRAM clock pins, taken off the net before the tree, each get a BUFx12 at the pin. It is fed
+   from the net that drives the nearest leaf buffer of either tree, so the SRAM is clocked at the
+   depth of the registers. Each clock port gets a BUFx12 beside its pin.
+4. Each tree buffer except the two pin buffers is moved to the centre of its loads, the deepest
+   first. The builder keeps its branch points off the macros, and those of the west half had
+   collapsed onto the tap store's east edge, 60 ps late.
 5. Loads more than 65 um from their driver get a buffer at their centre and evenly spaced
    repeaters back to it.
 6. Every register is brought near the latest arrival at SS by SLVT BUFx4 delay buffers placed as
-   high in the tree as they can serve, both clocks together.
+   high in the tree as they can serve, both clocks together, in three rounds that count 21 ps for
+   one buffer.
 
 The trees are estimated with M5 wire RC and routed on M5 to M7. The tap registers get no useful
 skew.
@@ -756,6 +767,46 @@ The gain index has the least room, 418 ps, but its five bits only feed agc_reg. 
 with 551 ps go straight into the input registers of the capture unit, which sit against the west
 edge. The output registers sit against the east pins for the same reason.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every other path is timed against its clocks and the budgets above. The constraints hold five
+exceptions in ``func`` and two in ``shift``. There are no multicycle paths, disabled timing arcs or
+clock groups, because the two clocks are synchronous in both modes.
+
+.. table:: Timing exceptions
+
+   ===========  ====================  =============================  ==========================================
+   mode         exception             objects                        reason
+   ===========  ====================  =============================  ==========================================
+   func         set_case_analysis 0   ``scan_en``                    Outside test scan_en is held low, which
+                                                                     selects every flop's D input and leaves
+                                                                     each clock gate to its enable.
+   func         set_case_analysis 0   ``scan_in[15:0]``              The scan inputs reach only SI pins, which
+                                                                     are unused while scan_en is low.
+   func         set_false_path -to    ``scan_out[15:0]``             Nothing samples scan_out outside test,
+                                                                     and the shift mode times the same paths.
+   func, shift  set_max_delay 889     ``core_rst_n``, ``axi_rst_n``  Each reset pin is asynchronous and enters
+                                                                     a two-flop synchronizer, so its wire gets
+                                                                     a bound of one functional core period
+                                                                     (-ignore_clock_latency) instead of a
+                                                                     clocked budget.
+   func, shift  set_false_path -hold  ``core_rst_n``, ``axi_rst_n``  An asynchronous pin has no hold
+                                                                     requirement at its synchronizer.
+   ===========  ====================  =============================  ==========================================
+
+In ``func`` each ``scan_out`` port still has an output delay of 0 at its chain's clock, so it stays
+a constrained endpoint under the false path. The two SRAM masters get a derate of 0.90 early and
+1.10 late in both modes, twice that of the cells, because they have only a typical view. That makes
+their timing harder, so it is not counted as an exception.
+
+The flow's stages after placement (clock tree, routing and ECO) change the functional constraints in
+their own sessions. The procedure free_scan_ports in flow/scan_ports.tcl lifts both case analyses
+and the ``scan_out`` false path and gives the scan ports the shift mode's minimum budgets, so that
+one hold repair covers the functional and the shift paths. These changes are not part of sign-off's
+constraints. Sign-off reads the constraint files as committed, and the hand-off SDC is written from
+them.
+
 Power grid and IR drop
 ----------------------
 
@@ -769,9 +820,11 @@ or 30 mW for the five macros. The standard-cell power comes from the activity of
 Threshold voltage mix
 ---------------------
 
-Synthesis uses LVT first, and RVT and SLVT are allowed. SLVT is limited to 28% of the cells, the
-product's Vt mix. LVT is unrestricted. The clock tree is SLVT throughout (buffers, delay buffers and
-the gate copies, about 2,000 cells), which keeps insertion under its cap.
+Synthesis maps the flops, the clock gates and the tie cell to LVT, and ABC chooses among LVT, RVT
+and SLVT for the logic against a 700 ps target. The frozen netlist has 44,734 RVT, 9,512 LVT and
+6,762 SLVT cells (11.1%). SLVT is limited to 28% of the cells, the product's Vt mix. LVT is
+unrestricted. The clock tree is SLVT throughout (buffers, delay buffers and the gate copies, about
+2,000 cells), which keeps insertion under its cap.
 
 Registers
 =========

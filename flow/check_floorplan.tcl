@@ -165,17 +165,42 @@ lassign [split $clock_layers -] low high
 if {[[[ord::get_db_tech] findLayer $low] getRoutingLevel] < 2 || [[[ord::get_db_tech] findLayer $high] getRoutingLevel] > 7} {
     fail "clock layers $clock_layers lie outside M2-M7"
 }
+# A wire segment lies between two different points of one path on one layer; a via
+# only changes the layer at its point. Patches count as metal on their layer.
+set decoder [odb::dbWireDecoder]
+set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set level [[$shape getTechLayer] getRoutingLevel]
-            if {$level < 2 || $level > 7} { fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"; break }
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    $decoder begin $wire
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $path_starts} {
+            set last {}
+            continue
+        }
+        set metal 0
+        if {$op in $points} {
+            set point [lrange [$decoder getPoint] 0 1]
+            set metal [expr {$last ne "" && $point ne $last}]
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            set metal 1
+        }
+        if {!$metal} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} {
+            fail "net [$net getName] is routed on [$layer getName]"
+            break
         }
     }
 }
+puts "routing layers checked on $routed_nets routed nets"
 set supply_layers {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # Clock wire estimate
-# The platform estimates every clock wire at 51 ohm/um. The trees are routed on M5 and
-# above, which has about 19, so they are estimated as M5.
+# The platform estimates every clock wire at 51 ohm/um. The trees are routed on M5 to
+# M7, and M5 has about 19, so they are estimated as M5.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -242,8 +242,8 @@ proc tree_leaves {net_name} {
 }
 
 # SRAMs on the register tree
-# Each SRAM clock pin gets a buffer of its own at the pin, fed from the net of the nearest
-# leaf buffer, so that it is clocked with the registers. Leaves that feed clock gates
+# Each SRAM clock pin gets a buffer of its own at the pin, fed from the net that drives the
+# nearest leaf buffer, so that it is clocked with the registers. Leaves that feed clock gates
 # count too: with the free-running registers' leaves alone, the nearest was up to 39 um
 # away, and the capture buffers were the latest sinks before balancing. The pin has 25 fF, which a
 # buffer beside the leaf drove over up to 40 um at 67 ps of slew at TT.

@@ -26,8 +26,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays above M6 break the cut spacing rules of the deck, so the cuts
-# between M6 and M7 and between M8 and M9 get a wider pitch.
+# Default via arrays between M6 and M7 and between M8 and M9 break the cut spacing
+# rules of the deck, so those cuts get a wider pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
