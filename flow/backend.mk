@@ -4,15 +4,18 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
 	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_slice_map.txt
+	$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_slice_map.txt $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 
 .PHONY: cts route eco finish views check-clocks
+
+READBACK := $(REPORTS)/views_readback.txt
+PYTHON_EXE ?= python3
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
-views: $(VIEWS)
+views: $(VIEWS) $(BUILD)/views_readback.ok
 
 # Content stamps
 $(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
@@ -22,6 +25,8 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/scan_ports.tcl flow/com
 $(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)
 $(BUILD)/final.sha: $(BUILD)/eco.odb flow/finish.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/views_readback.sha: $(VIEWS) flow/check_views.tcl flow/check_views_gds.py flow/common.tcl FORCE
 	$(stamp)
 
 # Stages
@@ -60,7 +65,27 @@ $(VIEWS_DIR)/$(DESIGN)_slice_map.txt: $(BUILD)/slice_map.txt
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Insertion delay, skew and clock slew on the final layout, in both modes
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(BUILD)/scan_chains.txt
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Read-back of the views
+# Every view is read again by the tool that consumes it, and each part runs even when one
+# before it fails. The stamp file is written only when every view reads back.
+$(BUILD)/views_readback.ok: $(BUILD)/views_readback.sha | $(LIBS)
+	@rm -f $@ $(READBACK)
+	status=0; \
+	READBACK=abstract VIEWS_DIR=$(VIEWS_DIR) READBACK_REPORT=$(READBACK) \
+		$(OPENROAD) -log $(LOGS)/views_readback_abstract.log flow/check_views.tcl || status=1; \
+	READBACK=netlist VIEWS_DIR=$(VIEWS_DIR) READBACK_REPORT=$(READBACK) \
+		$(OPENROAD) -log $(LOGS)/views_readback_netlist.log flow/check_views.tcl || status=1; \
+	$(PIN) $(PYTHON_EXE) flow/check_views_gds.py $(VIEWS_DIR) $(READBACK) || status=1; \
+	cat $(READBACK); \
+	exit $$status
+	touch $@
+
+# Insertion delay and skew on the final layout, in both modes, and clock slew where the
+# constraints limit it
 check-clocks: $(BUILD)/final.odb
 	CLOCK_MODE=func $(OPENROAD) -log $(LOGS)/check_clocks_func.log checks/clock_tree.tcl
 	CLOCK_MODE=shift $(OPENROAD) -log $(LOGS)/check_clocks_shift.log checks/clock_tree.tcl
