@@ -150,9 +150,12 @@ load_active 1, because the bank of the current gain is loaded at once. Once that
 it reads bank_valid 1 and held_gain and agc_reg equal to g, with every other bit 0.
 
 CTRL
-   lms_enable starts the pass timer, and a pass is due every 16,384 core cycles counted from the
-   write that set it. freeze asks for freeze, which takes effect when no pass is running. step is
-   the LMS step exponent s (0 to 15), latched when a pass starts.
+   lms_enable starts the pass timer. Counted from the handshake of the CTRL write that sets it (see
+   Clock crossing), lms_enable is 1 from cycle 1, which is count 0 of the timer in the plan. Passes
+   then fall due in cycles 16,384, 32,768 and so on, and a pass due in cycle D that can start begins
+   on edge D + 1. A CTRL write that leaves lms_enable at 1 does not restart the timer. freeze asks
+   for freeze, which takes effect when no pass is running. step is the LMS step exponent s (0 to
+   15), latched when a pass starts.
 
 COMMAND
    Each bit is a one-cycle pulse. reload loads the bank of the current gain again. pass asks for an
@@ -166,7 +169,8 @@ PASS_COUNT
 TAP_CMD
    write stores TAP_DATA0..3 into the tap store word TAP_ADDR. read copies that word into
    TAP_DATA0..3. With both bits set only the write is done. The response comes after the store
-   access, which waits for a running load or write-back.
+   access, which waits for a running load or write-back. With the port free, a write is performed
+   in cycle 2 counted from the TAP_CMD handshake, and the store word changes on edge 3.
 
 CAP_CMD
    read copies word CAP_ADDR.index of the capture buffer of band CAP_ADDR.band into CAP_DATA0 and
@@ -197,6 +201,15 @@ request is raised only while the response is low. Each side holds the handshake 
 side's synchronized reset is active, and the AXI side looks at the response before it looks at the
 core reset.
 
+Counts of core cycles start at an edge that a testbench can see at the ports, usually the ``axi_clk``
+edge on which a handshake completes. That edge is edge 0, the ``core_clk`` rising edges after it are
+edges 1, 2 and so on, and cycle n is the core cycle that begins at edge n. With no wait on the core
+side, a register access is performed on edge 1 counted from its handshake (AW and W for a write, AR
+for a read), so a register written there holds its new value from cycle 1.
+
+The divider may restart in the other phase while ``axi_rst_n`` is low. ``axi_clk`` then has one period
+of three core cycles, and the core side runs on undisturbed, the pass timer included.
+
 Edges after a fall of ``core_rst_n`` are ``core_clk`` rising edges, and edge 1 is the first one that
 samples ``core_rst_n`` low. core_reset rises on edge 2. The AXI side stops raising its ready outputs
 when it sees core_reset, but they are registered, so a handshake can still complete on edge 4 at the
@@ -206,11 +219,11 @@ it is on edge 3. No handshake completes after edge 4 until edge 5 after ``core_r
 counted the same way.
 
 The core's request logic is reset by core_reset delayed by three cycles, so it performs every
-transfer accepted up to edge 4, one edge after its handshake. The response registers are reset two
-cycles after the request logic, so the AXI side still sees the last response. The tap store and
-capture buffer logic is reset by core_reset itself and does nothing in reset, so a TAP_CMD or CAP_CMD
-access that reaches it from edge 2 on is never reported done. The AXI side then finds no response
-and the core in reset, and answers SLVERR.
+transfer accepted up to edge 4. The response registers are reset two cycles after the request logic,
+so the AXI side still sees the last response. The tap store and capture buffer logic is reset by
+core_reset itself and does nothing in reset, so a TAP_CMD or CAP_CMD access that reaches it from
+edge 2 on is never reported done. The AXI side then finds no response and the core in reset, and
+answers SLVERR.
 
 .. table:: Outcome of a transfer
 
@@ -332,10 +345,29 @@ Commands, gain and registers
                                                                  value acts from the next pass
    a BIN register written during a pass                          an entry that has not yet begun uses the new value, an entry
                                                                  that has begun keeps the old one
-   a tap write into the held bank performed in the cycle in      the pass does not start and is not counted, stale is set; a
-   which a pass falls due                                        write performed after the pass has started discards it and
-                                                                 PASS_COUNT.discarded counts it
+   a tap write into the held bank near a due pass                as in the next table
    ============================================================  ============================================================
+
+For a timed pass due in cycle D (see CTRL) and a TAP_CMD write into the held bank performed in cycle W
+(see TAP_CMD), both counted from the same edge, the outcome depends on W - D alone.
+
+.. table:: Tap write into the held bank against a due pass
+
+   ===============================================  ======================================================
+   write performed in                               outcome
+   ===============================================  ======================================================
+   a cycle before D                                 the pass does not start and is not counted
+   cycle D                                          the pass does not start and is not counted
+   cycle D + 1, or later but before the write-back  the pass begins on edge D + 1 and is discarded
+                                                    (PASS_COUNT.discarded + 1)
+   ===============================================  ======================================================
+
+The word is written and stale is set in every case, so no pass starts until a load completes. For
+example, with the CTRL handshake on edge 0 and a TAP_CMD handshake on edge 16,382, the write is
+performed in cycle 16,384, the first pass is due in that cycle and does not start. With the TAP_CMD
+handshake on edge 16,384 the write is performed in cycle 16,386 and the pass that began on edge
+16,385 is discarded. Both handshakes fall on ``axi_clk`` edges, so W - D is even unless the divider
+restarted in the other phase between the two writes.
 
 Resets against transfers and work in progress
 ---------------------------------------------
