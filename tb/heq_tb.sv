@@ -83,11 +83,18 @@ module heq_tb;
     localparam int CORE_RESET_MIN = 8;
     localparam int AXI_RESET_MIN  = 8;
 
-    // Tap write against a timed pass. A TAP_CMD transfer started DUE_LEAD cycles ahead of count 16,384
-    // from the enabling write's response reaches the store in the due cycle, with steps of DUE_SWEEP
-    // axi_clk cycles either side.
-    localparam int DUE_LEAD      = 11;
-    localparam int DUE_SWEEP     = 3;
+    // Timed pass against a tap write into the held bank, in core cycles from a handshake edge. A register
+    // write is performed on edge 1, so the timer counts 0 in cycle 1 and the first pass falls due at
+    // count 16383. A TAP_CMD write with the store port free is performed in cycle 2. A write performed
+    // up to the due cycle skips the pass, and a later one discards it.
+    localparam int REGISTER_WRITE_EDGE = 1;
+    localparam int PASS_INTERVAL       = 16384;
+    localparam int FIRST_DUE_CYCLE     = REGISTER_WRITE_EDGE + PASS_INTERVAL - 1;
+    localparam int TAP_WRITE_CYCLE     = 2;
+    localparam int SWEEP_FIRST         = -4;
+    localparam int SWEEP_LAST          = 6;
+    localparam int PASS_SKIPPED        = 0;
+    localparam int PASS_DISCARDED      = 1;
 
     // Last core edge after core_rst_n falls on which an AXI handshake may complete: two edges of
     // synchronizer and two for the registered ready. The core performs what is accepted up to there.
@@ -1101,43 +1108,78 @@ module heq_tb;
         end
     endtask
 
-    // A tap write into the held bank that lands near the cycle a timed pass falls due, `offset` cycles
-    // from it. The pass is either skipped, because the write came first, or it starts and is discarded
-    // by the write. It never runs to its write-back, the word written stays in the store, stale is set,
-    // and no pass starts until a reload. Returns 1 for a discarded pass, 0 for a skipped one.
-    task automatic tap_write_at_due(input int offset, input logic [127:0] word, output int outcome);
+    // AXI reset with the divider restarted in the other phase, while the core side runs on
+    task automatic restart_divider();
+        axi_rst_n = 1'b0;
+        axi_reset_cycle = cycle;
+        ticks(AXI_RESET_MIN);
+        axi_phase = 1 - axi_phase;
+        ticks(AXI_RESET_MIN);
+        while (axi_clk !== 1'b0)
+            tick();
+        axi_rst_n = 1'b1;
+        axi_release_cycle = cycle;
+    endtask
+
+    function automatic int due_outcome(input longint offset);
+        return offset <= 0 ? PASS_SKIPPED : PASS_DISCARDED;
+    endfunction
+
+    // Tap write into the held bank aimed at cycle `due` + `offset`. The outcome is checked for the cycle
+    // that the TAP_CMD handshake actually gives, returned in `hit`, since the slave's ready latency is
+    // not part of the interface.
+    task automatic tap_write_near_due(input longint due, input int offset, input int set, output int hit,
+                                      output int outcome);
+        logic [127:0] word;
         logic [31:0] status;
-        longint enabled;
+        longint lead;
+        longint start;
+        longint performed;
+        int response;
         int completed;
         int discarded;
         int now_completed;
         int now_discarded;
+        string where;
 
+        word = set_word(set, config_words[6]);
+        hit = SWEEP_LAST + 1;
         outcome = -1;
         for (int i = 0; i < 4; i++)
             write_ok(ADDR_TAP_DATA0 + 12'(4 * i), word[32 * i +: 32]);
-        write_ok(ADDR_TAP_ADDR, {24'h0, word_address(GAIN_A, config_words[6])});
         read_pass_count(completed, discarded);
-        write_ok(ADDR_CTRL, CTRL_LMS_ENABLE);
-        enabled = cycle;
-        ticks(enabled + 16384 - DUE_LEAD + offset - cycle);
-        write_ok(ADDR_TAP_CMD, TAP_CMD_WRITE);
+        write_ok(ADDR_TAP_ADDR, {24'h0, word_address(GAIN_A, config_words[6])});
+        lead = accept_cycle - request_cycle;
+
+        start = due + offset - TAP_WRITE_CYCLE - lead;
+        if (cycle >= start || (start + 1) % 2 != axi_phase) begin
+            fail($sformatf("tap write aimed %0d cycles from the pass due in cycle %0d cannot be raised in cycle %0d",
+                           offset, due, start));
+            return;
+        end
+        ticks(start - cycle);
+        axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response, 1'b1);
+        if (response != OKAY)
+            fail($sformatf("TAP_CMD write near a due pass: response %0d", response));
+        performed = accept_cycle + TAP_WRITE_CYCLE;
+        hit = int'(performed - due);
+        where = $sformatf("tap write performed in cycle %0d, %0d from the pass due in cycle %0d", performed, hit,
+                          due);
         ticks(PASS_WINDOW);
 
         read_pass_count(now_completed, now_discarded);
         if (now_completed == completed && now_discarded == discarded)
-            outcome = 0;
+            outcome = PASS_SKIPPED;
         else if (now_completed == completed && now_discarded == discarded + 1)
-            outcome = 1;
-        else
-            fail($sformatf("tap write %0d cycles from a due pass: PASS_COUNT %0d/%0d after %0d/%0d", offset,
-                           now_completed, now_discarded, completed, discarded));
+            outcome = PASS_DISCARDED;
+        if (outcome != due_outcome(hit))
+            fail($sformatf("%s: PASS_COUNT %0d/%0d after %0d/%0d, expected the pass %s", where, now_completed,
+                           now_discarded, completed, discarded,
+                           due_outcome(hit) == PASS_SKIPPED ? "skipped" : "discarded"));
         read_status(status);
         if ((status & (STATUS_STALE | STATUS_PASS_ACTIVE)) != STATUS_STALE)
-            fail($sformatf("tap write %0d cycles from a due pass: STATUS %08h", offset, status));
-        write_ok(ADDR_CTRL, 0);
-        check_bank_word(GAIN_A, config_words[6], word, $sformatf("word written %0d cycles from a due pass",
-                                                                  offset));
+            fail($sformatf("%s: STATUS %08h", where, status));
+        check_bank_word(GAIN_A, config_words[6], word, where);
 
         // No pass while stale, then a reload makes the word current
         write_ok(ADDR_COMMAND, COMMAND_PASS);
@@ -1157,11 +1199,15 @@ module heq_tb;
         int completed;
         int discarded;
         int outcome;
-        int first_discarded;
         int set;
+        int point;
+        int hit;
+        int hits [0:SWEEP_LAST-SWEEP_FIRST];
+        int enable_phase;
+        longint due;
         string outcomes;
 
-        watchdog_cycles = 280000;
+        watchdog_cycles = 100000 + 2 * (SWEEP_LAST - SWEEP_FIRST + 2) * PASS_INTERVAL;
         start_up(GAIN_A);
         use_bank(GAIN_A, SET_A);
         stream_start(SOURCE_BLOCK, -1, 0);
@@ -1205,29 +1251,44 @@ module heq_tb;
         drain(2000);
         check_bank(GAIN_A, SET_A, "bank after passes with no bins");
 
-        // Tap write into the held bank in each axi_clk cycle around a due pass, each time from a fresh
-        // enable. A register write is performed on one core_clk phase, and the due cycle lies an odd
-        // count after the enabling write, so the steps are two core cycles and one of them lands in
-        // the due cycle itself. The words written alternate, so every point changes the store.
+        // Tap write into the held bank in each core cycle from SWEEP_FIRST to SWEEP_LAST around a due
+        // pass, one due pass for each. Handshakes land on axi_clk edges only, so the cycles of the other
+        // parity are reached after an AXI reset that restarts the divider in the other phase. The second
+        // half enables the timer again from there, so both phases of the CTRL write are covered. The
+        // words written alternate, so every point changes the store.
         stream_start(SOURCE_BLOCK, -1, 0);
-        outcomes = "";
-        first_discarded = 2 * DUE_SWEEP + 1;
-        for (int offset = -2 * DUE_SWEEP; offset <= 2 * DUE_SWEEP; offset += 2) begin
-            set = outcomes.len() % 2 == 0 ? SET_A_WORD : SET_A;
-            expect_change(set);
-            tap_write_at_due(offset, set_word(set, config_words[6]), outcome);
-            settle_sets();
-            outcomes = {outcomes, outcome == 1 ? "D" : outcome == 0 ? "S" : "?"};
-            if (outcome == 1 && first_discarded > 2 * DUE_SWEEP)
-                first_discarded = offset;
-            if (outcome == 0 && first_discarded <= 2 * DUE_SWEEP)
-                fail($sformatf("pass skipped by a tap write at %0d after one at %0d was discarded", offset,
-                               first_discarded));
+        point = 0;
+        for (int half = 0; half < 2; half++) begin
+            hits = '{default: 0};
+            write_ok(ADDR_CTRL, CTRL_LMS_ENABLE);
+            due = accept_cycle + FIRST_DUE_CYCLE;
+            enable_phase = axi_phase;
+            for (int part = 0; part < 2; part++) begin
+                if (part == 1)
+                    restart_divider();
+                outcomes = "";
+                for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+                    if ((due + offset - TAP_WRITE_CYCLE) % 2 != axi_phase)
+                        continue;
+                    set = point % 2 == 0 ? SET_A_WORD : SET_A;
+                    expect_change(set);
+                    tap_write_near_due(due, offset, set, hit, outcome);
+                    settle_sets();
+                    if (hit >= SWEEP_FIRST && hit <= SWEEP_LAST)
+                        hits[hit - SWEEP_FIRST]++;
+                    outcomes = {outcomes, $sformatf(" %0d:%s", hit, outcome == PASS_SKIPPED ? "S" :
+                                                    outcome == PASS_DISCARDED ? "D" : "?")};
+                    due += PASS_INTERVAL;
+                    point++;
+                end
+                note($sformatf("tap writes around a due pass, CTRL at axi_clk phase %0d, TAP_CMD at %0d:%s",
+                               enable_phase, axi_phase, outcomes));
+            end
+            write_ok(ADDR_CTRL, 0);
+            for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+                if (hits[offset - SWEEP_FIRST] == 0)
+                    fail($sformatf("no tap write performed %0d cycles from a due pass", offset));
         end
-        note($sformatf("tap write from %0d to %0d cycles around a due pass: %s (S skipped, D discarded)",
-                       -2 * DUE_SWEEP, 2 * DUE_SWEEP, outcomes));
-        if (outcomes.substr(0, 0) != "S" || outcomes.substr(2 * DUE_SWEEP, 2 * DUE_SWEEP) != "D")
-            fail("the tap writes did not straddle the due pass");
         stream_stop();
         drain(2000);
     endtask
