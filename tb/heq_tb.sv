@@ -1141,6 +1141,7 @@ module heq_tb;
         int now_completed;
         int now_discarded;
         string where;
+        string expected;
 
         word = set_word(set, config_words[6]);
         hit = SWEEP_LAST + 1;
@@ -1172,10 +1173,10 @@ module heq_tb;
             outcome = PASS_SKIPPED;
         else if (now_completed == completed && now_discarded == discarded + 1)
             outcome = PASS_DISCARDED;
+        expected = due_outcome(hit) == PASS_SKIPPED ? "skipped" : "discarded";
         if (outcome != due_outcome(hit))
             fail($sformatf("%s: PASS_COUNT %0d/%0d after %0d/%0d, expected the pass %s", where, now_completed,
-                           now_discarded, completed, discarded,
-                           due_outcome(hit) == PASS_SKIPPED ? "skipped" : "discarded"));
+                           now_discarded, completed, discarded, expected));
         read_status(status);
         if ((status & (STATUS_STALE | STATUS_PASS_ACTIVE)) != STATUS_STALE)
             fail($sformatf("%s: STATUS %08h", where, status));
