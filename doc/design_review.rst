@@ -10,7 +10,9 @@ stood and is settled in the specification.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
-reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The tone tests of the
+reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The projection run
+stands in signoff/heq.toml as an extra bench of the same testbench, because design.json's bench holds
+the twelve runs that sign-off allows. The tone tests of the
 model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
 the placed design, checks/scan_shift.sh, which flushes every chain of the routed netlist, and the
 runs recorded in runs/ (run 9 is the routed design that sign-off passed, and run 10 rebuilt it
@@ -52,7 +54,8 @@ from an empty build folder).
        three taps.
      - model/tone_tests.py at three taps (the correct update converges at 60 bins across the range,
        the flipped one grows at bin 38 and only at predicted bins), ``test=lms`` (RTL taps equal the
-       model's bit for bit after several passes)
+       model's bit for bit after several passes), ``test=projection`` (the same over random blocks,
+       taps, bins and steps)
    * - R4
      - A band's square covers two bands around a band edge. A 100 MHz tone has its harmonic at
        200 MHz in band 0, but band 0's square branch feeds band 1, so the harmonic stays and an image

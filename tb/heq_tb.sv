@@ -1083,6 +1083,71 @@ module heq_tb;
     endtask
 
     // ------------------------------------------------------------------------------------------
+    // projection: rounds of random blocks, taps, bins and steps; each pass's taps against the model
+
+    localparam int PROJECTION_ROUNDS = 32;
+
+    logic [47:0]  projection_in      [0:PROJECTION_ROUNDS*512-1];
+    logic [111:0] projection_out     [0:PROJECTION_ROUNDS*512-1];
+    logic [127:0] projection_taps    [0:PROJECTION_ROUNDS*16-1];
+    logic [31:0]  projection_settings[0:PROJECTION_ROUNDS*17];
+
+    // The rounding of E' by 2^14 hides the low bits of the sums at the ports, so the generator lists
+    // bins whose sums sit on or next to a rounding tie, and adds rounds until a single-bit change of
+    // any sum would change a tap.
+    task automatic test_projection();
+        int rounds;
+        int step;
+        int base;
+
+        watchdog_cycles = 450000;
+        $readmemh("tests/cases/projection_in.hex", projection_in);
+        $readmemh("tests/cases/projection_out.hex", projection_out);
+        $readmemh("tests/cases/projection_taps.hex", projection_taps);
+        $readmemh("tests/cases/projection_settings.hex", projection_settings);
+        rounds = projection_settings[0];
+        if (rounds < 1 || rounds > PROJECTION_ROUNDS)
+            fail($sformatf("tests/cases/projection_settings.hex gives %0d rounds", rounds));
+        start_up(GAIN_LMS);
+
+        for (int round = 0; round < rounds && round < PROJECTION_ROUNDS; round++) begin
+            base = 1 + 17 * round;
+            step = projection_settings[base + 16];
+
+            // Each round plays its own block from a core reset. Its beats, its starting taps and the
+            // model's outputs under them are copied over those of SET_ZERO, which this run uses for
+            // nothing else.
+            if (round > 0) begin
+                pulse_core_reset(CORE_RESET_MIN);
+                ticks(4);
+            end
+            for (int i = 0; i < 512; i++) begin
+                block_in[i] = projection_in[512 * round + i];
+                block_out[512 * SET_ZERO + i] = projection_out[512 * round + i];
+            end
+            for (int br = 0; br < 8; br++)
+                tap_words[8 * SET_ZERO + br] = projection_taps[16 * round + br];
+            use_bank(GAIN_LMS, SET_ZERO);
+            for (int i = 0; i < 16; i++)
+                write_ok(ADDR_BIN0 + 12'(4 * i), projection_settings[base + i]);
+            write_ok(ADDR_CTRL, 32'(step) << 8);
+
+            // First block for the history, the second one captured
+            stream_start(SOURCE_BLOCK, 256, 0);
+            drain(2000);
+            start_pass();
+            stream_start(SOURCE_BLOCK, 256, 0);
+            drain(2000);
+            finish_pass();
+            expect_pass_count(1, 0, $sformatf("PASS_COUNT after round %0d", round));
+            for (int br = 0; br < 8; br++)
+                check_bank_word(GAIN_LMS, br, projection_taps[16 * round + 8 + br],
+                                $sformatf("round %0d, step %0d, taps after the pass", round, step));
+        end
+        note($sformatf("%0d rounds of 16 bins", rounds));
+    endtask
+
+    // ------------------------------------------------------------------------------------------
     // periodic: passes every 16,384 cycles while lms_enable is set, seen through PASS_COUNT
 
     task automatic wait_pass_count(input int completed, input longint from, input longint deadline,
@@ -2140,6 +2205,7 @@ module heq_tb;
             "workload":   test_workload();
             "gaps":       test_gaps();
             "lms":        test_lms();
+            "projection": test_projection();
             "periodic":   test_periodic();
             "bank":       test_bank();
             "writeback":  test_writeback();
