@@ -1092,9 +1092,9 @@ module heq_tb;
     logic [127:0] projection_taps    [0:PROJECTION_ROUNDS*16-1];
     logic [31:0]  projection_settings[0:PROJECTION_ROUNDS*17];
 
-    // The rounding of E' by 2^14 hides the low bits of the sums at the ports, so the generator lists
-    // bins whose sums sit on or next to a rounding tie, and adds rounds until a single-bit change of
-    // any sum would change a tap.
+    // The rounding of E' by 2^14 hides the low bits of the sums at the ports. The generator therefore
+    // lists bins whose sums lie on or next to a rounding tie, and adds rounds until a fault in any bit
+    // of the E and P accumulators, their adder or the gradient G would change a tap.
     task automatic test_projection();
         int rounds;
         int step;
