@@ -1090,7 +1090,7 @@ module heq_tb;
     logic [47:0]  projection_in      [0:PROJECTION_ROUNDS*512-1];
     logic [111:0] projection_out     [0:PROJECTION_ROUNDS*512-1];
     logic [127:0] projection_taps    [0:PROJECTION_ROUNDS*16-1];
-    logic [31:0]  projection_settings[0:PROJECTION_ROUNDS*17];
+    logic [31:0]  projection_settings[0:PROJECTION_ROUNDS*18];
 
     // The rounding of E' by 2^14 hides the low bits of the sums at the ports. The generator therefore
     // lists bins whose sums lie on or next to a rounding tie, and adds rounds until a fault in any bit
@@ -1098,6 +1098,7 @@ module heq_tb;
     task automatic test_projection();
         int rounds;
         int step;
+        int gain;
         int base;
 
         watchdog_cycles = 450000;
@@ -1111,8 +1112,9 @@ module heq_tb;
         start_up(GAIN_LMS);
 
         for (int round = 0; round < rounds && round < PROJECTION_ROUNDS; round++) begin
-            base = 1 + 17 * round;
+            base = 1 + 18 * round;
             step = projection_settings[base + 16];
+            gain = projection_settings[base + 17];
 
             // Each round plays its own block from a core reset. Its beats, its starting taps and the
             // model's outputs under them are copied over those of SET_ZERO, which this run uses for
@@ -1127,7 +1129,7 @@ module heq_tb;
             end
             for (int br = 0; br < 8; br++)
                 tap_words[8 * SET_ZERO + br] = projection_taps[16 * round + br];
-            use_bank(GAIN_LMS, SET_ZERO);
+            use_bank(gain, SET_ZERO);
             for (int i = 0; i < 16; i++)
                 write_ok(ADDR_BIN0 + 12'(4 * i), projection_settings[base + i]);
             write_ok(ADDR_CTRL, 32'(step) << 8);
@@ -1141,8 +1143,16 @@ module heq_tb;
             finish_pass();
             expect_pass_count(1, 0, $sformatf("PASS_COUNT after round %0d", round));
             for (int br = 0; br < 8; br++)
-                check_bank_word(GAIN_LMS, br, projection_taps[16 * round + 8 + br],
+                check_bank_word(gain, br, projection_taps[16 * round + 8 + br],
                                 $sformatf("round %0d, step %0d, taps after the pass", round, step));
+        end
+
+        // Every round's bank is still there
+        for (int round = 0; round < rounds && round < PROJECTION_ROUNDS; round++) begin
+            gain = projection_settings[18 * round + 18];
+            for (int br = 0; br < 8; br++)
+                check_bank_word(gain, br, projection_taps[16 * round + 8 + br],
+                                $sformatf("bank of round %0d after the last round", round));
         end
         note($sformatf("%0d rounds of 16 bins", rounds));
     endtask
@@ -1709,6 +1719,40 @@ module heq_tb;
         note($sformatf("core reset in each cycle of a read, by ARREADY edge from the fall:%s", outcomes));
     endtask
 
+    // A CAP_CMD read while frozen, with the core reset falling in each cycle around it. One accepted on
+    // edges 1 to 4 after the fall must be answered SLVERR.
+    task automatic core_reset_in_capture(input int cycles);
+        int response;
+        string outcomes;
+
+        outcomes = "";
+        for (int j = -1; j < cycles; j++) begin
+            write_ok(ADDR_CTRL, CTRL_FREEZE);
+            wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze before a CAP_CMD");
+            write_ok(ADDR_CAP_ADDR, 32'($urandom_range(1023)));
+            axi_step();
+            fork
+                begin
+                    ticks(2);
+                    axi_write(ADDR_CAP_CMD, 1, response, 1'b1);
+                end
+                begin
+                    ticks(j + 2);
+                    pulse_core_reset(CORE_RESET_MIN);
+                end
+            join
+            if (response != OKAY && response != SLVERR)
+                fail($sformatf("reset %0d cycles into a CAP_CMD: outcome %0d", j, response));
+            else if (response == OKAY && accept_cycle > core_reset_cycle &&
+                     accept_cycle <= core_reset_cycle + LAST_ACCEPT_EDGE)
+                fail($sformatf("reset %0d cycles into a CAP_CMD: accepted on core edge %0d after the fall, answered OKAY",
+                               j, accept_cycle - core_reset_cycle));
+            outcomes = {outcomes, $sformatf(" %0d%s", accept_cycle - core_reset_cycle, response == OKAY ? "O" : "S")};
+            wait_bank(agc_gain);
+        end
+        note($sformatf("core reset in each cycle of a CAP_CMD, by AWREADY edge from the fall:%s", outcomes));
+    endtask
+
     task automatic test_reset_core();
         int response;
         logic [31:0] data;
@@ -1764,10 +1808,60 @@ module heq_tb;
         core_reset_in_write(1, 40);
         core_reset_in_write(2, 40);
         core_reset_in_read(30);
+        core_reset_in_capture(12);
     endtask
 
     // ------------------------------------------------------------------------------------------
     // reset_axi: AXI reset alone keeps the stream and the core, and in each cycle of a transfer (R8)
+
+    // A TAP_CMD read held behind bank loads that keep restarting, an AXI reset while it waits, and then
+    // an unmapped read that has to wait for the abandoned access. The read must be answered SLVERR,
+    // never by the late end of the abandoned access. `delay` moves the end of the loads, so that the
+    // read starts on either core_clk phase.
+    bit hold_loads = 1'b0;
+
+    task automatic held_access_across_axi_reset(input int delay);
+        logic [31:0] data;
+        int held_response;
+        int response;
+        longint released;
+
+        hold_loads = 1'b1;
+        fork
+            while (hold_loads) begin
+                ticks(3);
+                select_gain(agc_gain == GAIN_A ? GAIN_B : GAIN_A);
+            end
+        join_none
+        ticks(12);
+        fork
+            axi_write(ADDR_TAP_CMD, TAP_CMD_READ, held_response, 1'b1);
+            begin
+                ticks(30);
+                pulse_axi_reset(AXI_RESET_MIN);
+            end
+        join
+        if (held_response != ABORTED)
+            fail($sformatf("TAP_CMD held by bank loads across an AXI reset: outcome %0d", held_response));
+
+        wait (axi_rst_n);
+        released = -1;
+        fork
+            axi_read(12'h050, data, response, 1'b1);
+            begin
+                ticks(60 + delay);
+                hold_loads = 1'b0;
+                released = cycle;
+            end
+        join
+        if (released < 0 || cycle < released)
+            fail("the read after the AXI reset did not wait for the held TAP_CMD");
+        if (response != SLVERR)
+            fail($sformatf("unmapped read behind an abandoned TAP_CMD (delay %0d): outcome %0d, data %08h", delay,
+                           response, data));
+        select_gain(GAIN_A);
+        wait_bank(GAIN_A);
+    endtask
 
     task automatic test_reset_axi();
         logic [127:0] previous;
@@ -1890,6 +1984,9 @@ module heq_tb;
         read_pass_count(completed, discarded);
         if (completed != 1 || discarded != 0)
             fail($sformatf("PASS_COUNT %0d/%0d after AXI resets", completed, discarded));
+
+        for (int delay = 0; delay < 4; delay++)
+            held_access_across_axi_reset(delay);
     endtask
 
     // ------------------------------------------------------------------------------------------
