@@ -93,9 +93,10 @@ from an empty build folder).
      - medium
      - Level handshake with each side idle while the other's synchronized reset is active. OKAY if
        the core performed the transfer before its reset took effect, otherwise SLVERR with no effect.
-     - ``test=reset_core`` and ``test=reset_axi`` (each reset in every cycle of a transfer, an access
-       in the first cycle after each reset), ``test=reset_min`` (both resets at their minimum
-       length, alone and together, from random traffic)
+     - ``test=reset_core`` and ``test=reset_axi`` (each reset in every cycle of a transfer, CAP_CMD
+       included, an access in the first cycle after each reset, and a request that waits behind a
+       TAP_CMD left by an AXI reset), ``test=reset_min`` (both resets at their minimum length, alone
+       and together, from random traffic)
    * - R9
      - Sixteen chains balanced within one flop cannot include a chain of the axi_clk flops alone,
        about 110 flops against about 531 per chain.

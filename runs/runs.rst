@@ -27,3 +27,6 @@ Overflow counts start at global routing and DRC counts at detailed routing (the 
 count). Run 4 counts the cells after the clock tree. From run 6 on, slack is sign-off's on the
 extracted layout, worst over both modes and every corner; runs 8 to 10 take setup and hold from
 their whole sign-off runs. Runs 9 and 10 pass sign-off (SIGNOFF PASS).
+
+Mutant draws with other seeds, and the bench checks that their survivors led to, are in
+mutant-draws.rst.

@@ -1814,17 +1814,33 @@ module heq_tb;
     // ------------------------------------------------------------------------------------------
     // reset_axi: AXI reset alone keeps the stream and the core, and in each cycle of a transfer (R8)
 
-    // A TAP_CMD read held behind bank loads that keep restarting, an AXI reset while it waits, and then
-    // an unmapped read that has to wait for the abandoned access. The read must be answered SLVERR,
-    // never by the late end of the abandoned access. `delay` moves the end of the loads, so that the
-    // read starts on either core_clk phase.
+    // A TAP_CMD held behind bank loads that keep restarting, an AXI reset while it waits, and then a
+    // request that has to wait for the abandoned access. That request is performed normally and never
+    // answered by the late end of the abandoned access. `delay` moves the end of the loads, so that it
+    // starts on either core_clk phase. Behind a held read it is an unmapped read, answered SLVERR.
+    // Behind a held write it is a TAP_CMD read of the same word, which must return that word (old or
+    // new), never the last word that a bank load read.
     bit hold_loads = 1'b0;
 
-    task automatic held_access_across_axi_reset(input int delay);
+    task automatic held_access_across_axi_reset(input int delay, input bit held_write);
+        logic [127:0] previous;
+        logic [127:0] value;
+        logic [127:0] read_back;
         logic [31:0] data;
+        logic [7:0] address;
         int held_response;
         int response;
         longint released;
+
+        address = word_address(GAIN_SCRATCH, 6);
+        if (held_write) begin
+            tap_store_read(address, previous);
+            for (int i = 0; i < 4; i++)
+                value[32 * i +: 32] = $urandom | 32'h0008_0008;
+            for (int i = 0; i < 4; i++)
+                write_ok(ADDR_TAP_DATA0 + 12'(4 * i), value[32 * i +: 32]);
+            write_ok(ADDR_TAP_ADDR, {24'h0, address});
+        end
 
         hold_loads = 1'b1;
         fork
@@ -1835,7 +1851,7 @@ module heq_tb;
         join_none
         ticks(12);
         fork
-            axi_write(ADDR_TAP_CMD, TAP_CMD_READ, held_response, 1'b1);
+            axi_write(ADDR_TAP_CMD, held_write ? TAP_CMD_WRITE : TAP_CMD_READ, held_response, 1'b1);
             begin
                 ticks(30);
                 pulse_axi_reset(AXI_RESET_MIN);
@@ -1847,7 +1863,10 @@ module heq_tb;
         wait (axi_rst_n);
         released = -1;
         fork
-            axi_read(12'h050, data, response, 1'b1);
+            if (held_write)
+                axi_write(ADDR_TAP_CMD, TAP_CMD_READ, response, 1'b1);
+            else
+                axi_read(12'h050, data, response, 1'b1);
             begin
                 ticks(60 + delay);
                 hold_loads = 1'b0;
@@ -1855,10 +1874,19 @@ module heq_tb;
             end
         join
         if (released < 0 || cycle < released)
-            fail("the read after the AXI reset did not wait for the held TAP_CMD");
-        if (response != SLVERR)
+            fail("the request after the AXI reset did not wait for the held TAP_CMD");
+        if (!held_write && response != SLVERR)
             fail($sformatf("unmapped read behind an abandoned TAP_CMD (delay %0d): outcome %0d, data %08h", delay,
                            response, data));
+        if (held_write) begin
+            for (int i = 0; i < 4; i++) begin
+                read_ok(ADDR_TAP_DATA0 + 12'(4 * i), data);
+                read_back[32 * i +: 32] = data;
+            end
+            if (response != OKAY || (read_back !== previous && read_back !== value))
+                fail($sformatf("TAP_CMD read behind an abandoned write (delay %0d): outcome %0d, TAP_DATA %h, store had %h, write was %h",
+                               delay, response, read_back, previous, value));
+        end
         select_gain(GAIN_A);
         wait_bank(GAIN_A);
     endtask
@@ -1985,8 +2013,10 @@ module heq_tb;
         if (completed != 1 || discarded != 0)
             fail($sformatf("PASS_COUNT %0d/%0d after AXI resets", completed, discarded));
 
-        for (int delay = 0; delay < 4; delay++)
-            held_access_across_axi_reset(delay);
+        for (int delay = 0; delay < 4; delay++) begin
+            held_access_across_axi_reset(delay, 1'b0);
+            held_access_across_axi_reset(delay, 1'b1);
+        end
     endtask
 
     // ------------------------------------------------------------------------------------------
