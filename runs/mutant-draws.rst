@@ -33,7 +33,7 @@ accumulator, so at bins 0, 64, 128 and 192, where the exact ties are, the change
 generator (model/gen_projection.py) now models faults in every bit of the E and P accumulators and
 of their shared adder (inverted, stuck at 0, stuck at 1, as read in each frame), off-by-one sums and
 faults in G, and adds rounds until each of 756 faults changes a tap. Fourteen rounds are needed, and
-mutant 2 then fails in several of them. In seed 1, mutant 8 (E_Q rounding bias stuck at 8191) was
+mutant 2 then fails rounds 1, 3 and 9. In seed 1, mutant 8 (E_Q rounding bias stuck at 8191) was
 caught only by the projection run.
 
 Resets and the store
