@@ -10,7 +10,9 @@ stood and is settled in the specification.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
-reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The tone tests of the
+reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The projection run
+stands in signoff/heq.toml as an extra bench of the same testbench, because design.json's bench holds
+the twelve runs that sign-off allows. The tone tests of the
 model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
 the placed design, checks/scan_shift.sh, which flushes every chain of the routed netlist, and the
 runs recorded in runs/ (run 9 is the routed design that sign-off passed, and run 10 rebuilt it
@@ -52,7 +54,8 @@ from an empty build folder).
        three taps.
      - model/tone_tests.py at three taps (the correct update converges at 60 bins across the range,
        the flipped one grows at bin 38 and only at predicted bins), ``test=lms`` (RTL taps equal the
-       model's bit for bit after several passes)
+       model's bit for bit after several passes), ``test=projection`` (the same over random blocks,
+       taps, bins and steps)
    * - R4
      - A band's square covers two bands around a band edge. A 100 MHz tone has its harmonic at
        200 MHz in band 0, but band 0's square branch feeds band 1, so the harmonic stays and an image
@@ -90,9 +93,10 @@ from an empty build folder).
      - medium
      - Level handshake with each side idle while the other's synchronized reset is active. OKAY if
        the core performed the transfer before its reset took effect, otherwise SLVERR with no effect.
-     - ``test=reset_core`` and ``test=reset_axi`` (each reset in every cycle of a transfer, an access
-       in the first cycle after each reset), ``test=reset_min`` (both resets at their minimum
-       length, alone and together, from random traffic)
+     - ``test=reset_core`` and ``test=reset_axi`` (each reset in every cycle of a transfer, CAP_CMD
+       included, an access in the first cycle after each reset, and a request that waits behind a
+       TAP_CMD left by an AXI reset), ``test=reset_min`` (both resets at their minimum length, alone
+       and together, from random traffic)
    * - R9
      - Sixteen chains balanced within one flop cannot include a chain of the axi_clk flops alone,
        about 110 flops against about 531 per chain.
