@@ -10,10 +10,10 @@ stood and is settled in the specification.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
-reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The projection run
-stands in signoff/heq.toml as an extra bench of the same testbench, because design.json's bench holds
-the twelve runs that sign-off allows. The tone tests of the
-model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
+reset_min and registers, and reset_core runs on both phases of ``axi_clk``. The lms run goes on
+with the projection rounds (``test=projection`` alone runs only those), because design.json's bench
+already holds the twelve runs that sign-off allows. The periodic run sweeps the write at both
+phases of ``axi_clk`` within one run. The tone tests of the model are in model/tone_tests.py. The flow checks are flow/check_floorplan.tcl, which runs in CI on
 the placed design, checks/scan_shift.sh, which flushes every chain of the routed netlist, and the
 runs recorded in runs/ (run 9 is the routed design that sign-off passed, and run 10 rebuilt it
 from an empty build folder).

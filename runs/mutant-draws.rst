@@ -17,10 +17,11 @@ stronger bench check, and the seed was drawn again with the same command.
    seed 2       27/30, 16/20     29/30, 18/20     380, 362 s   1 (all), 98, 101 (control)
    ===========  ===============  ===============  ===========  =============================
 
-Both draws pass the bars before and after (26 of 30 and 14 of 20). The projection run is an extra
-bench in signoff/heq.toml, so the tool also gives the share caught by design.json's bench alone,
-which binds at a release: 86.7% and 90.0% for seed 1 after the fixes, 96.7% and 90.0% for seed 2.
-The run times are those of the first draw and of the last one, which for seed 2 includes the bench.
+Both draws pass the bars before and after (26 of 30 and 14 of 20). The run times are those of the
+first draw and of the last one, which for seed 2 includes the bench. In these draws the projection
+rounds ran as an extra bench in signoff/heq.toml, which counts for mutants but not at a release, and
+design.json's bench alone caught 86.7% and 90.0% for seed 1 and 96.7% and 90.0% for seed 2. The
+rounds now run at the end of ``test=lms``, inside design.json's bench, and the extra bench is gone.
 
 Projection sums
 ===============

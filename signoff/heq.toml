@@ -58,10 +58,3 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 
 [power]
 workload = "test=workload"
-
-# design.json's bench already has the twelve runs that a bench may have
-[[extra_bench]]
-top = "heq_tb"
-files = ["tb/heq_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=projection"]

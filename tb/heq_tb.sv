@@ -2393,7 +2393,10 @@ module heq_tb;
         case (test_name)
             "workload":   test_workload();
             "gaps":       test_gaps();
-            "lms":        test_lms();
+            "lms": begin
+                test_lms();
+                test_projection();
+            end
             "projection": test_projection();
             "periodic":   test_periodic();
             "bank":       test_bank();
