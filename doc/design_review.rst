@@ -6,7 +6,8 @@ The plan was reviewed before any design work by reviewers who had only the requi
 and who worked concrete cases through it. Each finding below gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or run that covers it. A
 second reading of the plan found five more cases (S1 to S5). Each of them held for the plan as it
-stood and is settled in the specification.
+stood and is settled in the specification. A review of the signed-off design before release found
+five more (L1 to L5), listed at the end.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
@@ -54,8 +55,8 @@ from an empty build folder).
        three taps.
      - model/tone_tests.py at three taps (the correct update converges at 60 bins across the range,
        the flipped one grows at bin 38 and only at predicted bins), ``test=lms`` (RTL taps equal the
-       model's bit for bit after several passes), ``test=projection`` (the same over random blocks,
-       taps, bins and steps)
+       model's bit for bit after several passes, then the projection rounds, the same over random
+       blocks, taps, bins and steps)
    * - R4
      - A band's square covers two bands around a band edge. A 100 MHz tone has its harmonic at
        200 MHz in band 0, but band 0's square branch feeds band 1, so the harmonic stays and an image
@@ -179,3 +180,59 @@ from an empty build folder).
        looks at the response before the core reset.
      - ``test=reset_core`` in both of its runs (core reset in every core cycle of a transfer, with
        ``axi_clk`` rising on even and on odd core cycles)
+
+.. list-table:: Findings on the signed-off design
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The functional constraints set case analysis 0 on the 16 ``scan_out`` ports, which says that
+       they are constant. In functional mode each one carries the last flop of its chain, which
+       toggles with the data.
+     - low
+     - Each ``scan_out`` port gets a zero output delay at its chain's clock and a false path in
+       ``func``, with its reason, because nothing samples it outside test. The shift mode times the
+       same paths. The plan lists the exceptions of both modes (five in ``func``, two in
+       ``shift``), and the flow lifts the false path for hold repair as it lifted the case value.
+     - sign-off's exceptions and constrained checks; run 11, whose databases from placement to the
+       ECO equal run 10's (runs/release-1.0.rst)
+   * - L2
+     - flow/cts.tcl gave the clock gate clones as "at most 20 of its sinks within 30 um", while the
+       code and the plan use 16 and 25 um. Reading the other scripts against their comments found
+       more drift, and that ``make signoff`` ran the floorplan check on the placed database. Its
+       routing-layer part had never run on a routed database, where it stopped with a Tcl error.
+     - low
+     - Comments and the plan follow the code. The routing-layer part decodes each wire, and
+       ``make signoff`` runs the check on the final database.
+     - flow/check_floorplan.tcl on run 10's final database (68,960 routed nets on M2 to M7), and
+       failing on the same database with M7 barred
+   * - L3
+     - The periodic run found the due cycle of a timed pass through a calibrated lead of 11 cycles
+       and swept the held-bank write over even offsets only, so the statement it checked came from
+       the RTL.
+     - medium
+     - The interface specification counts cycles from a handshake edge and states the due cycle
+       (16,384 k after the CTRL handshake), the cycle of a TAP_CMD write (2) and the outcome of a
+       held-bank write in each cycle around the due cycle. The test derives its figures from that.
+     - ``test=periodic`` (every cycle from 4 before to 6 after the due cycle, the CTRL and TAP_CMD
+       writes at both phases of ``axi_clk``); the RTL agrees in every cycle
+   * - L4
+     - Mutant 2 (``heq_lms_projection``, ``error_sum_q[2]``) was caught only by three bins near a
+       rounding tie of E'.
+     - medium
+     - model/gen_projection.py writes 14 rounds of random blocks, taps, bins, steps and gains with
+       their taps after a pass, chosen so that a fault in any bit of the E and P accumulators,
+       their adder or G changes a tap. The lms run plays them and compares every tap bit for bit.
+     - ``test=lms`` (mutant 2 fails rounds 1, 3 and 9), runs/mutant-draws.rst
+   * - L5
+     - The drc check drew 59 of the die's 294 windows, and the mutants came from one draw.
+     - medium
+     - Six more drc draws (seeds 1 to 6) on the release GDS and two more mutant draws (seeds 1 and
+       2).
+       Survivors got new checks. The windows never drawn and the survivors left are listed.
+     - runs/release-1.0.rst (198 of 294 windows, 0 violations), runs/mutant-draws.rst

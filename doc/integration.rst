@@ -4,13 +4,13 @@ Pintlehook-HEQ integration notes
 
 ``heq`` is handed to the chip as a flat hard block of 204.93 x 136.62 um in ASAP7. It holds its
 five SRAMs (one 256 x 128 tap store and four 256 x 64 capture buffers) along its south edge and
-68,476 standard cells after routing (run 10). The ADC sample bus comes in on the west edge and the
+68,471 standard cells after routing (run 12). The ADC sample bus comes in on the west edge and the
 corrected bands leave on the east edge. The AXI4-Lite slave, the AGC's gain index, both clocks,
 both resets and the scan ports are on the north edge, and nothing connects on the south edge.
 Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
 
 The function, the registers and the behaviour at the ports are specified in the *Pintlehook-HEQ
-design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 10,
+design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 12,
 the last full build from an empty build folder, and each is marked with its run, because the
 release run will renew them.
 
@@ -25,9 +25,10 @@ read. ``make signoff`` builds them as part of its run. Every view is written fro
 extracted with the platform's rules and the timing model is written with only that corner's
 libraries loaded, because with both loaded the fast model was seen to take the slow clock to
 output. The constraints of each mode are then resolved against the parasitics of both corners.
-In run 10 the views and sign-off read the same final database and GDS.
+In run 12, the release run, the views and sign-off read the same final database and GDS, and
+every view read back.
 
-.. table:: Views in build/heq/views/ (run 10)
+.. table:: Views in build/heq/views/ (run 12)
 
    =====================  ============================================  ==================================
    file                   content                                       written from
@@ -58,12 +59,12 @@ A few things about the views are worth knowing before they are used:
   have no arcs in the models. Shift timing at chip level needs heq.v and the SPEF with
   heq_shift.sdc.
 * ASAP7 has one set of extraction rules, so the two SPEF files carry the same parasitics. Those
-  of run 10 differ only in their date line.
+  of run 12 differ only in their date line.
 * The SRAM cells in heq.gds (``fakeram_256x128`` and ``fakeram_256x64``) are empty, because the
   platform has no layout for them. The chip must merge the SRAM layout under those cell names.
 * The SDC files resolve each port delay against a reference register clock pin at the mean clock
-  arrival of the routed tree. The heq_func.sdc of run 10 was written before ``scan_out`` got its
-  false path, so it still holds ``scan_out`` at 0 by case analysis, like ``scan_in``.
+  arrival of the routed tree. In heq_func.sdc each ``scan_out`` port has a zero output delay and
+  a false path, and ``scan_in`` and ``scan_en`` are held at 0 by case analysis.
 
 Pins and supplies
 =================
@@ -74,7 +75,7 @@ Signal pins
 Every signal pin is a 0.24 x 0.024 um rectangle on the die edge, placed on a routing track of its
 layer. Ports are placed in bus order, bit 0 first, and the exact positions are in heq.lef.
 
-.. table:: Signal pins by edge (run 10, heq.lef)
+.. table:: Signal pins by edge (run 12, heq.lef)
 
    =====  =====  ====  =============================================================  =================
    edge   layer  pins  order                                                          span (um)
@@ -104,7 +105,7 @@ Supply pins
 M2, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7 (10.8 um), and feed straps on M8 under the
 M9 pins. The SRAMs draw their current from the M5 straps.
 
-.. table:: Supply straps on M9 (run 10, heq.lef)
+.. table:: Supply straps on M9 (run 12, heq.lef)
 
    =====  ======  ================================
    net    straps  west edge of strap k (um)
@@ -131,19 +132,19 @@ clocks must run while either reset is asserted.
 chain of seven BUFx4 delay buffers that the balancing step of the tree added, and then its own
 BUFx12. The constraints create both clocks on their pins with no source latency and assume a
 ``BUFx2_ASAP7_75t_R`` driving each pin. The pin capacitance is 1.37 fF on ``core_clk`` and
-0.78 fF on ``axi_clk`` at SS (heq_ss.lib, run 10).
+0.75 fF on ``axi_clk`` at SS (heq_ss.lib, run 12).
 
-.. table:: Insertion delay from the pin to the register and SRAM clock pins (run 10)
+.. table:: Insertion delay from the pin to the register and SRAM clock pins (run 12)
 
    ==========  ======  =====  ======  =======  ======  =======
    clock       corner  sinks  min ps  mean ps  max ps  skew ps
    ==========  ======  =====  ======  =======  ======  =======
-   core_clk    SS      8729   249.8   265.1    290.7   40.9
-   axi_clk     SS      83     274.7   285.6    293.2   18.5
-   both        SS                                      43.5
-   core_clk    FF      8729   160.3   170.8    190.0   29.7
-   axi_clk     FF      83     176.7   183.7    188.7   12.0
-   both        FF                                      29.7
+   core_clk    SS      8729   249.6   265.1    290.9   41.3
+   axi_clk     SS      83     273.9   285.0    292.7   18.8
+   both        SS                                      43.1
+   core_clk    FF      8729   160.2   170.9    190.1   29.9
+   axi_clk     FF      83     176.2   183.3    188.3   12.1
+   both        FF                                      29.9
    ==========  ======  =====  ======  =======  ======  =======
 
 Each arrival is taken midway between the early and the late arrival with the 5% derates, which is
@@ -153,9 +154,9 @@ limits are 350 ps of insertion and 80 ps of skew, on each clock and across both.
 The chip's tree must provide three things at the two clock pins.
 
 1. The rising edges of ``core_clk`` and ``axi_clk`` arrive together. An offset between the pins
-   acts first on the crossing paths. In run 10, ``axi_clk`` arriving late takes from the hold
-   slack of +7.0 ps at FF from the core to the AXI side (``response_data[30]_reg`` to
-   ``s_axi_rdata[30]_reg``), and ``axi_clk`` arriving early takes from the hold slack of +45.6 ps
+   acts first on the crossing paths. In run 12, ``axi_clk`` arriving late takes from the hold
+   slack of +7.4 ps at FF from the core to the AXI side (``response_data[30]_reg`` to
+   ``s_axi_rdata[30]_reg``), and ``axi_clk`` arriving early takes from the hold slack of +44.9 ps
    at FF the other way (``request_reg`` to ``u_regs.request_seen_reg``). The timing models do not
    contain these paths, so the offset must be checked flat on heq.v and the SPEF, or held inside
    these figures.
@@ -214,25 +215,25 @@ Each interface was closed to the budgets below, counted from the mean clock arri
 of ``heq``. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF in
 the constraints. The timing models give each output delay as a table over the load, but each input's
 setup and hold as a single value taken with that driver. The slack columns give what ``heq`` has
-beyond its share, from the sign-off timing of run 10, and that is the room the chip has for clock
+beyond its share, from the sign-off timing of run 12, and that is the room the chip has for clock
 arrival differences at each interface.
 
-.. table:: Port budgets in ``func`` (slack from run 10)
+.. table:: Port budgets in ``func`` (slack from run 12)
 
    ===============================  ========  ======  ==========  ==========  ==========  ===========
    ports                            clock     period  outside     outside     setup       hold slack
                                               ps      max ps      min ps      slack SS    FF ps
                                                                               ps
    ===============================  ========  ======  ==========  ==========  ==========  ===========
-   ``adc_data``, ``adc_valid``      core_clk  889     311 in      0           +243.9      +17.6
-   ``agc_gain``                     core_clk  889     444 in      0           +170.8      +34.7
-   ``chan_data``, ``chan_strobe``   core_clk  889     356 out     0           +159.8      +36.9
-   ``s_axi_*`` inputs               axi_clk   1,778   889 in      0           +328.6      +13.7
-   ``s_axi_*`` outputs              axi_clk   1,778   889 out     0           +565.0      +55.0
+   ``adc_data``, ``adc_valid``      core_clk  889     311 in      0           +244.5      +16.8
+   ``agc_gain``                     core_clk  889     444 in      0           +171.1      +33.2
+   ``chan_data``, ``chan_strobe``   core_clk  889     356 out     0           +156.3      +37.4
+   ``s_axi_*`` inputs               axi_clk   1,778   889 in      0           +328.9      +13.7
+   ``s_axi_*`` outputs              axi_clk   1,778   889 out     0           +563.9      +55.2
    ===============================  ========  ======  ==========  ==========  ==========  ===========
 
 The reset pins have no clocked budget. Their wires inside the block are bounded to 889 ps from the
-pin to the synchronizer, with no hold check, and run 10 meets that bound with +523.6 ps to spare
+pin to the synchronizer, with no hold check, and run 12 meets that bound with +524.5 ps to spare
 at SS.
 
 What the neighbours must meet follows from the outside columns:
@@ -254,16 +255,16 @@ each chain and toggles with the data, but nothing samples it outside test, so ea
 port gets a zero budget at its chain's clock and a false path that lifts the requirement. The
 ``shift`` mode times the same paths.
 
-.. table:: Port budgets in ``shift``, 5 ns on both clocks (slack from run 10)
+.. table:: Port budgets in ``shift``, 5 ns on both clocks (slack from run 12)
 
    ===================================  ==========  ==========  ==========  ============
    ports                                outside     outside     setup       hold slack
                                         max ps      min ps      slack SS    FF ps
                                                                 ps
    ===================================  ==========  ==========  ==========  ============
-   ``scan_in``                          2,000 in    0           +2,661.9    +20.2
-   ``scan_out``                         2,000 out   0           +2,680.0    +37.8
-   ``scan_en`` (against both clocks)    2,000 in    0           +963.1      +38.7
+   ``scan_in``                          2,000 in    0           +2,662.0    +18.9
+   ``scan_out``                         2,000 out   0           +2,678.9    +38.5
+   ``scan_en`` (against both clocks)    2,000 in    0           +982.9      +38.1
    every other port but the resets      2,000       0
    ===================================  ==========  ==========  ==========  ============
 
@@ -276,7 +277,7 @@ and both clocks at 200 MHz with rising edges together, and captures with ``scan_
 8,805 scan flops are on 16 chains, none of which crosses between the clocks, so no lockup latch
 is needed. The longest chain takes 582 cycles, or 2.91 us, to load.
 
-.. table:: Scan chains (run 10)
+.. table:: Scan chains (run 12)
 
    ==============================  =========  =====  ===================  ========================
    chains                          clock      flops  ports                ``scan_out`` inverted
@@ -302,19 +303,19 @@ from ``scan_in`` to ``scan_out``. Chain 0 is a nearest-neighbour walk from ``sca
 chain runs south down the west half of its stripe and back north up the east half, so both of its
 ends are near the scan pins.
 
-The shift simulation (checks/scan_shift.sh) flushed all 16 chains of run 10's final database in
+The shift simulation (checks/scan_shift.sh) flushed all 16 chains of run 12's final database in
 838 cycles with both resets high and the functional inputs at 0, and found every length and
 inversion as listed. Capture patterns were not simulated.
 
 Power and IR drop
 =================
 
-.. table:: Power on the workload run of the testbench, ``func`` at SS (run 10)
+.. table:: Power on the workload run of the testbench, ``func`` at SS (run 12)
 
    ==========================  ========
    part                        mW
    ==========================  ========
-   clock network               8.31
+   clock network               8.32
    sequential cells            7.77
    combinational cells         10.90
    SRAMs, estimate             45.77
@@ -331,7 +332,7 @@ The specification's limit of 2% (12.6 mV at 0.63 V) covers the block and the chi
 because their drops add. What the block uses leaves the rest to the chip's grid, measured at the
 M9 straps of ``heq``.
 
-.. table:: Static IR drop (run 10)
+.. table:: Static IR drop (run 12)
 
    =====  ================  ===================================  ==================
    net    drop in heq       worst point                          left to the chip
@@ -354,7 +355,7 @@ bus from its LSB, which sits in the row nearest the band bus. For example::
    basis_square[1]_reg 79.920 60.750
 
 The placement check counts a register as kept when its final location is within 2 um of its
-line. Run 10 kept 640 of 640 on the final database.
+line. Run 12 kept 640 of 640 on the final database.
 
 What rests on the typical-only SRAM models
 ==========================================
@@ -362,15 +363,17 @@ What rests on the typical-only SRAM models
 The platform's fakeram models have a typical timing view only, which the constraints use at every
 corner with a 10% derate instead of 5%, and no layout. These results rest on them:
 
-.. table:: Results that depend on the SRAM models (run 10)
+.. table:: Results that depend on the SRAM models (run 12)
 
    ==============================  ==============================================================
    result                          figure
    ==============================  ==============================================================
-   hold at FF                      +5.9 ps, the worst of the block, at ``wd_in[42]`` of capture
-                                   buffer 3 (from ``capture_data[210]_reg``)
-   setup at SS into the tap store  +17.8 ps (from ``u_adapt.u_lms.u_update.branch[1]_reg``),
-                                   0.4 ps above the worst path of the block
+   hold at FF                      +5.7 ps at ``wd_in[38]`` of capture buffer 3 (from
+                                   ``capture_data[206]_reg``), 1.2 ps above the worst hold path
+                                   of the block
+   setup at SS into the tap store  +11.3 ps at ``wd_in[45]`` (from
+                                   ``u_adapt.u_lms.u_update.branch[1]_reg``), the worst setup path
+                                   of the block
    SRAM pin timing                 218 ps from clock to output and 50 ps of setup and hold on
                                    every input, at 0.7 V and 25 C. Every SRAM output is
                                    registered before use
@@ -408,4 +411,4 @@ Known limits of the function
 
 Latency from the first beat of a frame to its strobe is 23 core cycles with back-to-back beats,
 and throughput is four samples per cycle with no stall, both measured by the workload run of the
-testbench in run 10's sign-off. The bound is 28 cycles, which the echo canceller downstream expects.
+testbench in run 12's sign-off. The bound is 28 cycles, which the echo canceller downstream expects.

@@ -22,6 +22,8 @@ first draw and of the last one, which for seed 2 includes the bench. In these dr
 rounds ran as an extra bench in signoff/heq.toml, which counts for mutants but not at a release, and
 design.json's bench alone caught 86.7% and 90.0% for seed 1 and 96.7% and 90.0% for seed 2. The
 rounds now run at the end of ``test=lms``, inside design.json's bench, and the extra bench is gone.
+Drawn again on commit 4c43d32, the release commit, seed 1 gave 28 of 30 and 18 of 20 (253 s) and
+seed 2 gave 29 of 30 and 18 of 20 (226 s), with the same survivors as below.
 
 Projection sums
 ===============

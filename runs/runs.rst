@@ -21,12 +21,17 @@ The record of each run is the file named in the last column.
    8     2026-12-24  2       ECO        +10.9    0        +5.4       0         0    10,052    68,467  route-first-pass.rst
    9     2026-12-24  2       ECO        +17.4    0        +5.9       0         0    10,053    68,476  first-signoff.rst
    10    2026-12-24  2       ECO        +17.4    0        +5.9       0         0    10,053    68,476  first-signoff.rst
+   11    2026-12-24  2       ECO        +17.4    0        +5.9       0         0    10,053    68,476  release-1.0.rst
+   12    2026-12-24  2       ECO        +11.3    0        +4.5       0         0    10,052    68,471  release-1.0.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing (the router's own
 count). Run 4 counts the cells after the clock tree. From run 6 on, slack is sign-off's on the
-extracted layout, worst over both modes and every corner; runs 8 to 10 take setup and hold from
-their whole sign-off runs. Runs 9 and 10 pass sign-off (SIGNOFF PASS).
+extracted layout, worst over both modes and every corner; runs 8 to 12 take setup and hold from
+their whole sign-off runs. Runs 9 to 12 pass sign-off (SIGNOFF PASS), and run 12, the release
+run, passes with ``--release`` too. Run 11 redid placement to ECO with the new functional constraints and matched run 10 byte for
+byte. Run 12's placement mirrored one more cell than run 10's from the same inputs, so its layout
+differs slightly (release-1.0.rst).
 
 Mutant draws with other seeds, and the bench checks that their survivors led to, are in
 mutant-draws.rst.

@@ -15,45 +15,72 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: signed off.** `signoff run signoff/heq.toml` ends in SIGNOFF PASS on the routed design
-in both modes at SS, TT and FF (run 9, runs/first-signoff.rst, runs/signoff.csv), and our own
-checks pass on the same database. The RTL is frozen at commit 933982d (doc/plan.rst, RTL freeze:
-8,415.6 um2 of standard cells and 4,213.4 um2 of SRAM, a 198.45 x 132.30 um core at 48.10% and a
-die of 27,997.5 um2). Later RTL changes need a reason from a report, a review or a failing test.
-Nothing stands in signoff/pending. `make signoff` from an empty build folder on the same
-scripts (run 10, started as `make cts` then `make signoff`) rebuilt every stage to GDS, wrote the same DEF as run 9, and ended in SIGNOFF PASS
-with every own check passing.
+**Status: release 1.0.** The release run (run 12, runs/release-1.0.rst) was made on a fresh clone
+of commit 4c43d32 with an empty build folder: `make signoff` rebuilt every stage to GDS, wrote the
+hand-off views and read them back, ran `signoff run signoff/heq.toml` and our own checks, and
+`signoff run signoff/heq.toml --release` then judged the same final database. Both ended in
+SIGNOFF PASS (29 passed with `--release`), and our own checks passed on the same database.
+Later commits change only documents and run records. The RTL is frozen at commit 933982d
+(doc/plan.rst, RTL freeze), and the outline fixed at the freeze, a die of 27,997.5 um2, is a goal
+of the specification's limits. Nothing stands in signoff/pending.
+
+## Hand-off views
+
+`make views` writes the views to build/heq/views/ from the final database and reads each one back
+in the tool that consumes it (flow/check_views.tcl, flow/check_views_gds.py, report in
+build/heq/reports/views_readback.txt). The target fails on a view that is missing or does not read.
+doc/integration.rst is the guide for placing the block in the chip.
+
+| file | content |
+|---|---|
+| heq.gds | layout (SRAM cells empty) |
+| heq.lef | abstract with pins, supply straps on M9 and obstructions |
+| heq.v | routed netlist |
+| heq_ss.lib, heq_ff.lib | timing models at SS and FF, each written in a session of its own |
+| heq_ss.spef, heq_ff.spef | extracted parasitics |
+| heq_func.sdc, heq_shift.sdc | constraints of both modes with the port delays resolved |
+| heq_slice_map.txt | scripted sites of the 640 bit-slice registers |
+| heq_scan_chains.txt | order of the 16 scan chains |
 
 ## Targets and results
 
-Figures come from the run named in the last column. Run 9 is the routed design: run 8's routed
-database taken through the ECO, fill, GDS and views with the stage scripts as committed here, on
-8 threads. "Sign-off" is `signoff run signoff/heq.toml` on its final database, and our own checks
-ran on the same database.
+Figures come from the run named in the last column, made on the commit in the column before it.
+Run 12 is the release run. "Sign-off" is `signoff run signoff/heq.toml` on its final database,
+and our own checks ran on the same database.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +17.4 ps worst setup slack at SS (func), +524 ps in shift | sign-off, run 9 |
-| hold | 8 ps uncertainty, every corner, both modes | +5.9 ps worst (FF, both modes) | sign-off, run 9 |
-| throughput | 4 samples per cycle | 4.00 | testbench, test=workload |
-| latency, pin to pin | at most 28 core cycles | 23 | testbench, test=workload |
-| size | about 50,000 placed cells (TAPS 2 to 4) | 68,476 after routing at TAPS = 2 (61,013 synthesized) | run 9 |
-| outline | 1.5:1 at 48% starting utilization | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | floorplan, run 9 |
-| SLVT share | at most 28% of cells | 11.5% (7,868 of 68,476) | checks/vt_share.tcl, run 9 |
-| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | flow/check_slices.tcl, run 9 |
-| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15; shift simulation passes | checks/scan_shift.sh, run 9 |
-| insertion, skew | at most 350 ps, within 80 ps | 293.2 ps max and 43.5 ps skew at SS, 190.0 ps and 29.7 ps at FF, both modes | checks/clock_tree.tcl, run 9 |
-| static IR drop | within 2% on VDD and VSS | 1.59% (9.99 mV) on VDD, 1.49% on VSS | sign-off, run 9 |
-| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on the windows drawn; 0 shapes missing from the GDS | sign-off, run 9 |
-| function sign-off | bench, coverage, mutants | pass; coverage 98.5% of lines, 98.2% of branches; mutants 30 of 30 and 20 of 20 caught | `make test` |
+| target | specification | measured | commit | run |
+|---|---|---|---|---|
+| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +11.3 ps worst setup slack at SS (func), +524 ps in shift | 4c43d32 | sign-off, run 12 |
+| hold | 8 ps uncertainty, every corner, both modes | +4.5 ps worst (FF, both modes) | 4c43d32 | sign-off, run 12 |
+| throughput | 4 samples per cycle | 4.00 | 4c43d32 | testbench, test=workload, run 12 |
+| latency, pin to pin | at most 28 core cycles | 23 | 4c43d32 | testbench, test=workload, run 12 |
+| size | about 50,000 placed cells (TAPS 2 to 4) | 68,471 after routing at TAPS = 2 (61,008 synthesized) | 4c43d32 | run 12 |
+| outline | 1.5:1 at 48% starting utilization, die 27,997 to 27,998 um2 | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | 4c43d32 | floorplan, sign-off goal, run 12 |
+| SLVT share | at most 28% of cells | 11.5% (7,866 of 68,471) | 4c43d32 | checks/vt_share.tcl, run 12 |
+| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | 4c43d32 | flow/check_slices.tcl, run 12 |
+| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15; shift simulation passes | 4c43d32 | checks/scan_shift.sh, run 12 |
+| insertion, skew | at most 350 ps, within 80 ps | 292.7 ps max and 43.1 ps skew at SS, 190.1 ps and 29.9 ps at FF, both modes | 4c43d32 | checks/clock_tree.tcl, run 12 |
+| static IR drop | within 2% on VDD and VSS | 1.59% (9.99 mV) on VDD, 1.49% on VSS | 4c43d32 | sign-off, run 12 |
+| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on 198 of the 294 windows over seven draws; 0 shapes missing from the GDS | 4c43d32 | sign-off and drc seeds 1 to 6, run 12 |
+| function sign-off | bench, coverage, mutants | pass; coverage 98.9% of lines, 98.9% of branches; mutants 30 of 30 and 20 of 20 caught | 4c43d32 | sign-off, run 12 |
 
-Known limits, from the specification and its tests:
-- The fixed harmonic map corrects the second harmonic of tones in the upper half of each band only
-  (model/tone_tests.py measures the uncovered case).
-- A TAP_CMD or CAP_CMD transfer that the AXI side accepts in the first four core edges of a core
-  reset is answered SLVERR with no effect; register accesses in that window are performed.
-- The cell count is above the 50,000 goal even at the smallest accepted TAPS: 61,713 placed and
-  68,476 after the clock tree and routing (runs/trial-placement.rst, runs/first-signoff.rst).
+## Open items
+
+- The cell count, 68,471 after routing, is 37% over the size estimate of about 50,000 even at
+  TAPS = 2, the smallest that the plan accepts (doc/plan.rst, Size).
+- The drc check draws 59 of the die's 294 windows a run. Seven draws on the release GDS (the
+  default and seeds 1 to 6) covered 198 distinct windows with no violation, and the other 96 were
+  never drawn (runs/release-1.0.rst).
+- The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
+  derate, and no layout. Hold and setup through them, their power (45.77 mW of 72.76 mW) and the IR
+  drop that rests on that power are estimates (doc/integration.rst).
+- Known limits of the function, from the specification and its tests:
+  - The fixed harmonic map corrects the second harmonic of tones in the upper half of each band
+    only (model/tone_tests.py measures the uncovered case).
+  - A TAP_CMD or CAP_CMD transfer that the AXI side accepts in the first four core edges of a core
+    reset is answered SLVERR with no effect; register accesses in that window are performed.
+  - Mutant survivors of the further draws that no bench run separates at the ports are listed in
+    runs/mutant-draws.rst.
 
 ## Running it
 
@@ -70,19 +97,18 @@ of its inputs changes. `CPUS=` and `THREADS=` set the cores (default 0-7 and 8 t
 `make picture` and `make picture-final` renew runs/place.png and runs/final.png from the placed
 and the routed layout.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs `signoff run signoff/heq.toml`
-and then our own checks, which the command does not make: insertion delay, skew and clock slew
-(checks/clock_tree.tcl), a scan shift through every chain (checks/scan_shift.sh), a four-state
-start-up simulation in Icarus (checks/xprop.sh), the SLVT share (checks/vt_share.tcl), the
-bit-slice placement (flow/check_slices.tcl) and the floorplan targets (flow/check_floorplan.tcl).
-It records the command's figures in runs/signoff.csv. Run 10 ran it from an empty build folder, as
-`make cts` and then `make signoff` (held back 11 minutes so that its detailed routing would not
-share memory with another run's): 11:20 to 13:35 on 7 cores with 8 threads, detailed routing
-peaking at 25.1 GB.
-`make views` writes the hand-off views to
-build/heq/views/: GDS, abstract LEF, Liberty at SS and FF (each corner in its own session, from
-the constraints without set_driving_cell), SPEF, the routed netlist, the SDC of each mode and the
-slice map.
+`make signoff` builds every stage to GDS and the hand-off views with their read-back, runs
+`signoff run signoff/heq.toml --record`, which records the command's figures in runs/signoff.csv,
+and then our own checks, which the command does not make: insertion delay and skew
+(checks/clock_tree.tcl, which also measures clock slew where the constraints limit it; ours do not,
+so clock slew is judged by the command's clocks check alone), a scan shift through every chain
+(checks/scan_shift.sh), a four-state start-up simulation in Icarus (checks/xprop.sh), the SLVT share
+(checks/vt_share.tcl), the bit-slice placement (flow/check_slices.tcl) and the floorplan targets
+(flow/check_floorplan.tcl), all on the final database.
+Run 12 ran `make signoff CPUS=0-7 THREADS=8` from an empty build folder from 16:59 to 19:11 UTC
+(the stages to GDS until 18:41, detailed routing peaking at 24.1 GB) and `--release` until 19:32.
+Runs repeat exactly at a fixed thread count only on cores of their own (runs/release-1.0.rst).
+`runs/drc_windows.py` counts the distinct windows that several drc runs with `--seed` drew.
 
 ## Tools
 
