@@ -57,6 +57,16 @@ proc port_differences {pins ports} {
     return [join $differences ", "]
 }
 
+# Names in the list that are not instances of the linked netlist
+proc absent_instances {names} {
+    set block [ord::get_db_block]
+    set absent {}
+    foreach name $names {
+        if {[$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} { lappend absent $name }
+    }
+    return $absent
+}
+
 if {$part eq "abstract"} {
     # Netlist ports
     # Only the module header is read here, one bit a port, because the netlist itself is
@@ -260,11 +270,7 @@ if {$part eq "abstract"} {
     } elseif {!$linked} {
         result [file tail $slice_map] 0 "[llength $names] registers not compared, the netlist did not link"
     } else {
-        set block [ord::get_db_block]
-        set absent {}
-        foreach name $names {
-            if {[$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} { lappend absent $name }
-        }
+        set absent [absent_instances $names]
         if {[llength $absent]} {
             result [file tail $slice_map] 0 "[llength $absent] of [llength $names] registers not in the netlist,\
                 first [lindex $absent 0]"
@@ -305,11 +311,8 @@ if {$part eq "abstract"} {
     } elseif {!$linked} {
         result [file tail $chains_file] 0 "[llength $flops] flops not compared, the netlist did not link"
     } else {
+        set absent [absent_instances $flops]
         set block [ord::get_db_block]
-        set absent {}
-        foreach name $flops {
-            if {[$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} { lappend absent $name }
-        }
         dict for {chain fields} $chains {
             foreach port [lrange $fields 1 2] {
                 if {[$block findBTerm $port] eq "NULL"} { lappend absent $port }
