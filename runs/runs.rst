@@ -35,3 +35,6 @@ differs slightly (release-1.0.rst).
 
 Mutant draws with other seeds, and the bench checks that their survivors led to, are in
 mutant-draws.rst.
+
+The cells and the workload power of run 12's final database, sorted by kind, are in
+breakdown-1.0.rst.
