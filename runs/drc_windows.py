@@ -1,45 +1,285 @@
-"""Counts the distinct die windows that sign-off's drc check drew over several runs.
-
-Usage: $PYTHON_EXE runs/drc_windows.py OUT_DIR [OUT_DIR ...]
-where each OUT_DIR is the --out folder of a signoff run that ran drc on the same GDS.
-"""
-import sys
+"""Places the die windows that sign-off's drc check drew over several runs and lists those never drawn."""
+import argparse
+import hashlib
+import json
+import os
 from pathlib import Path
 
 import klayout.db as db
+import numpy as np
 
-# Every window of one GDS is cut the same way in every run, so a window drawn twice gives
-# the same shapes. A window is told apart by the count and extent of its shapes on each
-# layer, which the file's header dates do not touch.
-DIE_WINDOWS = 294
+# A run folder gives no window position, so we place each window by its shapes. The drc check
+# splits the die into 21 x 14 square tiles (9.759 um on our 204.93 x 136.62 um die), and a window
+# holds every shape that touches its tile grown by 0.6 um, uncut and flattened, with the die
+# outline. Neighbouring windows therefore overlap by 1.2 um. Most windows also carry one tap cell
+# from outside that box, so a window fits a tile when the shapes outside the grown tile fit in one
+# tap cell, and it must fit exactly one tile.
+COLUMNS = 21
+ROWS = 14
+DIE_WINDOWS = COLUMNS * ROWS
+WINDOW_MARGIN = 0.6
+TAP_CELL = (0.108, 0.314)
+
+MACROS = ("fakeram_256x128", "fakeram_256x64")
 
 
-def signature(path):
+def read_layout(path):
     layout = db.Layout()
-    layout.read(str(path))
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise SystemExit(f"{path}: cannot read as GDS: {error}")
+    if len(layout.top_cells()) != 1:
+        raise SystemExit(f"{path}: expected one top cell, found {len(layout.top_cells())}")
+    return layout
+
+
+def read_window(path):
+    layout = read_layout(path)
     top = layout.top_cell()
-    layers = []
+    die = top.dbbox()
+    boxes = []
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        layers.append((info.layer, info.datatype, top.shapes(index).size(), str(top.dbbox_per_layer(index))))
-    return tuple(sorted(layers))
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            if box != die:
+                boxes.append((box.left, box.bottom, box.right, box.top))
+    if not boxes:
+        raise SystemExit(f"{path}: no shapes besides the die outline")
+    return die, np.array(boxes), layout.dbu
+
+
+def outside_bounds(boxes, low, high, axis):
+    # Bounding box of the shapes that do not touch [low, high] along one axis
+    outside = (boxes[:, axis + 2] < low) | (boxes[:, axis] > high)
+    if not outside.any():
+        return None
+    stray = boxes[outside]
+    return stray[:, 0].min(), stray[:, 1].min(), stray[:, 2].max(), stray[:, 3].max()
+
+
+def merge(first, second):
+    if first is None:
+        return second
+    if second is None:
+        return first
+    return min(first[0], second[0]), min(first[1], second[1]), max(first[2], second[2]), max(first[3], second[3])
+
+
+def place_window(path, die, boxes, dbu):
+    pitch_x = die.width() / COLUMNS
+    pitch_y = die.height() / ROWS
+    # The tile edges fall between database units, so one unit more is allowed.
+    grow = WINDOW_MARGIN + dbu
+
+    # Shapes off each column and each row
+    off_column = [outside_bounds(boxes, die.left + c * pitch_x - grow, die.left + (c + 1) * pitch_x + grow, 0)
+                  for c in range(COLUMNS)]
+    off_row = [outside_bounds(boxes, die.bottom + r * pitch_y - grow, die.bottom + (r + 1) * pitch_y + grow, 1)
+               for r in range(ROWS)]
+
+    fits = []
+    for c in range(COLUMNS):
+        for r in range(ROWS):
+            stray = merge(off_column[c], off_row[r])
+            if stray is None:
+                fits.append((c, r))
+            elif stray[2] - stray[0] <= TAP_CELL[0] + dbu and stray[3] - stray[1] <= TAP_CELL[1] + dbu:
+                fits.append((c, r))
+    if len(fits) != 1:
+        where = "no tile" if not fits else f"{len(fits)} tiles {fits}"
+        raise SystemExit(f"{path}: fits {where} of the {COLUMNS} x {ROWS} grid grown by {WINDOW_MARGIN} um")
+    return fits[0]
+
+
+def judged_gds(out):
+    report = Path(out, "report.json")
+    try:
+        inputs = json.loads(report.read_text())["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        raise SystemExit(f"{report}: cannot read the inputs of the run: {error}")
+    digests = [digest for name, digest in inputs.items() if name.endswith(".gds")]
+    if len(digests) != 1:
+        raise SystemExit(f"{report}: expected one GDS among the inputs, found {len(digests)}")
+    return digests[0]
+
+
+def macro_size(name):
+    lef = Path(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef", f"{name}.lef")
+    try:
+        lines = lef.read_text().splitlines()
+    except OSError as error:
+        raise SystemExit(f"{lef}: cannot read the size of {name}: {error}")
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            return float(words[1]), float(words[3])
+    raise SystemExit(f"{lef}: no SIZE for {name}")
+
+
+def placed_areas(path, die):
+    layout = read_layout(path)
+    top = layout.top_cell()
+    if top.dbbox() != die:
+        raise SystemExit(f"{path}: die {top.dbbox()} differs from the windows' {die}")
+
+    # The SRAM cells are empty in our GDS, so their footprints come from the LEF.
+    sizes = {name: macro_size(name) for name in MACROS}
+    macros = db.Region()
+    cells = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name in sizes:
+            macros.insert((instance.dcplx_trans * db.DBox(0, 0, *sizes[name])).to_itype(layout.dbu))
+        elif "_ASAP7_75t_" in name:
+            cells.insert(instance.bbox())
+    if macros.is_empty():
+        raise SystemExit(f"{path}: no instance of {' or '.join(MACROS)} in the top cell")
+    if cells.is_empty():
+        raise SystemExit(f"{path}: no standard cell in the top cell")
+    return macros.merged(), cells.merged(), layout.dbu
+
+
+def cover(tile, areas):
+    macros, cells, dbu = areas
+    box = tile.to_itype(dbu)
+    macro_area = macros.area(box)
+    cell_area = cells.area(box)
+    share = f"{100 * macro_area / box.area():.0f}"
+    if macro_area and cell_area:
+        return share, "both"
+    if macro_area:
+        return share, "SRAM"
+    if cell_area:
+        return share, "cells"
+    return share, "neither"
+
+
+def rst_table(title, header, rows):
+    cells = [header] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[k]) for row in cells) for k in range(len(header))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    lines = [f".. table:: {title}", "", rule]
+    for number, row in enumerate(cells):
+        lines.append("   " + "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+        if number == 0:
+            lines.append(rule)
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 def main():
-    if len(sys.argv) < 2:
-        raise SystemExit(__doc__)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("outs", nargs="+", metavar="OUT_DIR",
+                        help="--out folder of a signoff run that ran drc, every one on the same GDS")
+    parser.add_argument("--gds", help="the GDS that the runs judged, to tell windows over an SRAM from the rest")
+    parser.add_argument("--rst", action="store_true", help="print the tables for a run record")
+    args = parser.parse_args()
+
+    # Windows of each run
+    die = None
+    digest = None
     seen = set()
-    for out in sys.argv[1:]:
-        windows = sorted(Path(out, "drc").glob("window*.gds"))
+    draws = []
+    for out in args.outs:
+        drc = Path(out, "drc")
+        if not drc.is_dir():
+            raise SystemExit(f"{out}: no drc folder")
+        windows = sorted(drc.glob("window*.gds"))
         if not windows:
-            raise SystemExit(f"{out}: no drc windows")
-        drawn = {signature(path) for path in windows}
-        if len(drawn) != len(windows):
-            raise SystemExit(f"{out}: {len(windows)} windows but {len(drawn)} differ")
-        new = drawn - seen
-        seen |= drawn
-        print(f"{out}: {len(windows)} windows, {len(new)} not drawn before, {len(seen)} in all")
+            raise SystemExit(f"{drc}: no window*.gds")
+
+        # Same GDS in every run
+        run_digest = judged_gds(out)
+        if digest is not None and run_digest != digest:
+            raise SystemExit(f"{out}: judged another GDS than {args.outs[0]}")
+        digest = run_digest
+
+        tiles = set()
+        for path in windows:
+            window_die, boxes, dbu = read_window(path)
+            if die is None:
+                die = window_die
+            elif window_die != die:
+                raise SystemExit(f"{path}: die {window_die} differs from {die}")
+            tile = place_window(path, die, boxes, dbu)
+            if tile in tiles:
+                raise SystemExit(f"{path}: tile {tile} drawn twice in one run")
+            tiles.add(tile)
+
+        new = tiles - seen
+        seen |= tiles
+        draws.append((Path(out).name, len(windows), len(new), len(seen)))
+        if not args.rst:
+            print(f"{out}: {len(windows)} windows, {len(new)} not drawn before, {len(seen)} in all")
+
+    # Windows never drawn
+    areas = None
+    if args.gds:
+        try:
+            gds_digest = hashlib.sha256(Path(args.gds).read_bytes()).hexdigest()
+        except OSError as error:
+            raise SystemExit(f"{args.gds}: cannot read: {error}")
+        if gds_digest != digest:
+            raise SystemExit(f"{args.gds}: not the GDS that the runs judged")
+        areas = placed_areas(args.gds, die)
+
+    pitch_x = die.width() / COLUMNS
+    pitch_y = die.height() / ROWS
+    undrawn = []
+    for r in range(ROWS):
+        for c in range(COLUMNS):
+            if (c, r) in seen:
+                continue
+            tile = db.DBox(die.left + c * pitch_x, die.bottom + r * pitch_y,
+                           die.left + (c + 1) * pitch_x, die.bottom + (r + 1) * pitch_y)
+            row = [c, r, f"{tile.left:.2f}", f"{tile.right:.2f}", f"{tile.bottom:.2f}", f"{tile.top:.2f}"]
+            if areas:
+                row.extend(cover(tile, areas))
+            undrawn.append(row)
+
+    header = ["column", "row", "x from", "x to", "y from", "y to"]
+    summary = f"{len(seen)} of the {DIE_WINDOWS} windows were drawn and {len(undrawn)} never were."
+    if areas:
+        header.extend(["SRAM %", "over"])
+        counts = {kind: sum(1 for row in undrawn if row[-1] == kind) for kind in ("SRAM", "cells", "both", "neither")}
+        summary += (f" Of these, {counts['SRAM']} lie over an SRAM and no standard cell, {counts['cells']} over"
+                    f" standard cells only, {counts['both']} over both and {counts['neither']} over neither.")
+
+    # Map, north up
+    if areas:
+        legend = "# drawn, M over an SRAM, . over standard cells, m over both, - over neither"
+    else:
+        legend = "# drawn, . never drawn"
+    kinds = {(row[0], row[1]): row[-1] if areas else "cells" for row in undrawn}
+    marks = {"SRAM": "M", "both": "m", "cells": ".", "neither": "-"}
+    die_map = ["".join("#" if (c, r) in seen else marks[kinds[(c, r)]] for c in range(COLUMNS))
+               for r in reversed(range(ROWS))]
+
+    if args.rst:
+        print(summary)
+        print()
+        print(rst_table("DRC draws", ["draw", "windows", "not before", "in all"], draws))
+        print()
+        print(rst_table("Windows never drawn (um from the south-west corner of the die)", header, undrawn))
+        print()
+        print(f"Map of the windows, north up ({legend}):")
+        print()
+        print("::")
+        print()
+        for line in die_map:
+            print(f"   {line}")
+        return
+
     print(f"distinct windows drawn: {len(seen)} of {DIE_WINDOWS}")
+    print(summary)
+    print(f"tiles of {pitch_x:.3f} x {pitch_y:.3f} um, column 0 at the west edge, row 0 at the south edge")
+    widths = [max(len(str(row[k])) for row in [header] + undrawn) for k in range(len(header))]
+    for row in [header] + undrawn:
+        print("  ".join(str(value).rjust(width) for value, width in zip(row, widths)))
+    print(f"map, north up: {legend}")
+    for line in die_map:
+        print(line)
 
 
 if __name__ == "__main__":

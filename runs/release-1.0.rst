@@ -136,10 +136,35 @@ not judge. Later draws added fewer new windows than a uniform draw would, so the
 uniform over the die. The same four seeds on run 10's GDS, before the release run, also drew 177
 windows and found no violation.
 
+With ``--gds build/heq/final.gds``, runs/drc_windows.py places every window on the die's grid of
+21 x 14 tiles of 9.76 um and tells what lies under the windows never drawn. Of the 96, 59 lie over
+an SRAM with no standard cell, 25 over standard cells only, 8 over both, and 4 in the south-east
+corner, east of capture buffer 3, over neither. The draws covered 178 of the 203 tiles that hold
+standard cells only, but 7 of the 66 that hold an SRAM alone. In the map below (north up) a drawn
+window is ``#``, and an undrawn one is ``M`` over an SRAM, ``.`` over standard cells, ``m`` over
+both and ``-`` over neither.
+
+::
+
+   ##..#.##..#####.#####
+   #####################
+   ###################.#
+   ###########.########.
+   #.#############.#####
+   ######MM#####.#.####.
+   ##########.####.#####
+   ######MM##########.##
+   ######M############..
+   ##.####Mm#m#m##mm#m##
+   ##.###MMMMMMMMMMMMMM-
+   ###.#mM#MMMMMMMMMMMM-
+   .#####M#MMMMMMMMMMMM-
+   ##.#.mMMMMMMMMMMM#MM-
+
 Unchecked
 =========
 
-- 96 of the 294 DRC windows were never drawn on the release GDS.
+- 96 of the 294 DRC windows were never drawn on the release GDS, 33 of them over standard cells.
 - The SRAMs are black boxes with typical-only views: their paths, power and the drop on that power
   are estimates, and the GDS holds no SRAM layout.
 - antenna, frozen, rebuilt, levels and faults were not applicable: the kit has no antenna rules,

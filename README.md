@@ -70,7 +70,8 @@ and our own checks ran on the same database.
   TAPS = 2, the smallest that the plan accepts (doc/plan.rst, Size).
 - The drc check draws 59 of the die's 294 windows a run. Seven draws on the release GDS (the
   default and seeds 1 to 6) covered 198 distinct windows with no violation, and the other 96 were
-  never drawn (runs/release-1.0.rst).
+  never drawn. Of these, 59 lie over an SRAM with no standard cell, 25 over standard cells only,
+  8 over both and 4 over neither (runs/release-1.0.rst).
 - The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
   derate, and no layout. Hold and setup through them, their power (45.77 mW of 72.76 mW) and the IR
   drop that rests on that power are estimates (doc/integration.rst).
@@ -108,7 +109,9 @@ so clock slew is judged by the command's clocks check alone), a scan shift throu
 Run 12 ran `make signoff CPUS=0-7 THREADS=8` from an empty build folder from 16:59 to 19:11 UTC
 (the stages to GDS until 18:41, detailed routing peaking at 24.1 GB) and `--release` until 19:32.
 Runs repeat exactly at a fixed thread count only on cores of their own (runs/release-1.0.rst).
-`runs/drc_windows.py` counts the distinct windows that several drc runs with `--seed` drew.
+`runs/drc_windows.py` places the windows that several drc runs with `--seed` drew on the die's grid,
+counts them and lists those never drawn. With `--gds` it tells which of these lie over an SRAM, and
+`--rst` prints the tables for a run record.
 
 ## Tools
 
