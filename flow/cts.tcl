@@ -241,16 +241,139 @@ proc tree_leaves {net_name} {
     return $leaves
 }
 
+# Free-running registers on the gate tree
+# The builder gives the registers without a clock gate a tree of their own, whose branch
+# points, kept off the tap store, reached three leaves west of it over 50 um detours at
+# 293 ps at SS, while the gated registers came at 240 to 264 ps. Balancing every register
+# up to the latest then took 1,058 delay buffers, 3.5 mW of the workload's power in release
+# 1.0. These registers are therefore grouped like a gate's copies (at most 16 within
+# 25 um), and each group gets a BUFx6f in place of a gate, below the least loaded leaf of
+# the gate tree within 25 um. Its delay is a gate's (median 243 against 241 ps at SS, where
+# a BUFx4 came 12 ps later and set the balance target). Hung on the
+# feed nets of the gate leaves instead, the builder's own leaves loaded one of them to
+# 96 ps of slew. The emptied buffers of the register tree go.
+proc drives_clock_gate {inst} {
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc tree_buffers {net_name} {
+    set found {}
+    set nets [list [get_nets $net_name]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                if {![get_property $cell is_buffer]} continue
+                lappend found [sta::sta_to_db_inst $cell]
+                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set free_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set free_groups 0
+set removed 0
+set taken {}
+foreach clock {core_clk axi_clk} {
+    set root [[[$block findBTerm $clock] getNet] getName]
+    set buffers [tree_buffers $root]
+    set gate_leaves {}
+    set sinks {}
+    foreach leaf [tree_leaves $root] {
+        set inst [lindex $leaf 0]
+        if {[drives_clock_gate $inst]} {
+            lappend gate_leaves $inst
+            continue
+        }
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [box_centre [$iterm getBBox]] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {![llength $gate_leaves] || ![llength $sinks]} continue
+
+    foreach group [split_sinks $sinks $max_gate_sinks $max_gate_span] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        set candidates {}
+        foreach gate_leaf $gate_leaves {
+            lassign [box_centre [$gate_leaf getBBox]] leaf_x leaf_y
+            set load [expr {[dict exists $taken [$gate_leaf getName]] ? [dict get $taken [$gate_leaf getName]] : 0}]
+            lappend candidates [list $gate_leaf $load [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+        }
+        set candidates [lsort -real -index 2 $candidates]
+        set near [lmap candidate $candidates {
+            expr {[lindex $candidate 2] <= $max_gate_span ? $candidate : [continue]}
+        }]
+        if {[llength $near]} { set candidates [lsort -integer -index 1 $near] }
+        set parent [lindex $candidates 0 0]
+        dict incr taken [$parent getName]
+
+        set buffer [odb::dbInst_create $block $free_buffer "clkbuf_free_$free_groups"]
+        set net [odb::dbNet_create $block "clknet_free_$free_groups"]
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect [[$parent getFirstOutput] getNet]
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr free_groups
+    }
+
+    # Buffers left without loads, from the leaves up
+    set names [lmap inst $buffers { $inst getName }]
+    set emptied 1
+    while {$emptied} {
+        set emptied 0
+        set kept {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            set output [[$inst getFirstOutput] getNet]
+            set loads [llength [$output getBTerms]]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads} {
+                lappend kept $name
+                continue
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set emptied 1
+        }
+        set names $kept
+    }
+}
+puts "clock tree: free-running registers in $free_groups groups below the gate tree, $removed buffers removed"
+global_connect
+detailed_placement
+
 # SRAMs on the register tree
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the net that drives the
-# nearest leaf buffer, so that it is clocked with the registers. Leaves that feed clock gates
-# count too: with the free-running registers' leaves alone, the nearest was up to 39 um
-# away, and the capture buffers were the latest sinks before balancing. The pin has 25 fF, which a
-# buffer beside the leaf drove over up to 40 um at 67 ps of slew at TT.
+# nearest leaf buffer of the gate tree, so that it is clocked with the registers. The pin
+# has 25 fF, which a buffer beside the leaf drove over up to 40 um at 67 ps of slew at TT.
 set leaves {}
 foreach entry $sram_clocks {
     set root [lindex $entry 1]
-    if {![dict exists $leaves $root]} { dict set leaves $root [tree_leaves $root] }
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [lmap leaf [tree_leaves $root] {
+            expr {[drives_clock_gate [lindex $leaf 0]] ? $leaf : [continue]}
+        }]
+    }
 }
 foreach entry $sram_clocks {
     lassign $entry iterm root pin
@@ -441,15 +564,17 @@ free_scan_ports
 estimate_parasitics -placement
 
 # Branch balance
-# The tree builder balances the macro-like gate tree against the register tree only
-# coarsely, and the branches west of the tap store come out later than the rest.
-# Every register is brought near the latest arrival at SS (midway between early and
-# late) by delay buffers placed as high in the tree as they can serve: each tree pin
-# gets the delay that every register below it still lacks, less what the pins above it
-# got. A register gets a chain of its own only where it lacks a buffer's delay more than
-# the others on its leaf net, as beside an SRAM clock buffer. Both clocks are balanced
-# together, because the AXI crossing is timed as synchronous. Two more rounds correct
-# the estimate of one buffer's delay (21 ps at SS, measured on a first run).
+# Registers that come early, such as the axi_clk tree, whose builder gives it fewer
+# levels, are brought within 30 ps of the latest arrival at SS (midway between early and
+# late) by delay buffers placed as high in the tree as they can serve. Each tree pin gets
+# the whole buffers' worth of delay (21 ps each at SS, measured on a first run) that every
+# register below it still lacks beyond the band, less what the pins above it got. Both
+# clocks are balanced together, because the AXI crossing is timed as synchronous. Two
+# more rounds correct the estimate of the buffers' delay. Release 1.0 held every register
+# within half a buffer of the latest, which the free-running registers' late leaves had
+# set 30 ps after the gated ones, at 1,058 buffers. The 30 ps band is about the spread
+# that release ended with (33 ps after its rounds).
+set band 30.0
 
 # Clock arrival at SS at a pin of the tree, midway between early and late
 proc clock_arrival {pin} {
@@ -501,21 +626,23 @@ proc lacking {pin target} {
     return $result
 }
 
-# Delay chains from the top: a tree pin gets buffers for what it lacks beyond what the
-# pins above it were given; registers get none.
-proc plan_delays {pin given step round} {
-    global lack_of
+# Delay chains from the top: a tree pin gets buffers for what it lacks beyond the band and
+# what the pins above it were given. A register alone gets a chain only when it lacks a
+# whole buffer more than that, since its chain draws as much power as a gate's: with the
+# band alone, 166 of 369 chains served one register each.
+proc plan_delays {pin given step} {
+    global lack_of band
     set value [dict get $lack_of [get_full_name $pin]]
     if {$value eq ""} { return {} }
-    set count [expr {($value - $given) / $step}]
-    set count [expr {$round < 3 || ![is_tree_cell $pin] ? int($count) : round($count)}]
+    set slack [expr {[is_tree_cell $pin] ? $band : $band + $step}]
+    set count [expr {max(int(ceil(($value - $given - $slack) / $step)), 0)}]
     set plan {}
     if {$count >= 1} {
         lappend plan [list $pin $count]
         set given [expr {$given + $count * $step}]
     }
     if {[is_tree_cell $pin]} {
-        foreach load [tree_loads $pin] { lappend plan {*}[plan_delays $load $given $step $round] }
+        foreach load [tree_loads $pin] { lappend plan {*}[plan_delays $load $given $step] }
     }
     return $plan
 }
@@ -546,7 +673,7 @@ foreach round {1 2 3} {
     set plan {}
     foreach root $roots {
         lacking $root $target
-        lappend plan {*}[plan_delays $root 0.0 $step $round]
+        lappend plan {*}[plan_delays $root 0.0 $step]
     }
     set count 0
     foreach entry $plan {
@@ -563,6 +690,10 @@ global_connect
 detailed_placement
 set balance_time [expr {[clock seconds] - $stage_start - $tree_time}]
 
+# Scan chains along the tree
+source flow/scan_restitch.tcl
+global_connect
+
 # Repair after the tree
 # Setup is repaired at SS and hold at FF, with a hold margin for the difference between
 # placement estimates and extracted wires.
@@ -571,11 +702,10 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # The platform bars the HB delay cells with its other weak cells. Hold repair may use
-# them, since one gives the delay of several buffers.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-set_dont_use $delay_cells
+# them, since one gives the delay of several buffers. The hold margin is 10 ps, as at
+# global route, where the estimate is closer. Release 1.0 took 15 ps here, and its route
+# stage then found only 14 endpoints under 10 ps.
+repair_hold 10 5
 set repair_time [expr {[clock seconds] - $stage_start - $tree_time - $balance_time}]
 
 # Legalisation

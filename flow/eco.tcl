@@ -63,7 +63,12 @@ set before [violations]
 puts "eco: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
     [dict get $before slew] slew and [dict get $before capacitance] capacitance violations"
 
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+# Setup is repaired up to 15 ps and hold up to 7 ps, so that the worst slacks stay at
+# or above release 1.0's (+11.3 ps of setup at SS and +4.5 ps of hold at FF) through the
+# small difference between this extraction and sign-off's.
+set setup_margin 15
+set hold_margin 7
+if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin
         && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
     puts "eco: nothing to repair"
     set after $before
@@ -97,8 +102,8 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     # to 10% under the limits.
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-    repair_timing -hold -hold_margin 5
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

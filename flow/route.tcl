@@ -31,10 +31,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # The HB delay cells are freed for hold repair here too, as after the tree.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_dont_use $delay_cells
+repair_hold 10 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt

@@ -26,3 +26,22 @@ proc free_scan_ports {} {
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
     set_input_delay {*}$axi_edge -min 0 -add_delay [get_ports scan_en]
 }
+
+# Hold repair with a smaller margin on the shift hops
+# A shift hop is a short wire from one flop's QN to the next flop's SI, so its estimate is
+# close to the extracted value, and after the chains follow the tree's clock nets its hold
+# slack rests on clock-to-output alone. With the functional margin, 3,708 of the hops got a
+# delay cell in release 1.0, at a median of 54 ps of slack once routed. The SI pins are
+# therefore set aside for a first repair at the stage's margin, and the second repair
+# takes every endpoint at the smaller shift margin. Both are flow margins: sign-off times
+# the shift hops in the shift mode with no exception.
+proc repair_hold {margin shift_margin} {
+    set shift_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*" *] -filter "lib_pin_name==SI"]
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    set_false_path -hold -to $shift_pins
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+    unset_path_exceptions -hold -to $shift_pins
+    repair_timing -hold -hold_margin $shift_margin -max_buffer_percent 40
+    set_dont_use $delay_cells
+}

@@ -96,8 +96,10 @@ stage. The ten smaller units are ``u_adapt.u_store_port`` (539), ``u_adapt.u_tap
 the register that a cell feeds, so the logic between the capture registers and the filter bank
 counts under ``u_pfb``, not ``u_adc_capture``.
 
-The synthesized netlist has 61,008 cells. Placement removed 2,316 of its 2,321 buffers, which are
-the feed-through buffers that Yosys's ``insbuf`` adds, and the clock tree stage replaced its one tie
+The synthesized netlist has 61,008 cells. Placement removed 2,316 of its 2,321 buffers (1,895
+SLVT, 201 RVT and 203 LVT BUFx2 and 22 BUFx3), which ABC adds for fanout when it maps for delay,
+apart from the 21 feed-throughs of Yosys's ``insbuf`` (16 of them on ``scan_out``, which the scan
+stitch replaces), and the clock tree stage replaced its one tie
 by 51 ties. The flow then added 9,780 cells: 4,187 hold buffers, 3,331 repair buffers, 1,210 clock
 tree buffers, 699 clock gate copies, 302 port buffers and 51 ties.
 
@@ -209,8 +211,8 @@ are hung on the register tree at the depth of the registers (plan, Clock tree, s
 hold that the plan provided for does not arise.
 
 Synthesis mapping for 700 ps. Synthesis buffers do not explain the count either. Only 5 buffers
-named by synthesis are left, and the 2,321 in the synthesized netlist were feed-through buffers that
-placement removed. ABC's mapping shows up as 5,986 inverters and as the logic itself. The logic,
+named by synthesis are left. The 2,321 in the synthesized netlist, nearly all ABC's fanout
+buffers, were removed by the repair of timing-driven placement, which put 3,001 of its own in. ABC's mapping shows up as 5,986 inverters and as the logic itself. The logic,
 flops and gates that synthesis made come to 58,691 cells in the final database, far above the
 plan's estimate of 45,500 logic cells at TAPS = 3. By unit, ``u_basis`` has 10,548 logic cells
 and 1,257 flops where the plan estimated 5,000 cells for the basis generators, and ``u_dft`` has
