@@ -9,6 +9,10 @@ corrected bands leave on the east edge. The AXI4-Lite slave, the AGC's gain inde
 both resets and the scan ports are on the north edge, and nothing connects on the south edge.
 Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
 
+These notes describe release 1.0, the block that run 12 built from commit 4c43d32. The flow has
+changed since for release 1.1, which is not yet made: its clock tree and scan chains differ from
+what is described here (README, Release 1.1 in progress).
+
 The function, the registers and the behaviour at the ports are specified in the *Pintlehook-HEQ
 design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 12,
 the last full build from an empty build folder, and each is marked with its run, because the

@@ -556,7 +556,9 @@ The 82 ``axi_clk`` flops form one short chain. The other 15 chains hold the ``co
 are balanced within one flop. The frozen netlist has 8,807 flops, so a chain holds 581 or 582 flops
 and takes 2.9 us to load at 200 MHz. Scan flops
 replace the plain flops after the floorplan, and the chains are stitched by location after global
-placement. The scan ports stand in the RTL, with ``scan_out`` tied low, and are connected by the
+placement. Once the clock tree is built they are stitched again, group by group of the flops that
+share one clock net, so that a shift hop seldom crosses from an early to a late branch of the tree
+(flow/scan_restitch.tcl). The scan ports stand in the RTL, with ``scan_out`` tied low, and are connected by the
 flow.
 
 Physical plan
@@ -580,10 +582,13 @@ and the placed count leaves them out:
 
 Both lie well above the planning estimate of 45,500 logic cells for TAPS = 3, and TAPS = 2 comes
 nearest 50,000, so TAPS is 2. The clock tree and hold repair will still add buffers (design review
-R11). The SRAM inputs need a 50 ps hold at every corner, which takes about five buffers on each of
-434 inputs (tap store 128 + 8 + 2, each capture buffer 64 + 8 + 2), or about 2,200 cells, and
-shift-mode hold needs about 2,350. After the clock tree, hold repair and routing the design has
-68,476 cells (runs 9 and 10), 37% over the goal, and TAPS stays at 2, the smallest that the plan accepts.
+R11). The SRAM inputs need a 50 ps hold at every corner, which was estimated at about five buffers
+on each of 434 inputs, or about 2,200 cells, and shift-mode hold at about 2,350. Release 1.0 then
+had 68,471 cells after routing (run 12), with 46 hold buffers at the SRAM inputs, whose clocks hang
+on the register tree, and 3,411 to 3,723 on the shift hops (runs/breakdown-1.0.rst). The flow of
+release 1.1 stitches the chains along the clock tree and balances the tree more loosely, and its
+trial 2 had 64,094 cells after routing, 28% over the goal (runs/recovery-1.1.rst). TAPS stays at
+2, the smallest that the plan accepts.
 
 The core is a 1.5:1 rectangle, wider than tall, sized so that the synthesized cells and the macros
 fill 48% of it.
@@ -707,17 +712,24 @@ cts-first-try.rst, cts-second-try.rst and route-first-pass.rst):
 2. The tree builder gets only the two port nets. It builds one tree over the gate copies (clusters
    of 16 within 25 um) and one over the free-running registers (20 within 25 um), with the SLVT
    BUFx12 alone.
-3. The SRAM clock pins, taken off the net before the tree, each get a BUFx12 at the pin. It is fed
-   from the net that drives the nearest leaf buffer of either tree, so the SRAM is clocked at the
-   depth of the registers. Each clock port gets a BUFx12 beside its pin.
-4. Each tree buffer except the two pin buffers is moved to the centre of its loads, the deepest
+3. The free-running registers leave the builder's register tree, whose branch points served
+   leaves on both sides of the tap store and came 30 ps late. They are grouped like the gate
+   copies (16 within 25 um), and each group gets an SLVT BUFx6f in place of a gate, below the
+   least loaded leaf of the gate tree within 25 um. The emptied buffers go.
+4. The SRAM clock pins, taken off the net before the tree, each get a BUFx12 at the pin. It is fed
+   from the net that drives the nearest leaf buffer of the gate tree, so the SRAM is clocked at
+   the depth of the registers. Each clock port gets a BUFx12 beside its pin.
+5. Each tree buffer except the two pin buffers is moved to the centre of its loads, the deepest
    first. The builder keeps its branch points off the macros, and those of the west half had
    collapsed onto the tap store's east edge, 60 ps late.
-5. Loads more than 65 um from their driver get a buffer at their centre and evenly spaced
+6. Loads more than 65 um from their driver get a buffer at their centre and evenly spaced
    repeaters back to it.
-6. Every register is brought near the latest arrival at SS by SLVT BUFx4 delay buffers placed as
-   high in the tree as they can serve, both clocks together, in three rounds that count 21 ps for
-   one buffer.
+7. Every register is brought within 30 ps of the latest arrival at SS by SLVT BUFx4 delay
+   buffers placed as high in the tree as they can serve, both clocks together, in three rounds
+   that count 21 ps for one buffer. A register alone gets a chain only when it lacks a whole
+   buffer more than the band.
+8. The scan chains are stitched again along the tree (see Scan), and hold is repaired with a
+   margin of 10 ps on functional paths and 5 ps on the shift hops.
 
 The trees are estimated with M5 wire RC and routed on M5 to M7. The tap registers get no useful
 skew.
@@ -824,7 +836,7 @@ Synthesis maps the flops, the clock gates and the tie cell to LVT, and ABC choos
 and SLVT for the logic against a 700 ps target. The frozen netlist has 44,734 RVT, 9,512 LVT and
 6,762 SLVT cells (11.1%). SLVT is limited to 28% of the cells, the product's Vt mix. LVT is
 unrestricted. The clock tree is SLVT throughout (buffers, delay buffers and the gate copies, about
-2,000 cells), which keeps insertion under its cap.
+1,260 cells in trial 2 of release 1.1), which keeps insertion under its cap.
 
 Registers
 =========

@@ -63,11 +63,12 @@ set before [violations]
 puts "eco: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
     [dict get $before slew] slew and [dict get $before capacitance] capacitance violations"
 
-# Setup is repaired up to 15 ps and hold up to 7 ps, so that the worst slacks stay at
-# or above release 1.0's (+11.3 ps of setup at SS and +4.5 ps of hold at FF) through the
-# small difference between this extraction and sign-off's.
-set setup_margin 15
-set hold_margin 7
+# Setup is repaired up to 25 ps and hold up to 12 ps, so that the worst slacks stay at
+# or above release 1.0's (+11.3 ps of setup at SS and +4.5 ps of hold at FF) once the whole
+# design is routed again. In run 13 the repair reached +15.7 and +7.0 ps on the old wires,
+# and the new route and extraction gave +7.6 and +3.4 ps.
+set setup_margin 25
+set hold_margin 12
 if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin
         && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
     puts "eco: nothing to repair"
@@ -107,6 +108,14 @@ if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hol
     detailed_placement
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # Where the locked cells left no legal site for a new one (two overlaps in run 13), the
+    # old cells may move too, since every wire is routed again below.
+    if {[catch {check_placement} message]} {
+        puts "eco: $message, legalised again with every cell free"
+        detailed_placement
+        check_placement
     }
 
     # Cells added, resized, moved or removed, and the nets on their pins

@@ -15,14 +15,58 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: release 1.0.** The release run (run 12, runs/release-1.0.rst) was made on a fresh clone
-of commit 4c43d32 with an empty build folder: `make signoff` rebuilt every stage to GDS, wrote the
-hand-off views and read them back, ran `signoff run signoff/heq.toml` and our own checks, and
-`signoff run signoff/heq.toml --release` then judged the same final database. Both ended in
-SIGNOFF PASS (29 passed with `--release`), and our own checks passed on the same database.
-Later commits change only documents and run records. The RTL is frozen at commit 933982d
-(doc/plan.rst, RTL freeze), and the outline fixed at the freeze, a die of 27,997.5 um2, is a goal
-of the specification's limits. Nothing stands in signoff/pending.
+**Status: release 1.0, with release 1.1 in progress.** The figures below come from release
+1.0's release run (run 12, runs/release-1.0.rst), made on a fresh clone of commit 4c43d32 with an
+empty build folder: `make signoff` rebuilt every stage to GDS, wrote the hand-off views and read
+them back, ran `signoff run signoff/heq.toml` and our own checks, and `signoff run
+signoff/heq.toml --release` then judged the same final database. Both ended in SIGNOFF PASS (29
+passed with `--release`), and our own checks passed on the same database. The RTL is frozen at
+commit 933982d (doc/plan.rst, RTL freeze), and the outline fixed at the freeze, a die of
+27,997.5 um2, is a goal of the specification's limits. Nothing stands in signoff/pending.
+
+Release 1.0 is rebuilt from its commit: `git checkout 4c43d32`, an empty build folder, then `make
+signoff CPUS=0-7 THREADS=8` and `signoff run signoff/heq.toml --release`. A rebuild repeats a
+release run exactly only with the same commit, the same tools and platform, the same thread
+count (8), and cores that no other job uses while it runs. Run 12's placement mirrored one cell
+more than run 10's from the same inputs while other jobs shared its cores (runs/release-1.0.rst).
+
+### Release 1.1 in progress
+
+Release 1.1 is to give back area and power at the same RTL, function, outline and margins, with
+at most 64,000 cells after routing and at most 24.0 mW of logic power on the workload. Since
+release 1.0 only the flow has changed. runs/breakdown-1.0.rst says where release 1.0's cells and
+power went, and runs/recovery-1.1.rst records the trials.
+
+- After the clock tree, the scan chains are stitched again along the tree, and the shift hops get
+  their hold repair at a 5 ps margin in place of 15 ps. These hops took 3,411 to 3,723 hold
+  buffers in release 1.0.
+- The free-running registers hang below the gate tree in gate-like groups, and the balance stops
+  30 ps short of the latest arrival. Release 1.0 balanced every register to a late branch with
+  1,058 delay buffers (3.52 mW).
+- Hold is repaired at 10 ps after the tree in place of 15 ps, and the ECO repairs to wider
+  margins.
+- The buffers that timing-driven placement adds while it spreads the cells are undone, and the
+  repair after placement buffers the final placement (3,001 such buffers in release 1.0).
+
+| figure | run 12, release 1.0 | trial 2 (whole sign-off) | run 13 |
+|---|---|---|---|
+| commit, record | 4c43d32, runs/release-1.0.rst | trial flow, runs/recovery-1.1.rst | 55a829c, runs/release-1.1.rst |
+| cells after routing (target at most 64,000) | 68,471 | 64,094 | 63,488 after the ECO |
+| logic power on the workload, `func` at SS (target at most 24.0 mW) | 26.99 mW | 24.16 mW | not measured |
+| of it clock network, sequential, combinational | 8.32, 7.77, 10.90 mW | 5.69, 7.79, 10.68 mW | |
+| worst setup slack, `func` at SS | +11.3 ps | +14.4 ps | +7.6 ps (ECO's own extraction) |
+| worst hold slack, both modes | +4.5 ps (FF) | +6.1 ps (FF) | +3.4 ps (ECO's own extraction) |
+| static IR drop, VDD | 1.59% | 1.58% | not measured |
+| delay buffers of the balance, hold buffers | 1,058, 4,187 | 252, 577 | 168, 398 after the tree |
+| sign-off | SIGNOFF PASS | every check passed except the comparison with the recorded figures | not run |
+
+Run 13, the first release run of 1.1 (runs/release-1.1.rst), was started on a fresh clone of
+55a829c and stopped at the finish stage: the ECO left two overlapping cells, which the finish
+stage's placement check refused, and after the ECO's full reroute its worst slacks came out at
++7.6 ps of setup and +3.4 ps of hold, below release 1.0's, although its repair had reached +15.7
+and +7.0 ps on the old wires. The ECO now repairs to 25 ps and 12 ps and legalises again with every
+cell free when the locked cells leave no site. Neither target is yet met by a signed-off run:
+trial 2 missed the cell count by 94 and the power by 0.16 mW, and run 13 did not reach sign-off.
 
 ## Hand-off views
 
@@ -66,6 +110,12 @@ and our own checks ran on the same database.
 
 ## Open items
 
+- Release 1.1 is not made. Its targets, at most 64,000 cells after routing and at most 24.0 mW of
+  logic power with no margin of release 1.0 given away, have no signed-off run yet (see Release
+  1.1 in progress). The drc draws with further seeds that release 1.1 asks for were not run.
+- The flow's scan restitch repeats a net walk of the clock tree stage and a centre proc of the
+  placement stitch, which the `duplicates` tool lists; they were left because the release run had
+  started from that commit.
 - The cell count, 68,471 after routing, is 37% over the size estimate of about 50,000 even at
   TAPS = 2, the smallest that the plan accepts (doc/plan.rst, Size).
 - The drc check draws 59 of the die's 294 windows a run. Seven draws on the release GDS (the
