@@ -107,3 +107,7 @@ Ideas that were measured and left out
 - BUFx8 leaf buffers in place of BUFx12: 0.09 mW.
 - ``repair_timing -recover_power 100`` on trial 3's tree had not finished its first iteration
   after 20 minutes on 4 threads and was stopped, so its saving is not known.
+- Trial 6 (runs/release-1.1.rst) measured what undoing the placement's repair costs in power: with
+  ABC's fanout buffers kept, the combinational group came to 11.07 mW against trial 2's 10.68 mW.
+  A next attempt should keep trial 2's placement buffering where the power target binds, or repair
+  the placement with fewer but stronger buffers.

@@ -48,25 +48,27 @@ power went, and runs/recovery-1.1.rst records the trials.
 - The buffers that timing-driven placement adds while it spreads the cells are undone, and the
   repair after placement buffers the final placement (3,001 such buffers in release 1.0).
 
-| figure | run 12, release 1.0 | trial 2 (whole sign-off) | run 13 |
-|---|---|---|---|
-| commit, record | 4c43d32, runs/release-1.0.rst | trial flow, runs/recovery-1.1.rst | 55a829c, runs/release-1.1.rst |
-| cells after routing (target at most 64,000) | 68,471 | 64,094 | 63,488 after the ECO |
-| logic power on the workload, `func` at SS (target at most 24.0 mW) | 26.99 mW | 24.16 mW | not measured |
-| of it clock network, sequential, combinational | 8.32, 7.77, 10.90 mW | 5.69, 7.79, 10.68 mW | |
-| worst setup slack, `func` at SS | +11.3 ps | +14.4 ps | +7.6 ps (ECO's own extraction) |
-| worst hold slack, both modes | +4.5 ps (FF) | +6.1 ps (FF) | +3.4 ps (ECO's own extraction) |
-| static IR drop, VDD | 1.59% | 1.58% | not measured |
-| delay buffers of the balance, hold buffers | 1,058, 4,187 | 252, 577 | 168, 398 after the tree |
-| sign-off | SIGNOFF PASS | every check passed except the comparison with the recorded figures | not run |
+| figure | run 12, release 1.0 | trial 2 (whole sign-off) | run 13 | trial 6 (run 13 with the new ECO) |
+|---|---|---|---|---|
+| commit, record | 4c43d32, runs/release-1.0.rst | trial flow, runs/recovery-1.1.rst | 55a829c, runs/release-1.1.rst | fdc20ab, runs/release-1.1.rst |
+| cells after routing (target at most 64,000) | 68,471 | 64,094 | 63,488 after the ECO | 63,789 |
+| logic power on the workload, `func` at SS (target at most 24.0 mW) | 26.99 mW | 24.16 mW | not measured | 24.49 mW |
+| of it clock network, sequential, combinational | 8.32, 7.77, 10.90 mW | 5.69, 7.79, 10.68 mW | | 5.62, 7.80, 11.07 mW |
+| worst setup slack, `func` at SS | +11.3 ps | +14.4 ps | +7.6 ps (ECO's own extraction) | +15.8 ps |
+| worst hold slack, both modes | +4.5 ps (FF) | +6.1 ps (FF) | +3.4 ps (ECO's own extraction) | +6.4 ps (FF) |
+| static IR drop, VDD | 1.59% | 1.58% | not measured | 1.59% |
+| delay buffers of the balance, hold buffers | 1,058, 4,187 | 252, 577 | 168, 398 after the tree | as run 13, and 342 more hold buffers in the ECO |
+| sign-off | SIGNOFF PASS | every check passed except the comparison with the recorded figures | SIGNOFF FAIL, no final database | every check passed except the comparison with the recorded figures |
 
 Run 13, the first release run of 1.1 (runs/release-1.1.rst), was started on a fresh clone of
 55a829c and stopped at the finish stage: the ECO left two overlapping cells, which the finish
 stage's placement check refused, and after the ECO's full reroute its worst slacks came out at
 +7.6 ps of setup and +3.4 ps of hold, below release 1.0's, although its repair had reached +15.7
 and +7.0 ps on the old wires. The ECO now repairs to 25 ps and 12 ps and legalises again with every
-cell free when the locked cells leave no site. Neither target is yet met by a signed-off run:
-trial 2 missed the cell count by 94 and the power by 0.16 mW, and run 13 did not reach sign-off.
+cell free when the locked cells leave no site. Trial 6 ran that ECO on a copy of run 13's
+routed database: it met the cell target and kept every margin, but its logic power missed 24.0 mW
+by 0.49 mW, and trial 2 missed it by 0.16 mW. Neither is a release run, and our own checks were not
+run on them.
 
 ## Hand-off views
 
