@@ -6,7 +6,7 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
 	$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_slice_map.txt $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 
-.PHONY: cts route eco finish views check-clocks
+.PHONY: cts route eco vt-swap finish views check-clocks
 
 READBACK := $(REPORTS)/views_readback.txt
 PYTHON_EXE ?= python3
@@ -14,6 +14,7 @@ PYTHON_EXE ?= python3
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+vt-swap: $(BUILD)/vt_swap.txt
 finish: $(BUILD)/final.gds
 views: $(VIEWS) $(BUILD)/views_readback.ok
 
@@ -24,7 +25,9 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/scan_ports.tcl flow/com
 	$(stamp)
 $(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)
-$(BUILD)/final.sha: $(BUILD)/eco.odb flow/finish.tcl flow/common.tcl FORCE
+$(BUILD)/vt_swap.sha: $(BUILD)/eco.odb flow/vt_swap.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+	$(stamp)
+$(BUILD)/final.sha: $(BUILD)/eco.odb $(BUILD)/vt_swap.txt flow/finish.tcl flow/common.tcl FORCE
 	$(stamp)
 $(BUILD)/views_readback.sha: $(VIEWS) flow/check_views.tcl flow/check_views_gds.py flow/common.tcl FORCE
 	$(stamp)
@@ -38,6 +41,9 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+$(BUILD)/vt_swap.txt: $(BUILD)/vt_swap.sha
+	$(OPENROAD) -log $(LOGS)/vt_swap.log flow/vt_swap.tcl
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.sha
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl

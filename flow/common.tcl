@@ -122,6 +122,17 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb
 }
 
+# Extracted parasitics for every corner, through a SPEF file that is then removed
+# The platform has one set of extraction rules, so both corners read the same file.
+proc extract_corners {spef} {
+    global platform_dir corners
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
+    file delete $spef
+}
+
 # Constraints of one mode; a name in the SDC that matches nothing stops the stage.
 proc read_mode_sdc {mode} {
     utl::teeStringBegin

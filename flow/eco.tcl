@@ -2,13 +2,7 @@
 
 source flow/common.tcl
 source flow/scan_ports.tcl
-open_stage route
-set ::clock_tree_built 1
-read_mode_sdc func
-free_scan_ports
-set report_dir $build_dir/reports
-set block [ord::get_db_block]
-set stage_start [clock seconds]
+open_routing_stage route
 file delete -force $report_dir/eco_drc.rpt
 
 # Names
@@ -38,27 +32,7 @@ puts "eco: $renamed cells and nets renamed"
 # and 4,000 corner spacing violations that the router had fixed.
 save_stage eco
 
-# Extracted parasitics
-# The platform has one set of extraction rules, so both corners read the same file.
-proc extract {} {
-    global platform_dir corners build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef $build_dir/eco.spef
-    write_spef $spef
-    foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
-    file delete $spef
-}
-
-proc violations {} {
-    return [dict create \
-        setup [sta::worst_slack -max -corner ss] \
-        hold [sta::worst_slack -min -corner ff] \
-        slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
-}
-
-extract
+extract_corners $build_dir/eco.spef
 set before [violations]
 puts "eco: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
     [dict get $before slew] slew and [dict get $before capacitance] capacitance violations"
@@ -160,15 +134,11 @@ if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hol
         }
         global_connect
         save_stage eco
-        extract
+        extract_corners $build_dir/eco.spef
     }
     set after [violations]
 }
 
-set summary {}
-foreach {key unit} {setup ps hold ps slew "" capacitance ""} {
-    lappend summary [format "%-22s %10.1f %10.1f %s" $key [dict get $before $key] [dict get $after $key] $unit]
-}
 # Every signal net with more than one pin must have wires, and the router's own
 # violations are counted.
 set unrouted 0
@@ -183,14 +153,9 @@ if {[file exists $report_dir/eco_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-lappend summary [format "%-22s %10d" "router violations" $markers]
-lappend summary [format "%-22s %10d" "unrouted nets" $unrouted]
-lappend summary [format "%-22s %10d s" "stage" [expr {[clock seconds] - $stage_start}]]
-set channel [open $report_dir/eco_summary.txt w]
-puts $channel [format "%-22s %10s %10s" "" before after]
-puts $channel [join $summary \n]
-close $channel
-puts [join $summary \n]
+write_stage_summary eco $before $after [list \
+    [format "%-22s %10d" "router violations" $markers] \
+    [format "%-22s %10d" "unrouted nets" $unrouted]]
 
 report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded \
     > $report_dir/eco_setup.txt

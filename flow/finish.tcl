@@ -4,6 +4,24 @@ source flow/common.tcl
 open_stage eco
 set block [ord::get_db_block]
 
+# Threshold-voltage swaps that flow/vt_swap.tcl chose, applied to the ECO's own wires
+set db [ord::get_db]
+set channel [open $build_dir/vt_swap.txt]
+set swaps 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    # Names keep their backslashes, so the line is not read as a Tcl list.
+    regexp {^\s*(\S+)\s+(\S+)} $line -> name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+        error "finish: cannot give $name the master $master_name"
+    }
+    incr swaps
+}
+close $channel
+puts "finish: $swaps cells given another threshold-voltage flavour"
+
 # Wire ends across short segments
 # A routed wire can end in a segment shorter than half its width whose end point has an
 # extension of 0. KLayout joins such a wire into one path while streaming the DEF, and

@@ -2,13 +2,7 @@
 
 source flow/common.tcl
 source flow/scan_ports.tcl
-open_stage cts
-set ::clock_tree_built 1
-read_mode_sdc func
-free_scan_ports
-set report_dir $build_dir/reports
-set block [ord::get_db_block]
-set stage_start [clock seconds]
+open_routing_stage cts
 
 # Global route
 # A quarter of every signal layer's tracks is left to the detailed router. Global

@@ -45,3 +45,44 @@ proc repair_hold {margin shift_margin} {
     repair_timing -hold -hold_margin $shift_margin -max_buffer_percent 40
     set_dont_use $delay_cells
 }
+
+# A stage after the clock tree: its database, the functional constraints with the scan
+# ports free, and the globals that the stage scripts share
+proc open_routing_stage {name} {
+    global build_dir report_dir block stage_start
+    open_stage $name
+    set ::clock_tree_built 1
+    read_mode_sdc func
+    free_scan_ports
+    set report_dir $build_dir/reports
+    set block [ord::get_db_block]
+    set stage_start [clock seconds]
+}
+
+# Worst setup slack at SS, worst hold slack at FF, and slew and capacitance violations.
+# Timing after many cell swaps was seen to keep a stale worst slack (-877 ps, gone once
+# the arrivals were found again), so the count starts from fresh arrivals.
+proc violations {} {
+    sta::arrivals_invalid
+    return [dict create \
+        setup [sta::worst_slack -max -corner ss] \
+        hold [sta::worst_slack -min -corner ff] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]
+}
+
+# The stage's summary, before and after, in the log and in reports/NAME_summary.txt
+proc write_stage_summary {name before after lines} {
+    global report_dir stage_start
+    set summary {}
+    foreach {key unit} {setup ps hold ps slew "" capacitance ""} {
+        lappend summary [format "%-22s %10.1f %10.1f %s" $key [dict get $before $key] [dict get $after $key] $unit]
+    }
+    lappend summary {*}$lines
+    lappend summary [format "%-22s %10d s" "stage" [expr {[clock seconds] - $stage_start}]]
+    set channel [open $report_dir/${name}_summary.txt w]
+    puts $channel [format "%-22s %10s %10s" "" before after]
+    puts $channel [join $summary \n]
+    close $channel
+    puts [join $summary \n]
+}

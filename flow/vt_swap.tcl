@@ -1,0 +1,188 @@
+# Threshold-voltage recovery on the routed database
+#
+# Cells of the data paths that have setup slack to spare move to a higher threshold
+# voltage flavour (SLVT to LVT, LVT to RVT), one step a round. The flavours of a cell share
+# its footprint and pins, so no wire changes. On trial 6's final database the workload
+# power at SS fell by 0.64 mW when every SDFHx1 went from LVT to RVT, and by 1.0 mW of
+# combinational power when every SLVT cell went to LVT, in internal power as much as in
+# leakage (runs/recovery-1.1.rst, Threshold-voltage recovery).
+#
+# The clock network keeps its flavours, so insertion delay and skew stay as the tree
+# stage left them. A cell keeps its swap only if its setup slack at SS stays at or above
+# 25 ps, and its hold slack at or above 12 ps or above what it was. A round that takes the
+# worst setup or hold slack more than 2 ps under where the ECO left it (and under those
+# floors) goes back whole; the other cells' loads change a little with each swap. The stage writes the swaps as a list, which the finish
+# stage applies to the ECO's database, because extraction here drops the router's patch
+# wires (flow/eco.tcl, Databases).
+
+source flow/common.tcl
+source flow/scan_ports.tcl
+open_routing_stage eco
+extract_corners $build_dir/vt_swap.spef
+
+set setup_floor 25
+set hold_floor 12
+set tolerance 2.0
+set thresholds {250 150 100 70 50 35}
+set next_flavour {SL L L R}
+
+# Slack of a cell: the worst over its signal pins, in ps
+proc cell_slack {inst kind} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] ni {input output}} continue
+        if {[get_net -quiet -of_objects $pin] eq ""} continue
+        set slack [get_property $pin slack_$kind]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc flavour_of {master} {
+    if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} { return [list $base $flavour] }
+    return {}
+}
+
+# Candidates: standard cells of the data paths below RVT
+set candidates {}
+set clock_cells 0
+foreach inst [get_cells *] {
+    set parts [flavour_of [get_property $inst ref_name]]
+    if {$parts eq "" || [lindex $parts 1] eq "R"} continue
+    set in_clock 0
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "output" && [sta::is_clock $pin]} { set in_clock 1 }
+    }
+    if {$in_clock} { incr clock_cells; continue }
+    lappend candidates $inst
+}
+puts "vt_swap: [llength $candidates] candidates, $clock_cells cells of the clock network left out"
+
+set before [violations]
+puts "vt_swap: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
+    [dict get $before slew] slew and [dict get $before capacitance] capacitance violations"
+
+# Pins that break a slew or capacitance limit, from the violator report
+proc electrical_pins {} {
+    global report_dir
+    set file $report_dir/vt_swap_electrical.txt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(?VIOLATED} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+set swapped [dict create]
+set stuck [dict create]
+foreach threshold $thresholds {
+    set round {}
+    foreach inst $candidates {
+        set name [get_full_name $inst]
+        if {[dict exists $stuck $name]} continue
+        lassign [flavour_of [get_property $inst ref_name]] base flavour
+        if {$flavour eq "R"} continue
+        if {[cell_slack $inst max] < $threshold} continue
+        lappend round [list $inst $base $flavour [cell_slack $inst min]]
+    }
+    foreach entry $round {
+        lassign $entry inst base flavour
+        replace_cell $inst ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+    }
+    # Swaps that took a cell's slack under a floor go back, until none is left.
+    set reverted 0
+    for {set pass 0} {$pass < 5} {incr pass} {
+        sta::arrivals_invalid
+        set bad_nets [dict create]
+        foreach name [electrical_pins] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} { dict set bad_nets [get_full_name $net] 1 }
+        }
+        set keep {}
+        set back 0
+        foreach entry $round {
+            lassign $entry inst base flavour hold_before
+            set bad [expr {[cell_slack $inst max] < $setup_floor}]
+            set hold [cell_slack $inst min]
+            if {$hold < $hold_floor && $hold < $hold_before} { set bad 1 }
+            if {!$bad} {
+                foreach pin [get_pins -of_objects $inst] {
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {$net ne "" && [dict exists $bad_nets [get_full_name $net]]} { set bad 1 }
+                }
+            }
+            if {$bad} {
+                replace_cell $inst ${base}_ASAP7_75t_$flavour
+                dict set stuck [get_full_name $inst] 1
+                incr back
+            } else {
+                lappend keep $entry
+            }
+        }
+        set round $keep
+        incr reverted $back
+        if {!$back} break
+    }
+    # A round after which the worst slack is still below where the ECO left it goes back
+    # whole, and its worst path is written down.
+    set now [violations]
+    if {[dict get $now setup] < min([dict get $before setup] - $tolerance, $setup_floor)
+            || [dict get $now hold] < min([dict get $before hold] - $tolerance, $hold_floor)} {
+        report_checks -corner ss -path_delay max -fields {input_pin slew capacitance} \
+            > $report_dir/vt_swap_undone_$threshold.txt
+        report_checks -corner ff -path_delay min -fields {input_pin slew capacitance} \
+            >> $report_dir/vt_swap_undone_$threshold.txt
+        foreach entry $round {
+            lassign $entry inst base flavour
+            replace_cell $inst ${base}_ASAP7_75t_$flavour
+            dict set stuck [get_full_name $inst] 1
+        }
+        incr reverted [llength $round]
+        set round {}
+    }
+    foreach entry $round {
+        lassign $entry inst
+        dict set swapped [[sta::sta_to_db_inst $inst] getName] [get_property $inst ref_name]
+    }
+    set now [violations]
+    puts "vt_swap: threshold $threshold ps, [llength $round] swaps kept, $reverted undone;\
+        [dict get $now setup] ps setup, [dict get $now hold] ps hold, [dict get $now slew] slew and\
+        [dict get $now capacitance] capacitance violations"
+}
+set after [violations]
+
+# The list: one cell and its new master a line
+set channel [open $build_dir/vt_swap.txt w]
+puts $channel "# Generated by flow/vt_swap.tcl: cells of the ECO's database and the masters that the\n# finish stage gives them"
+dict for {name master} $swapped { puts $channel "$name $master" }
+close $channel
+
+# Flavours before and after, among all standard cells
+set counts [dict create]
+foreach inst [get_cells *] {
+    set parts [flavour_of [get_property $inst ref_name]]
+    if {$parts ne ""} { dict incr counts [lindex $parts 1] }
+}
+set lines [list [format "%-22s %10d" "cells swapped" [dict size $swapped]]]
+foreach flavour {SL L R} {
+    lappend lines [format "%-22s %10d" "$flavour cells after" [dict get $counts $flavour]]
+}
+write_stage_summary vt_swap $before $after $lines
+
+if {[dict get $after setup] < min([dict get $before setup] - $tolerance, $setup_floor)} {
+    error "setup slack fell from [dict get $before setup] to [dict get $after setup] ps"
+}
+if {[dict get $after hold] < min([dict get $before hold] - $tolerance, $hold_floor)} {
+    error "hold slack fell from [dict get $before hold] to [dict get $after hold] ps"
+}
+if {[dict get $after slew] > [dict get $before slew] || [dict get $after capacitance] > [dict get $before capacitance]} {
+    error "slew or capacitance violations rose"
+}
