@@ -838,6 +838,13 @@ and SLVT for the logic against a 700 ps target. The frozen netlist has 44,734 RV
 unrestricted. The clock tree is SLVT throughout (buffers, delay buffers and the gate copies, about
 1,260 cells in trial 2 of release 1.1), which keeps insertion under its cap.
 
+From release 1.1, a stage after the ECO (flow/vt_swap.tcl) moves the data-path cells that have
+setup slack to spare to a higher flavour, SLVT to LVT and LVT to RVT, since on the workload the
+higher flavours draw less internal power as well as less leakage. It keeps 25 ps of setup slack at
+SS and 12 ps of hold slack on every cell it swaps, and it leaves the clock network as built.
+On trial 7 of release 1.1 it swapped 11,624 cells, 7,321 SDFHx1 flops among them that ended at RVT,
+and took the SLVT share from 14.3% to 8.7% (runs/recovery-1.1.rst, Threshold-voltage recovery).
+
 Registers
 =========
 

@@ -99,6 +99,87 @@ missed the 64,000 target by 94 and its power the 24.0 mW target by 0.16 mW. Tria
 off the clock group, but its combinational group rose by 0.6 mW for a reason we did not find,
 and it was not carried further.
 
+Threshold-voltage recovery
+--------------------------
+
+Trials 2 and 6 missed the power target by 0.16 and 0.49 mW, and neither a smaller clock tree nor
+other buffering had more to give at the tree. Trial 6's per-instance power table showed where the
+flavours went: its 9,137 SLVT cells drew 9.81 mW (0.85 mW of it leakage), its 9,270 LVT cells
+7.26 mW (8,257 of them SDFHx1 flops, 6.80 mW) and its 45,382 RVT cells 7.42 mW. Our estimate
+(runs/vt_estimate.tcl: OpenROAD's report_power on a final database, with the extracted parasitics
+and the workload activity that its sign-off run wrote) gave sign-off's three groups on trial 6 to
+0.01 mW (clock 5.62, sequential 7.80, combinational 11.1 mW). With masters swapped in that session
+before the activity is set, it gave:
+
+.. table:: Flavour swaps on trial 6's final database, estimated, without regard to timing
+
+   ================================  =====  ==========  =============  ===============  =========
+   swap                              clock  sequential  combinational  setup SS         hold FF
+   ================================  =====  ==========  =============  ===============  =========
+   none                              5.62   7.80        11.07          +15.8 ps         +11.3 ps
+   every SDFHx1 from LVT to RVT      5.60   7.16        11.1           -37.5 ps         +10.9 ps
+   every SLVT cell to LVT            4.37   7.57        10.1           -123.1 ps        +7.9 ps
+   ================================  =====  ==========  =============  ===============  =========
+
+The higher flavours save internal power as much as leakage: the RVT flop's internal power on the
+workload is 0.46 mW lower over 8,257 flops, and the LVT cells' 0.48 mW lower than the SLVT cells'.
+Most paths have slack to give for it, since only a few hundred endpoints lie within 50 ps.
+
+The new stage (flow/vt_swap.tcl) runs after the ECO on its database with the ECO's extraction.
+The clock network (1,112 cells whose output is a clock pin in the timing graph) is left out, so
+insertion delay and skew stay as the tree left them. In rounds at 250, 150, 100, 70, 50 and 35 ps of
+setup slack, every other standard cell below RVT with at least that slack steps one flavour up.
+A swap goes back when the cell's setup slack at SS falls under 25 ps, when its hold slack falls
+under 12 ps and under what it was, or when it sits on a net that breaks a slew or capacitance
+limit. A round that takes the worst setup or hold slack more than 2 ps under the ECO's (and under
+those floors) goes back whole. The swaps are written as a list that the finish stage applies to
+the ECO's database, because the extraction drops the router's patch wires (flow/eco.tcl). The
+flavours share footprints and pins, so no wire changes.
+
+Incremental timing once kept a stale worst slack of -877 ps after a round, which vanished when
+the same session found its arrivals again. The counts now start from fresh arrivals each time.
+
+Trial 7 ran the stage on trial 6's ECO database (the same database that run 13's route and
+fdc20ab's ECO gave), then the finish stage and a whole sign-off:
+
+.. table:: The stage's rounds on trial 6's ECO database (stage's own extraction)
+
+   =========  ===========  ======  ==============  =============
+   threshold  swaps kept   undone  worst setup SS  worst hold FF
+   =========  ===========  ======  ==============  =============
+   before                          +15.8 ps        +11.3 ps
+   250 ps     3,784        11      +15.2 ps        +11.3 ps
+   150 ps     2,661        3       +14.8 ps        +11.2 ps
+   100 ps     2,184        36      +13.9 ps        +11.2 ps
+   70 ps      2,373        92      +14.0 ps        +11.2 ps
+   50 ps      2,036        843     +13.9 ps        +11.2 ps
+   35 ps      469          2,838   +13.9 ps        +11.2 ps
+   =========  ===========  ======  ==============  =============
+
+11,624 cells changed flavour in 13,507 steps (1,883 of them twice, from SLVT to RVT), in 439 s on
+4 threads; 7,321 of them are SDFHx1 flops that ended at RVT. SLVT cells fell from 9,137 to 5,561 and
+LVT cells from 9,270 to 2,915. The stage's log and list count 2,372 more: the tap cells, which have
+no other flavour with timing, so that their swap failed with a warning and they kept their master.
+Each round's log line counts them again; the table above leaves them out. The list gives them
+their own master, which the finish stage applies without change. This flaw of flow/vt_swap.tcl at
+commit c231e98 changes no cell. The estimate on the new masters gave 5.61 mW
+of clock, 7.18 mW of sequential and 10.59 mW of combinational power, 23.38 mW in all.
+
+Trial 7's sign-off run (``signoff run signoff/heq.toml`` on its final database) gave the same
+figures: clock 5.61, sequential 7.18 and combinational 10.59 mW, 23.38 mW of logic power against
+trial 6's 24.49 mW, with 63,789 cells, +13.9 ps of setup at SS in ``func``, and +5.6 ps of hold at
+FF in both modes (trial 6: +6.4 ps). The worst hold endpoint is the same in both trials, the input
+``agc_gain[1]`` into ``agc_reg[1]_reg/D``, whose flop went from LVT to RVT: the stage's own view
+gives that port path more hold than sign-off's port budgets do, so it did not see the 0.8 ps. IR drop
+came to 1.58% on VDD, and clock skew to 52.7 ps. The run found no failing check other than the
+record comparison and three checks that could not run because the trial's build folder lacked the
+synthesized netlist at the start (size, equiv and gatesim's netlist part); those three were then run
+alone. Our own checks on trial 7's final database passed: insertion delay and skew in both modes
+(core_clk 203.1 to 255.8 ps at SS, skew 52.7 ps at SS and 37.9 ps at FF), the scan shift through
+all 16 chains, 8.7% SLVT (5,561 of 63,789), 640 of 640 slice registers within 2 um, and the floorplan
+targets. The four-state simulation was not run on trial 7; it reads only the RTL and the
+synthesized netlist, which the stage does not change.
+
 Ideas that were measured and left out
 -------------------------------------
 
