@@ -126,7 +126,7 @@ include checks/checks.mk
 # it fails, and the target fails if any did.
 signoff: $(BUILD)/final.gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --record || status=1; \
+	$(PIN) signoff run signoff/$(DESIGN).toml --record || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \

@@ -4,19 +4,18 @@ Pintlehook-HEQ integration notes
 
 ``heq`` is handed to the chip as a flat hard block of 204.93 x 136.62 um in ASAP7. It holds its
 five SRAMs (one 256 x 128 tap store and four 256 x 64 capture buffers) along its south edge and
-68,471 standard cells after routing (run 12). The ADC sample bus comes in on the west edge and the
+63,789 standard cells after routing (run 14). The ADC sample bus comes in on the west edge and the
 corrected bands leave on the east edge. The AXI4-Lite slave, the AGC's gain index, both clocks,
 both resets and the scan ports are on the north edge, and nothing connects on the south edge.
 Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
 
-These notes describe release 1.0, the block that run 12 built from commit 4c43d32. The flow has
-changed since for release 1.1, which is not yet made: its clock tree and scan chains differ from
-what is described here (README, Release 1.1 in progress).
+These notes describe release 1.1, the block that run 14 built from commit c231e98. Its clock tree,
+scan chain order, threshold-voltage mix and timing differ from release 1.0's (run 12), whose
+figures these notes carried before.
 
 The function, the registers and the behaviour at the ports are specified in the *Pintlehook-HEQ
-design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 12,
-the last full build from an empty build folder, and each is marked with its run, because the
-release run will renew them.
+design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 14,
+release 1.1's release run from an empty build folder, and each is marked with its run.
 
 Views
 =====
@@ -29,10 +28,10 @@ read. ``make signoff`` builds them as part of its run. Every view is written fro
 extracted with the platform's rules and the timing model is written with only that corner's
 libraries loaded, because with both loaded the fast model was seen to take the slow clock to
 output. The constraints of each mode are then resolved against the parasitics of both corners.
-In run 12, the release run, the views and sign-off read the same final database and GDS, and
+In run 14, the release run, the views and sign-off read the same final database and GDS, and
 every view read back.
 
-.. table:: Views in build/heq/views/ (run 12)
+.. table:: Views in build/heq/views/ (run 14)
 
    =====================  ============================================  ==================================
    file                   content                                       written from
@@ -63,7 +62,7 @@ A few things about the views are worth knowing before they are used:
   have no arcs in the models. Shift timing at chip level needs heq.v and the SPEF with
   heq_shift.sdc.
 * ASAP7 has one set of extraction rules, so the two SPEF files carry the same parasitics. Those
-  of run 12 differ only in their date line.
+  of run 14 differ only in their date line.
 * The SRAM cells in heq.gds (``fakeram_256x128`` and ``fakeram_256x64``) are empty, because the
   platform has no layout for them. The chip must merge the SRAM layout under those cell names.
 * The SDC files resolve each port delay against a reference register clock pin at the mean clock
@@ -79,7 +78,7 @@ Signal pins
 Every signal pin is a 0.24 x 0.024 um rectangle on the die edge, placed on a routing track of its
 layer. Ports are placed in bus order, bit 0 first, and the exact positions are in heq.lef.
 
-.. table:: Signal pins by edge (run 12, heq.lef)
+.. table:: Signal pins by edge (run 14, heq.lef)
 
    =====  =====  ====  =============================================================  =================
    edge   layer  pins  order                                                          span (um)
@@ -109,7 +108,7 @@ Supply pins
 M2, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7 (10.8 um), and feed straps on M8 under the
 M9 pins. The SRAMs draw their current from the M5 straps.
 
-.. table:: Supply straps on M9 (run 12, heq.lef)
+.. table:: Supply straps on M9 (run 14, heq.lef)
 
    =====  ======  ================================
    net    straps  west edge of strap k (um)
@@ -133,22 +132,23 @@ single-period synchronous paths, so the block has no asynchronous clock and no c
 clocks must run while either reset is asserted.
 
 ``core_clk`` drives a BUFx12 beside its pin, where its tree starts. ``axi_clk`` first passes a
-chain of seven BUFx4 delay buffers that the balancing step of the tree added, and then its own
-BUFx12. The constraints create both clocks on their pins with no source latency and assume a
-``BUFx2_ASAP7_75t_R`` driving each pin. The pin capacitance is 1.37 fF on ``core_clk`` and
-0.75 fF on ``axi_clk`` at SS (heq_ss.lib, run 12).
+chain of five BUFx4 delay buffers that the balancing step of the tree added, and then its own
+BUFx12. Every cell of the clock network is SLVT; the threshold-voltage stage after the ECO leaves
+it as built. The constraints create both clocks on their pins with no source latency and assume a
+``BUFx2_ASAP7_75t_R`` driving each pin. The pin capacitance is 1.36 fF on ``core_clk`` and
+0.79 fF on ``axi_clk`` at SS (heq_ss.lib, run 14).
 
-.. table:: Insertion delay from the pin to the register and SRAM clock pins (run 12)
+.. table:: Insertion delay from the pin to the register and SRAM clock pins (run 14)
 
    ==========  ======  =====  ======  =======  ======  =======
    clock       corner  sinks  min ps  mean ps  max ps  skew ps
    ==========  ======  =====  ======  =======  ======  =======
-   core_clk    SS      8729   249.6   265.1    290.9   41.3
-   axi_clk     SS      83     273.9   285.0    292.7   18.8
-   both        SS                                      43.1
-   core_clk    FF      8729   160.2   170.9    190.1   29.9
-   axi_clk     FF      83     176.2   183.3    188.3   12.1
-   both        FF                                      29.9
+   core_clk    SS      8729   203.1   221.0    255.9   52.7
+   axi_clk     SS      83     216.7   229.9    239.8   23.1
+   both        SS                                      52.7
+   core_clk    FF      8729   130.9   142.5    168.8   37.9
+   axi_clk     FF      83     139.7   147.8    154.7   15.0
+   both        FF                                      37.9
    ==========  ======  =====  ======  =======  ======  =======
 
 Each arrival is taken midway between the early and the late arrival with the 5% derates, which is
@@ -158,9 +158,9 @@ limits are 350 ps of insertion and 80 ps of skew, on each clock and across both.
 The chip's tree must provide three things at the two clock pins.
 
 1. The rising edges of ``core_clk`` and ``axi_clk`` arrive together. An offset between the pins
-   acts first on the crossing paths. In run 12, ``axi_clk`` arriving late takes from the hold
-   slack of +7.4 ps at FF from the core to the AXI side (``response_data[30]_reg`` to
-   ``s_axi_rdata[30]_reg``), and ``axi_clk`` arriving early takes from the hold slack of +44.9 ps
+   acts first on the crossing paths. In run 14, ``axi_clk`` arriving late takes from the hold
+   slack of +19.4 ps at FF from the core to the AXI side (``response_data[10]_reg`` to
+   ``s_axi_rdata[10]_reg``), and ``axi_clk`` arriving early takes from the hold slack of +63.9 ps
    at FF the other way (``request_reg`` to ``u_regs.request_seen_reg``). The timing models do not
    contain these paths, so the offset must be checked flat on heq.v and the SPEF, or held inside
    these figures.
@@ -168,7 +168,7 @@ The chip's tree must provide three things at the two clock pins.
    budgets count from the mean arrival at the registers of ``heq``, so the chip must balance its
    tree to each pin with the mean insertion above. For example, if the channelizer's registers
    see ``core_clk`` 300 ps after its pin at SS, ``core_clk`` must reach the pin of ``heq`` about
-   35 ps later than the channelizer's pin. What is left over counts against the port slack in
+   79 ps later than the channelizer's pin. What is left over counts against the port slack in
    `Port timing`_, and since the insertion differs between SS and FF, both corners must be timed.
 3. In test, both pins run at 200 MHz (5 ns) with rising edges together, because the ``shift``
    mode was timed that way. ``axi_clk`` is then not divided.
@@ -219,25 +219,28 @@ Each interface was closed to the budgets below, counted from the mean clock arri
 of ``heq``. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF in
 the constraints. The timing models give each output delay as a table over the load, but each input's
 setup and hold as a single value taken with that driver. The slack columns give what ``heq`` has
-beyond its share, from the sign-off timing of run 12, and that is the room the chip has for clock
-arrival differences at each interface.
+beyond its share, from the sign-off timing of run 14, and that is the room the chip has for clock
+arrival differences at each interface. The threshold-voltage stage of release 1.1 spends slack
+above 25 ps for power, so these slacks are smaller than release 1.0's where the paths inside the
+block had more: the ``chan_strobe`` output has +32.4 ps at SS, from ``core_reset_reg`` (release
+1.0: +156.3 ps on that interface).
 
-.. table:: Port budgets in ``func`` (slack from run 12)
+.. table:: Port budgets in ``func`` (slack from run 14)
 
    ===============================  ========  ======  ==========  ==========  ==========  ===========
    ports                            clock     period  outside     outside     setup       hold slack
                                               ps      max ps      min ps      slack SS    FF ps
                                                                               ps
    ===============================  ========  ======  ==========  ==========  ==========  ===========
-   ``adc_data``, ``adc_valid``      core_clk  889     311 in      0           +244.5      +16.8
-   ``agc_gain``                     core_clk  889     444 in      0           +171.1      +33.2
-   ``chan_data``, ``chan_strobe``   core_clk  889     356 out     0           +156.3      +37.4
-   ``s_axi_*`` inputs               axi_clk   1,778   889 in      0           +328.9      +13.7
-   ``s_axi_*`` outputs              axi_clk   1,778   889 out     0           +563.9      +55.2
+   ``adc_data``, ``adc_valid``      core_clk  889     311 in      0           +317.1      +16.7
+   ``agc_gain``                     core_clk  889     444 in      0           +177.8      +6.4
+   ``chan_data``, ``chan_strobe``   core_clk  889     356 out     0           +32.4       +44.2
+   ``s_axi_*`` inputs               axi_clk   1,778   889 in      0           +337.6      +17.9
+   ``s_axi_*`` outputs              axi_clk   1,778   889 out     0           +467.2      +59.5
    ===============================  ========  ======  ==========  ==========  ==========  ===========
 
 The reset pins have no clocked budget. Their wires inside the block are bounded to 889 ps from the
-pin to the synchronizer, with no hold check, and run 12 meets that bound with +524.5 ps to spare
+pin to the synchronizer, with no hold check, and run 14 meets that bound with +577.6 ps to spare
 at SS.
 
 What the neighbours must meet follows from the outside columns:
@@ -259,16 +262,16 @@ each chain and toggles with the data, but nothing samples it outside test, so ea
 port gets a zero budget at its chain's clock and a false path that lifts the requirement. The
 ``shift`` mode times the same paths.
 
-.. table:: Port budgets in ``shift``, 5 ns on both clocks (slack from run 12)
+.. table:: Port budgets in ``shift``, 5 ns on both clocks (slack from run 14)
 
    ===================================  ==========  ==========  ==========  ============
    ports                                outside     outside     setup       hold slack
                                         max ps      min ps      slack SS    FF ps
                                                                 ps
    ===================================  ==========  ==========  ==========  ============
-   ``scan_in``                          2,000 in    0           +2,662.0    +18.9
-   ``scan_out``                         2,000 out   0           +2,678.9    +38.5
-   ``scan_en`` (against both clocks)    2,000 in    0           +982.9      +38.1
+   ``scan_in``                          2,000 in    0           +2,725.7    +16.1
+   ``scan_out``                         2,000 out   0           +2,681.7    +44.5
+   ``scan_en`` (against both clocks)    2,000 in    0           +1,117.4    +37.1
    every other port but the resets      2,000       0
    ===================================  ==========  ==========  ==========  ============
 
@@ -281,7 +284,7 @@ and both clocks at 200 MHz with rising edges together, and captures with ``scan_
 8,805 scan flops are on 16 chains, none of which crosses between the clocks, so no lockup latch
 is needed. The longest chain takes 582 cycles, or 2.91 us, to load.
 
-.. table:: Scan chains (run 12)
+.. table:: Scan chains (run 14)
 
    ==============================  =========  =====  ===================  ========================
    chains                          clock      flops  ports                ``scan_out`` inverted
@@ -299,34 +302,38 @@ chain of odd length inverts from ``scan_in`` to ``scan_out``. The polarity of ea
 taken from heq.v. For example, a 1 shifted into ``scan_in[1]`` appears on ``scan_out[1]`` as a 0
 581 cycles later.
 
-The chain order is in heq_scan_chains.txt, a copy of build/heq/scan_chains.txt, which the place
-stage writes when it stitches the chains (flow/scan_stitch.tcl). Each chain starts with a line
-``chain N CLOCK LENGTH scan_in[N] scan_out[N]``, followed by its flops one instance name to a line,
-from ``scan_in`` to ``scan_out``. Chain 0 is a nearest-neighbour walk from ``scan_in[0]``. The
-``core_clk`` flops are cut into 15 vertical stripes of equal count from west to east, and each
-chain runs south down the west half of its stripe and back north up the east half, so both of its
-ends are near the scan pins.
+The chain order is in heq_scan_chains.txt, a copy of build/heq/scan_chains.txt, which the clock
+tree stage writes when it stitches the chains again along the tree (flow/scan_restitch.tcl; the
+place stage's first stitch, flow/scan_stitch.tcl, follows location only). Each chain starts with a
+line ``chain N CLOCK LENGTH scan_in[N] scan_out[N]``, followed by its flops one instance name to a
+line, from ``scan_in`` to ``scan_out``. The flops are grouped by the clock net that drives them (a
+clock gate copy or a leaf buffer), so that neighbours on a chain see the same edge. Chain 0 holds
+the ``axi_clk`` flops. The ``core_clk`` groups are taken west to east and cut into 15 chains of
+equal length, a group at a cut being split between two chains, and each chain runs south along the
+west half of its groups and back north along the east half, so both of its ends are near the scan
+pins.
 
-The shift simulation (checks/scan_shift.sh) flushed all 16 chains of run 12's final database in
+The shift simulation (checks/scan_shift.sh) flushed all 16 chains of run 14's final database in
 838 cycles with both resets high and the functional inputs at 0, and found every length and
 inversion as listed. Capture patterns were not simulated.
 
 Power and IR drop
 =================
 
-.. table:: Power on the workload run of the testbench, ``func`` at SS (run 12)
+.. table:: Power on the workload run of the testbench, ``func`` at SS (run 14)
 
    ==========================  ========
    part                        mW
    ==========================  ========
-   clock network               8.32
-   sequential cells            7.77
-   combinational cells         10.90
+   clock network               5.61
+   sequential cells            7.17
+   combinational cells         10.59
    SRAMs, estimate             45.77
-   total                       72.76
+   total                       69.15
    ==========================  ========
 
-The total is about 115 mA at 0.63 V. The activity comes from a zero-delay simulation, so glitch
+The standard cells draw 23.37 mW, against 26.99 mW in release 1.0 (run 12). The total is about
+110 mA at 0.63 V. The activity comes from a zero-delay simulation, so glitch
 power is left out. Each SRAM counts 9.15 mW, which is 3.16 mW from the typical-only fakeram
 Liberty on the workload and the 6 mW per macro that the specification sets for IR analysis. The
 SRAM part is therefore an estimate.
@@ -336,13 +343,13 @@ The specification's limit of 2% (12.6 mV at 0.63 V) covers the block and the chi
 because their drops add. What the block uses leaves the rest to the chip's grid, measured at the
 M9 straps of ``heq``.
 
-.. table:: Static IR drop (run 12)
+.. table:: Static IR drop (run 14)
 
    =====  ================  ===================================  ==================
    net    drop in heq       worst point                          left to the chip
    =====  ================  ===================================  ==================
-   VDD    1.59% (9.99 mV)   capture buffer 2, (151.73, 23.33)    0.41% (2.6 mV)
-   VSS    1.49% (9.41 mV)   capture buffer 2, (151.73, 22.94)    0.51% (3.2 mV)
+   VDD    1.58% (9.98 mV)   capture buffer 2, (151.73, 23.33)    0.42% (2.6 mV)
+   VSS    1.49% (9.40 mV)   capture buffer 2, (151.73, 22.94)    0.51% (3.2 mV)
    =====  ================  ===================================  ==================
 
 Slice map
@@ -359,7 +366,7 @@ bus from its LSB, which sits in the row nearest the band bus. For example::
    basis_square[1]_reg 79.920 60.750
 
 The placement check counts a register as kept when its final location is within 2 um of its
-line. Run 12 kept 640 of 640 on the final database.
+line. Run 14 kept 640 of 640 on the final database.
 
 What rests on the typical-only SRAM models
 ==========================================
@@ -367,21 +374,21 @@ What rests on the typical-only SRAM models
 The platform's fakeram models have a typical timing view only, which the constraints use at every
 corner with a 10% derate instead of 5%, and no layout. These results rest on them:
 
-.. table:: Results that depend on the SRAM models (run 12)
+.. table:: Results that depend on the SRAM models (run 14)
 
    ==============================  ==============================================================
    result                          figure
    ==============================  ==============================================================
-   hold at FF                      +5.7 ps at ``wd_in[38]`` of capture buffer 3 (from
-                                   ``capture_data[206]_reg``), 1.2 ps above the worst hold path
+   hold at FF                      +16.6 ps at ``wd_in[41]`` of capture buffer 2 (from
+                                   ``capture_data[153]_reg``), 10.2 ps above the worst hold path
                                    of the block
-   setup at SS into the tap store  +11.3 ps at ``wd_in[45]`` (from
-                                   ``u_adapt.u_lms.u_update.branch[1]_reg``), the worst setup path
-                                   of the block
+   setup at SS into the tap store  +21.6 ps at ``wd_in[34]`` (from
+                                   ``u_adapt.u_lms.writeback_active_reg``), 7.7 ps above the
+                                   worst setup path of the block
    SRAM pin timing                 218 ps from clock to output and 50 ps of setup and hold on
                                    every input, at 0.7 V and 25 C. Every SRAM output is
                                    registered before use
-   power                           45.77 mW of 72.76 mW
+   power                           45.77 mW of 69.15 mW
    IR drop                         worst point at capture buffer 2 on both nets
    DRC and LVS                     SRAMs taken as their LEF pins, and empty in the GDS
    ==============================  ==============================================================
@@ -415,4 +422,4 @@ Known limits of the function
 
 Latency from the first beat of a frame to its strobe is 23 core cycles with back-to-back beats,
 and throughput is four samples per cycle with no stall, both measured by the workload run of the
-testbench in run 12's sign-off. The bound is 28 cycles, which the echo canceller downstream expects.
+testbench in run 14's sign-off. The bound is 28 cycles, which the echo canceller downstream expects.

@@ -58,22 +58,22 @@ Trials
 
 .. table:: Trials from run 12's databases (figures after the stage named)
 
-   =====  ===========================================  ==========  ======  =====  =======  =====
-   trial  flow                                         stage       cells   setup  hold FF  balance
-                                                                           SS ps  ps       buffers
-   =====  ===========================================  ==========  ======  =====  =======  =====
-   12     release 1.0                                  place       61,713  +4.6   -9.1
-   12     release 1.0                                  tree        68,395  +5.8   +12.5   1,058
-   1      restitch, SI margin, free groups (BUFx4),    tree        64,110  +2.4   +4.8    252
+   =====  ===========================================  ==========  =======  =====  =======  =======
+   trial  flow                                         stage       cells    setup  hold FF  balance
+                                                                            SS ps  ps       buffers
+   =====  ===========================================  ==========  =======  =====  =======  =======
+   12     release 1.0                                  place       61,713   +4.6   -9.1
+   12     release 1.0                                  tree        68,395   +5.8   +12.5    1,058
+   1      restitch, SI margin, free groups (BUFx4),    tree        64,110   +2.4   +4.8     252
           30 ps band, hold margin 15 ps
-   2      as trial 1, hold margin 10 ps                tree        63,955  +6.6   +4.8    252
-   3      as trial 2, placement repair undone          place       61,235  +5.1   -9.2
-   3                                                   tree        63,457  +7.9   +4.4    369
+   2      as trial 1, hold margin 10 ps                tree        63,955   +6.6   +4.8     252
+   3      as trial 2, placement repair undone          place       61,235   +5.1   -9.2
+   3                                                   tree        63,457   +7.9   +4.4     369
    4      as trial 3, ABC buffers removed first        place       stopped
-   5      as trial 3, gate copies of up to 24 sinks    tree        63,059  +9.5   +5.0    62
-   13     release 1.1 (BUFx6f groups, lone registers   tree        63,245  +7.9   +3.3    168
+   5      as trial 3, gate copies of up to 24 sinks    tree        63,059   +9.5   +5.0     62
+   13     release 1.1 (BUFx6f groups, lone registers   tree        63,245   +7.9   +3.3     168
           chained only a buffer beyond the band)
-   =====  ===========================================  ==========  ======  =====  =======  =====
+   =====  ===========================================  ==========  =======  =====  =======  =======
 
 Hold buffers after the tree were 3,333 in run 12, 655 in trial 1 (100 of them on SI pins), 500 in
 trial 2 and 403 in trial 3. Trial 2 went on through global and detailed routing and the ECO: global
@@ -173,8 +173,8 @@ FF in both modes (trial 6: +6.4 ps). The worst hold endpoint is the same in both
 gives that port path more hold than sign-off's port budgets do, so it did not see the 0.8 ps. IR drop
 came to 1.58% on VDD, and clock skew to 52.7 ps. The run found no failing check other than the
 record comparison and three checks that could not run because the trial's build folder lacked the
-synthesized netlist at the start (size, equiv and gatesim's netlist part); those three were then run
-alone. Our own checks on trial 7's final database passed: insertion delay and skew in both modes
+synthesized netlist at the start (size, equiv and gatesim's netlist part). Run alone afterwards
+(``--only size,equiv,gatesim``), all three passed. Our own checks on trial 7's final database passed: insertion delay and skew in both modes
 (core_clk 203.1 to 255.8 ps at SS, skew 52.7 ps at SS and 37.9 ps at FF), the scan shift through
 all 16 chains, 8.7% SLVT (5,561 of 63,789), 640 of 640 slice registers within 2 um, and the floorplan
 targets. The four-state simulation was not run on trial 7; it reads only the RTL and the

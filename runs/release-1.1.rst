@@ -1,5 +1,13 @@
-Release 1.1, first release run (run 13)
-========================================
+========================
+Release 1.1: runs 13, 14
+========================
+
+Run 14 is release 1.1's release run, made from commit c231e98. Run 13, the first attempt from
+commit 55a829c, stopped at the finish stage, and trials 6 and 7 on its databases led to the
+changes between the two.
+
+Run 13
+======
 
 Run 13 was to be release 1.1's release run. It was made on a fresh clone of commit 55a829c with
 an empty build folder, on cores 0 to 7, which no other job used while it ran: ``make signoff
@@ -41,8 +49,8 @@ the ECO's legalisation, which keeps every old cell locked: the repair sized ``_0
 site. The router's one violation, an M1 short, lies inside the first overlap, between the output
 of ``_087076_`` and an input of ``_087092_``.
 
-Changes made after run 13
--------------------------
+Changes after run 13
+====================
 
 flow/eco.tcl now repairs to 25 ps of setup and 12 ps of hold, to cover the reroute's change, and
 legalises again with every cell free when the locked cells leave a new cell no legal site, since
@@ -58,21 +66,21 @@ figures (cell area, power and wire length, all of which moved on purpose): 28 pa
 
 .. table:: Trial 6 against run 12 (sign-off figures)
 
-   ==============================================  ===========  ===========  ===========
-   figure                                          run 12       trial 6      target
-   ==============================================  ===========  ===========  ===========
-   cells after routing                             68,471       63,789       64,000
-   logic power, ``func`` at SS (mW)                26.99        24.49        24.0
-   clock network / sequential / combinational      8.32 / 7.77  5.62 / 7.80
-                                                   / 10.90      / 11.07
-   worst setup slack, ``func`` SS / TT / FF (ps)   +11.3 /      +15.8 /      +11.3 at SS
-                                                   +244.5 /     +187.4 /
-                                                   +295.4       +240.1
-   worst hold slack, SS / TT / FF, both modes (ps) +24.5 /      +20.8 /      +4.5
-                                                   +12.8 / +4.5 +12.9 / +6.4
-   static IR drop (VDD)                            1.59%        1.59%        1.59%
-   sign-off clock skew (ps)                        41.3         52.9         80
-   ==============================================  ===========  ===========  ===========
+   ================================================  ============  ============  ===========
+   figure                                            run 12        trial 6       target
+   ================================================  ============  ============  ===========
+   cells after routing                               68,471        63,789        64,000
+   logic power, ``func`` at SS (mW)                  26.99         24.49         24.0
+   clock network / sequential / combinational        8.32 / 7.77   5.62 / 7.80
+                                                     / 10.90       / 11.07
+   worst setup slack, ``func`` SS / TT / FF (ps)     +11.3 /       +15.8 /       +11.3 at SS
+                                                     +244.5 /      +187.4 /
+                                                     +295.4        +240.1
+   worst hold slack, SS / TT / FF, both modes (ps)   +24.5 /       +20.8 /       +4.5
+                                                     +12.8 / +4.5  +12.9 / +6.4
+   static IR drop (VDD)                              1.59%         1.59%         1.59%
+   sign-off clock skew (ps)                          41.3          52.9          80
+   ================================================  ============  ============  ===========
 
 The cell count meets its target and the margins hold, but the logic power misses 24.0 mW by
 0.49 mW. Against trial 2 (24.16 mW) the combinational group rose by 0.39 mW: undoing the
@@ -80,13 +88,150 @@ placement's repair keeps ABC's 2,321 fanout buffers, which toggle with the data,
 margins added cells. Our own checks (insertion and skew, scan flush, SLVT share, slices,
 floorplan) and the views were not run on trial 6.
 
-Not done
---------
+Trial 6 was the second of three measured attempts at the power target (trial 2: 24.16 mW, trial
+6: 24.49 mW). The third was the threshold-voltage stage (flow/vt_swap.tcl, commit c231e98), which
+runs after the ECO and changes no wire. Trial 7 ran it on trial 6's ECO database and gave 23.38 mW
+of logic power at sign-off with every margin kept (runs/recovery-1.1.rst, Threshold-voltage
+recovery). The release run was started from that commit.
 
-- No run of release 1.1's flow has been signed off from a clean build. Trial 2, whose flow lacked
-  the placement change and the later tree changes, passed every check of a whole sign-off run
-  except the comparison with the recorded figures, with 64,094 cells and 24.16 mW of logic power
-  (runs/recovery-1.1.rst), so it missed both targets narrowly.
-- The drc draws with further seeds were not run, since there is no release GDS.
-- The ``--record`` run of ``make signoff`` wrote nothing to runs/signoff.csv, since it failed.
-- runs/signoff.csv still holds run 12's figures.
+Run 14
+======
+
+Run 14 was made on a fresh clone of commit c231e98 with an empty build folder. ``make signoff
+CPUS=0-7 THREADS=8`` ran from 06:10 to 08:13 UTC and ended with status 0, and ``signoff run
+signoff/heq.toml --release`` then ran on the same final database until 08:36. Every stage of
+the flow ran on cores 0 to 7. Cores 8 to 14 meanwhile ran trial 7's sign-off and checks and, from
+07:49, the drc draws below. ``make signoff`` at c231e98 does not pin ``signoff run`` to ``CPUS``,
+so the recorded sign-off ran on every core for its first two minutes, until its processes were
+pinned to cores 0 to 7 by hand at 07:51; the ``--release`` run inherited that pinning. The
+Makefile now pins it.
+
+The recorded sign-off ended in::
+
+   SIGNOFF PASS heq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and renewed runs/signoff.csv with its figures. The release run ended in::
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS heq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with those the recorded run had just written, and the goal
+on ``die_area_um2`` passed at 27,998 (27,997.5 um2). Of the recorded figures, cell area, power,
+wire length, setup and hold slack and the timed endpoints changed against run 12 (runs/signoff.csv):
+the timed endpoints fell from 47,551 to 47,371, which was not analysed further.
+
+Our own checks all passed on the final database: the clock trees in both modes, the scan shift
+through all 16 chains in 838 cycles, the four-state start-up simulation on the RTL and on the
+netlist (131 cycles each), the SLVT share (5,550 of 63,789 cells, 8.7%), the bit-slice placement
+(640 of 640 within 2 um) and the floorplan targets. Every view read back, and heq.v and heq.gds
+equal sign-off's netlist and GDS.
+
+Against run 13, the synthesized netlist and the databases up to the slices stage were byte for
+byte equal, but the detailed placement at the end of the place stage mirrored 15,782 cells where
+run 13 mirrored 15,783, so the layout differs slightly from there on. Run 13's placement also ran
+on cores 0 to 7 beside other jobs on the other cores. The counts and slacks of the place, clock
+tree and route stages' reports came out the same as run 13's, and the ECO added, resized or moved
+the same number of cells (449, on 980 nets) and legalised again with every cell free, as in trial
+6. It ended at +15.8 ps of setup and +11.1 ps of hold on its own extraction (trial 6: +11.3 ps).
+The threshold-voltage stage then changed 11,636 cells (7,327 of them SDFHx1 flops, which ended at
+RVT) in 417 s, and its list, which also names the 2,372 tap cells with their own master (a flaw
+of c231e98 that changes no cell, runs/recovery-1.1.rst), has 14,008 lines. Commit afcc15b leaves
+the taps out; run on run 14's ECO database it gave VT_CHECK.
+
+.. table:: Run 14 against run 12 (sign-off figures; insertion and skew from checks/clock_tree.tcl)
+
+   ==============================================  ==================  ==================  ===============
+   figure                                          run 12, 1.0         run 14, 1.1         target of 1.1
+   ==============================================  ==================  ==================  ===============
+   cells after routing                             68,471              63,789              at most 64,000
+   cell area (um2)                                 10,052              9,559
+   logic power, ``func`` at SS (mW)                26.99               23.37               at most 24.0
+   clock network / sequential / combinational      8.32 / 7.77 /       5.61 / 7.17 /
+   (mW)                                            10.90               10.59
+   SRAMs, estimate (mW)                            45.77               45.77               reported apart
+   worst setup, ``func`` SS / TT / FF (ps)         +11.3 / +244.5 /    +13.9 / +151.6 /    at least +11.3
+                                                   +295.4              +220.5              at SS
+   worst setup, ``shift`` SS (ps)                  +524.5              +577.6
+   worst hold, SS / TT / FF, both modes (ps)       +24.5 / +12.8 /     +20.8 / +13.2 /     at least +4.5
+                                                   +4.5                +6.4
+   static IR drop, VDD / VSS                       1.59% / 1.49%       1.58% / 1.49%       at most 1.59% /
+                                                                                           1.49%
+   insertion max, core_clk / axi_clk, SS (ps)      290.9 / 292.7       255.9 / 239.8       at most 350
+   insertion max, core_clk / axi_clk, FF (ps)      190.1 / 188.3       168.8 / 154.7       at most 350
+   skew, both clocks, SS / FF (ps)                 43.1 / 29.9         52.7 / 37.9         within 80
+   SLVT share                                      11.5%               8.7%                at most 28%
+   slice registers within 2 um                     640 of 640          640 of 640          at least 95%
+   latency, throughput                             23 cycles, 4.00     23 cycles, 4.00     23, 4.00
+   scan chains, shift simulation                   16, pass            16, pass            16, pass
+   wire length (um)                                349,200             365,381
+   ==============================================  ==================  ==================  ===============
+
+Both targets are met and no margin of release 1.0 is given away. The worst setup path at SS runs
+from ``u_adapt.u_lms.u_update.tap_index[1]_reg`` to ``u_adapt.u_lms.u_update.pair[17]_reg`` in
+the LMS update, and the worst hold path at FF is the input ``agc_gain[1]`` into
+``agc_reg[1]_reg/D``. Skew grew from 43.1 to 52.7 ps at SS, which we take to come from the balance's
+30 ps band (release 1.0 balanced every register to the latest arrival). The wire length grew
+4.6%; its cause was not analysed.
+
+Breakdown before and after
+--------------------------
+
+runs/breakdown.tcl, runs/breakdown_clock_pins.tcl and runs/breakdown_power.py ran on run 14's
+build folder as on run 12's (runs/breakdown-1.0.rst, Commands), with run 14's stage databases. The
+power by kind adds up to sign-off's standard-cell figure (23.375 mW) within 0.01 mW.
+
+.. table:: Cells and workload power by kind, run 12 (release 1.0) and run 14 (release 1.1)
+
+   ================================  =======  =======  =========  =========
+   kind                              cells    cells    mW         mW
+                                     run 12   run 14   run 12     run 14
+   ================================  =======  =======  =========  =========
+   flops, data pins and outputs      8,807    8,807    3.68       3.29
+   flop clock pins                                     4.09       3.88
+   clock gates                       816      756      2.59       2.62
+   clock tree buffers                1,210    356      5.73       2.99
+   - of them balance delay buffers   1,058    168      3.52       0.65
+   hold buffers                      4,187    792      0.24       0.07
+   - of them on SI pins only         3,411    360      0.19       0.03
+   repair buffers                    3,331    661      1.63       0.36
+   port buffers and ties             353      354      0.07       0.07
+   buffers of synthesis              5        2,301    0.00       1.22
+   inverters of synthesis            5,986    5,986    0.62       0.73
+   other logic                       43,776   43,776   8.34       8.14
+   total                             68,471   63,789   26.99      23.37
+   ================================  =======  =======  =========  =========
+
+In run 14, ``tree_other`` holds 98 cells, the BUFx6f buffers of the free-running register groups
+(``clkbuf_free*``), which the breakdown's name rules do not know; they are counted above with the
+clock tree buffers. Run 14 has no ``repair_place`` cell, since placement's repair buffers are
+undone, and synthesis's 2,301 fanout buffers stay (2,316 of them were removed in release 1.0).
+
+What each change saved, by the kinds it attacks (run 12 to run 14):
+
+- Chains stitched again along the tree and SI hops repaired at 5 ps: hold buffers on SI pins only
+  3,411 to 360 cells, 0.19 to 0.03 mW.
+- Free-running registers in gate-like groups and the 30 ps balance band: clock tree buffers 1,210
+  to 356 cells, 5.73 to 2.99 mW, of which the balance buffers 1,058 to 168 cells and 3.52 to
+  0.65 mW; clock gates 816 to 756.
+- Hold margin 10 ps after the tree: the other hold buffers 776 to 432 cells (SRAM inputs 46 to 2).
+- Placement's repair undone: repair buffers 3,331 to 661 cells (1.63 to 0.36 mW), against 2,296
+  more buffers of synthesis (1.22 mW), a net of 374 cells fewer and about 0.05 mW less.
+- Threshold-voltage stage: no cell; on trial 6's database it took the logic power from 24.49 to
+  23.38 mW, most of it in the flops (sequential 7.80 to 7.18 mW) and the combinational group
+  (11.07 to 10.59 mW). Against run 12, flops' data and output power fell from 3.68 to 3.29 mW and
+  their clock pins from 4.09 to 3.88 mW.
+
+DRC windows
+-----------
+
+DRC_SECTION
+
+Unchecked
+---------
+
+- The views of run 14 were read back by our own read-back only; no chip-level flow read them.
+- The threshold-voltage stage's guards (a slack or slew count that got worse, a swap that did not
+  take) have not been seen to stop the stage on a bad input; the finish stage's list check was seen
+  to stop on a list whose names had lost their escapes (trial 7).

@@ -1,6 +1,6 @@
-===========================================
+============================================
 First routed pass and the rebuilt clock tree
-===========================================
+============================================
 
 Run 6 took the committed flow of run 5 (commit 67bf266) from the placed database through the clock
 tree, global and detailed routing, and then straight to fill and GDS on a scratch copy, to find
@@ -26,21 +26,21 @@ database then found five faults of the flow:
 
 .. table::
 
-   ======================================  ==========================================================
-   fault in run 6                          cause and fix in run 7
-   ======================================  ==========================================================
-   supply pins of repair cells unconnected route.tcl and cts.tcl did not run global_connect after
-                                           their repairs; they do now
-   1.39 ns slew on a tie net               synthesis gives one TIELO to the whole design, which drove
-                                           52 loads across the die; repair_tie_fanout gives each load
-                                           its own before the tree
-   45 ports without a buffer               nothing buffered the ports; cts.tcl now gives each data
-                                           port a BUFx2 of its own beside the pin
-   -50 ps hold from scan_in in shift mode  the flow's repairs saw scan_in only under case analysis;
-                                           flow/scan_ports.tcl frees the scan ports with the shift
-                                           mode's minimum budgets before each repair
-   -9.4 ps setup at SS                     left to the ECO stage
-   ======================================  ==========================================================
+   =======================================  ==========================================================
+   fault in run 6                           cause and fix in run 7
+   =======================================  ==========================================================
+   supply pins of repair cells unconnected  route.tcl and cts.tcl did not run global_connect after
+                                            their repairs; they do now
+   1.39 ns slew on a tie net                synthesis gives one TIELO to the whole design, which drove
+                                            52 loads across the die; repair_tie_fanout gives each load
+                                            its own before the tree
+   45 ports without a buffer                nothing buffered the ports; cts.tcl now gives each data
+                                            port a BUFx2 of its own beside the pin
+   -50 ps hold from scan_in in shift mode   the flow's repairs saw scan_in only under case analysis;
+                                            flow/scan_ports.tcl frees the scan ports with the shift
+                                            mode's minimum budgets before each repair
+   -9.4 ps setup at SS                      left to the ECO stage
+   =======================================  ==========================================================
 
 Fill and GDS of the routed database passed ``drc``, ``lvs``, ``routing`` and ``grid``
 (``--only drc,lvs,routing,grid``, with ``grid`` after the fill stage's global_connect). The deck

@@ -24,6 +24,7 @@ The record of each run is the file named in the last column.
    11    2026-12-24  2       ECO        +17.4    0        +5.9       0         0    10,053    68,476  release-1.0.rst
    12    2026-12-24  2       ECO        +11.3    0        +4.5       0         0    10,052    68,471  release-1.0.rst
    13    2026-12-25  2       ECO        +7.6     0        +3.4       0         1    n/a       63,488  release-1.1.rst
+   14    2026-12-25  2       Vt swap    +13.9    0        +6.4       0         0    9,559     63,789  release-1.1.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing (the router's own
@@ -33,11 +34,13 @@ their whole sign-off runs. Runs 9 to 12 pass sign-off (SIGNOFF PASS), and run 12
 run, passes with ``--release`` too. Run 11 redid placement to ECO with the new functional constraints and matched run 10 byte for
 byte. Run 12's placement mirrored one more cell than run 10's from the same inputs, so its layout
 differs slightly (release-1.0.rst). Run 13 takes its slack from the ECO's own extraction, since it
-stopped at the finish stage and was never signed off. The trials of the release 1.1 flow, run from
+stopped at the finish stage and was never signed off. Run 14, release 1.1's release run, passes
+sign-off with ``--release``; its last stage before finishing is the threshold-voltage swap after
+the ECO. The trials of the release 1.1 flow, run from
 run 12's databases, are in recovery-1.1.rst.
 
 Mutant draws with other seeds, and the bench checks that their survivors led to, are in
 mutant-draws.rst.
 
 The cells and the workload power of run 12's final database, sorted by kind, are in
-breakdown-1.0.rst.
+breakdown-1.0.rst, and those of run 14 in release-1.1.rst.
