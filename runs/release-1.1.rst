@@ -138,7 +138,8 @@ the same number of cells (449, on 980 nets) and legalised again with every cell 
 The threshold-voltage stage then changed 11,636 cells (7,327 of them SDFHx1 flops, which ended at
 RVT) in 417 s, and its list, which also names the 2,372 tap cells with their own master (a flaw
 of c231e98 that changes no cell, runs/recovery-1.1.rst), has 14,008 lines. Commit afcc15b leaves
-the taps out; run on run 14's ECO database it gave VT_CHECK.
+the taps out; run on run 14's ECO database (on 2 threads, in 781 s) it gave the same
+11,636 swaps, line for line, and no tap cell.
 
 .. table:: Run 14 against run 12 (sign-off figures; insertion and skew from checks/clock_tree.tcl)
 
@@ -226,7 +227,144 @@ What each change saved, by the kinds it attacks (run 12 to run 14):
 DRC windows
 -----------
 
-DRC_SECTION
+The drc check of sign-off runs its deck on 59 of the die's 294 windows of about 10 um. Besides the
+default draw of the recorded and the release runs, we ran ``signoff run signoff/heq.toml --only drc
+--seed N`` with its own ``--out`` for N = 1 to 31 on run 14's GDS, from the release clone, four to
+seven side by side on cores 0 to 6 and 8 to 14 from 07:49 to 09:56 UTC. runs/drc_windows.py counts
+the distinct windows over the runs.
+
+.. table:: DRC draws on run 14's GDS
+
+   =========  =======  ==========  ======  ==========  =============  ======
+   draw       windows  not before  in all  violations  stock markers  time s
+   =========  =======  ==========  ======  ==========  =============  ======
+   default    59       59          59      0           38,122         935
+   seed 1     59       46          105     0           35,692         1115
+   seed 2     59       37          142     0           36,834         1109
+   seed 3     59       18          160     0           39,538         1147
+   seed 4     59       15          175     0           37,837         1142
+   seed 5     59       11          186     0           40,192         988
+   seed 6     59       12          198     0           36,300         1020
+   seed 7     59       5           203     0           37,983         1046
+   seed 8     59       10          213     0           36,170         987
+   seed 9     59       5           218     0           36,900         595
+   seed 10    59       3           221     0           37,039         986
+   seed 11    59       2           223     0           36,425         1133
+   seed 12    59       4           227     0           37,575         1108
+   seed 13    59       2           229     0           36,859         999
+   seed 14    59       0           229     0           36,357         1000
+   seed 15    59       3           232     0           34,391         981
+   seed 16    59       2           234     0           35,664         1008
+   seed 17    59       0           234     0           37,933         823
+   seed 18    59       1           235     0           37,208         794
+   seed 19    59       0           235     0           40,672         686
+   seed 20    59       0           235     0           36,831         544
+   seed 21    59       0           235     0           38,774         538
+   seed 22    59       2           237     0           36,755         394
+   seed 23    59       0           237     0           38,007         409
+   seed 24    59       0           237     0           38,213         352
+   seed 25    59       2           239     0           37,168         436
+   seed 26    59       0           239     0           37,352         1095
+   seed 27    59       0           239     0           37,546         1080
+   seed 28    59       0           239     0           37,579         1076
+   seed 29    59       0           239     0           40,571         1050
+   seed 30    59       0           239     0           40,160         1069
+   seed 31    59       1           240     0           37,962         1040
+   =========  =======  ==========  ======  ==========  =============  ======
+
+The default draw's time is when the check ended within the recorded sign-off run, and the seeds'
+times are their whole runs, on shared cores. Seeds 26 to 30 added no window, five draws in a row, so the draws stopped there; seed 31, which
+ran beside them, added one more. 240 of the 294 windows were drawn and none broke a judged rule.
+The other 54 windows were never checked. The stock markers lie in 14 to 16 rules that stock blocks
+break too, which sign-off does not judge. The draw is not uniform over the die: it drew every window
+over standard cells by seed 16, and windows over the SRAMs only rarely.
+
+With ``--gds build/heq/final.gds``, runs/drc_windows.py tells what lies under the windows never
+drawn. Of the 54, 50 lie over an SRAM with no standard cell, and 4 in the south-east corner, east
+of capture buffer 3, over neither. No window over standard cells, alone or beside an SRAM, stayed
+undrawn. The SRAMs are empty in the GDS, so a window over an SRAM alone holds only its pins, the
+wires above it and the power grid. In the map below (north up) a drawn window is ``#``, and an
+undrawn one is ``M`` over an SRAM and ``-`` over neither.
+
+::
+
+   #####################
+   #####################
+   #####################
+   #####################
+   #####################
+   ######MM#############
+   #####################
+   ######MM#############
+   #####################
+   #######M#############
+   ######M##MMMMMMM#MMM-
+   ######M#M#MMMMMMMMMM-
+   ######M#M#MMMMMMMMM#-
+   ######MM#MM#MMMMM#MM-
+
+The windows never drawn, from runs/drc_windows.py with ``--rst``:
+
+.. table:: Windows never drawn (um from the south-west corner of the die)
+
+   ======  ===  ======  ======  ======  =====  ======  =======
+   column  row  x from  x to    y from  y to   SRAM %  over
+   ======  ===  ======  ======  ======  =====  ======  =======
+   6       0    58.55   68.31   0.00    9.76   78      SRAM
+   7       0    68.31   78.07   0.00    9.76   42      SRAM
+   9       0    87.83   97.59   0.00    9.76   78      SRAM
+   10      0    97.59   107.34  0.00    9.76   32      SRAM
+   12      0    117.10  126.86  0.00    9.76   78      SRAM
+   13      0    126.86  136.62  0.00    9.76   32      SRAM
+   14      0    136.62  146.38  0.00    9.76   24      SRAM
+   15      0    146.38  156.14  0.00    9.76   78      SRAM
+   16      0    156.14  165.90  0.00    9.76   32      SRAM
+   18      0    175.65  185.41  0.00    9.76   78      SRAM
+   19      0    185.41  195.17  0.00    9.76   32      SRAM
+   20      0    195.17  204.93  0.00    9.76   0       neither
+   6       1    58.55   68.31   9.76    19.52  100     SRAM
+   8       1    78.07   87.83   9.76    19.52  31      SRAM
+   10      1    97.59   107.34  9.76    19.52  41      SRAM
+   11      1    107.34  117.10  9.76    19.52  31      SRAM
+   12      1    117.10  126.86  9.76    19.52  100     SRAM
+   13      1    126.86  136.62  9.76    19.52  41      SRAM
+   14      1    136.62  146.38  9.76    19.52  31      SRAM
+   15      1    146.38  156.14  9.76    19.52  100     SRAM
+   16      1    156.14  165.90  9.76    19.52  41      SRAM
+   17      1    165.90  175.65  9.76    19.52  30      SRAM
+   18      1    175.65  185.41  9.76    19.52  100     SRAM
+   20      1    195.17  204.93  9.76    19.52  0       neither
+   6       2    58.55   68.31   19.52   29.28  100     SRAM
+   8       2    78.07   87.83   19.52   29.28  31      SRAM
+   10      2    97.59   107.34  19.52   29.28  41      SRAM
+   11      2    107.34  117.10  19.52   29.28  31      SRAM
+   12      2    117.10  126.86  19.52   29.28  100     SRAM
+   13      2    126.86  136.62  19.52   29.28  41      SRAM
+   14      2    136.62  146.38  19.52   29.28  31      SRAM
+   15      2    146.38  156.14  19.52   29.28  100     SRAM
+   16      2    156.14  165.90  19.52   29.28  41      SRAM
+   17      2    165.90  175.65  19.52   29.28  30      SRAM
+   18      2    175.65  185.41  19.52   29.28  100     SRAM
+   19      2    185.41  195.17  19.52   29.28  41      SRAM
+   20      2    195.17  204.93  19.52   29.28  0       neither
+   6       3    58.55   68.31   29.28   39.03  100     SRAM
+   9       3    87.83   97.59   29.28   39.03  100     SRAM
+   10      3    97.59   107.34  29.28   39.03  41      SRAM
+   11      3    107.34  117.10  29.28   39.03  31      SRAM
+   12      3    117.10  126.86  29.28   39.03  100     SRAM
+   13      3    126.86  136.62  29.28   39.03  41      SRAM
+   14      3    136.62  146.38  29.28   39.03  31      SRAM
+   15      3    146.38  156.14  29.28   39.03  100     SRAM
+   17      3    165.90  175.65  29.28   39.03  30      SRAM
+   18      3    175.65  185.41  29.28   39.03  100     SRAM
+   19      3    185.41  195.17  29.28   39.03  41      SRAM
+   20      3    195.17  204.93  29.28   39.03  0       neither
+   7       4    68.31   78.07   39.03   48.79  53      SRAM
+   6       6    58.55   68.31   58.55   68.31  100     SRAM
+   7       6    68.31   78.07   58.55   68.31  53      SRAM
+   6       8    58.55   68.31   78.07   87.83  83      SRAM
+   7       8    68.31   78.07   78.07   87.83  44      SRAM
+   ======  ===  ======  ======  ======  =====  ======  =======
 
 Unchecked
 ---------
@@ -235,3 +373,7 @@ Unchecked
 - The threshold-voltage stage's guards (a slack or slew count that got worse, a swap that did not
   take) have not been seen to stop the stage on a bad input; the finish stage's list check was seen
   to stop on a list whose names had lost their escapes (trial 7).
+- 54 of the die's 294 windows were never drawn by the drc check (above): 50 over an SRAM alone and
+  4 over neither.
+- Why the placement mirrored one cell fewer than run 13's from the same inputs was not found.
+- The timing models and SPEF were read back, but no top-level timing was run with them.

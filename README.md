@@ -108,7 +108,7 @@ database, and our own checks ran on the same database.
 | insertion, skew | at most 350 ps, within 80 ps | 255.9 ps max and 52.7 ps skew at SS, 168.8 ps and 37.9 ps at FF, both modes | c231e98 | checks/clock_tree.tcl, run 14 |
 | static IR drop | within 2% on VDD and VSS | 1.58% (9.98 mV) on VDD, 1.49% (9.40 mV) on VSS | c231e98 | sign-off, run 14 |
 | logic power | release 1.1: at most 24.0 mW on the workload, `func` at SS | 23.37 mW (clock network 5.61, sequential 7.17, combinational 10.59); SRAMs 45.77 mW, estimate | c231e98 | sign-off, run 14 |
-| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on DRC_WINDOWS; 0 shapes missing from the GDS | c231e98 | sign-off and drc seeds, run 14 |
+| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on 240 of the 294 windows over 32 draws; 0 shapes missing from the GDS | c231e98 | sign-off and drc seeds 1 to 31, run 14 |
 | function sign-off | bench, coverage, mutants | pass; coverage 98.9% of lines, 98.9% of branches; mutants 30 of 30 and 20 of 20 caught | c231e98 | sign-off, run 14 |
 
 ## Open items
@@ -127,7 +127,10 @@ database, and our own checks ran on the same database.
   0 to 7 by hand (runs/release-1.1.rst). `make signoff` now runs it under `CPUS` too.
 - The flow's scan restitch repeats a net walk of the clock tree stage and a centre proc of the
   placement stitch, which the `duplicates` tool lists. They are left as released.
-- The drc check draws 59 of the die's 294 windows a run. DRC_OPEN_ITEM
+- The drc check draws 59 of the die's 294 windows a run. 32 draws on run 14's GDS (the default
+  and seeds 1 to 31, the last five before seed 31 adding none) covered 240 windows with no
+  violation. The other 54 were never drawn: 50 lie over an SRAM with no standard cell, and 4 in the
+  south-east corner over neither (runs/release-1.1.rst).
 - The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
   derate, and no layout. Hold and setup through them, their power (45.77 mW of 69.15 mW) and the IR
   drop that rests on that power are estimates (doc/integration.rst).
