@@ -734,6 +734,53 @@ cts-first-try.rst, cts-second-try.rst and route-first-pass.rst):
 The trees are estimated with M5 wire RC and routed on M5 to M7. The tap registers get no useful
 skew.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a late functional change can be made in
+metal only on a base whose cells are already drawn. A change of that kind is usually a few gates
+and a flop: a set and clear term, a mux, a compare, a register and its scan hop. Each cluster
+therefore holds 16 LVT cells that can build such a change within a short wire:
+
+.. table::
+
+   ==========  =====  ==============================================
+   cell        count  use
+   ==========  =====  ==============================================
+   INVx2       2      polarity, a short repeater
+   BUFx4       2      a longer wire or a higher fanout
+   NAND2xp5    2      any function, with the NOR2
+   NOR2xp33    2      any function, a reset term
+   AND2x2      1      an enable
+   OR2x2       1      a set term, a read bit joined to a bus
+   AO22x1      1      a two-input mux or a set-and-hold term
+   OAI21xp5    1      a term with a clear
+   XOR2xp5     1      a compare or a parity bit
+   SDFHx1      1      a register, on a scan chain once used
+   TIEHIx1     1      the cluster's tied inputs (and a constant 1)
+   TIELOx1     1      the cluster's tied inputs and the flop's clock
+   ==========  =====  ==============================================
+
+The clusters stand on a regular grid over the standard-cell area and never over an SRAM or
+within 3 um of one. A late change should find a cluster within about 15 um of any register, a
+few tens of picoseconds of wire at SS, so the grid pitch is at most 21 um (half its diagonal is
+then under 15 um). The core divides into 10 columns and 7 rows of 19.8 by 18.9 um, and 53 of the
+70 points are free of the SRAMs. Three more groups of registers get two clusters each, beside the
+register block, the combiner and output registers and the LMS strip, placed at free-running
+registers of the group, because a spare flop that is used must join a clock leaf gated as its RTL
+register is (a flag with no enable joins a free-running group). That gives 59 clusters and 944
+cells, 1.5% of release 1.1's cells.
+
+Every input of a spare is tied through its cluster's own tie cells, the flop's clock among them,
+and the outputs are left open, so the spares draw only leakage. The flow inserts them in the
+clock tree stage after tie-fanout repair (which would otherwise give each tied input a tie cell of
+its own) and before the tree is built, marks them do-not-touch so that no repair resizes or
+removes them, and the threshold-voltage stage leaves them at LVT. An unused spare flop is on no
+scan chain, so our scan and floorplan checks count ``spare_*`` flops apart, and full scan applies
+to the functional flops. The spares are counted apart from the design's cells. The clock tree
+stage writes each cluster's flop with its distance to the nearest free-running and gated core_clk
+registers to reports/spare_cells.txt, and doc/integration.rst tells how a change uses them.
+
 Timing budgets
 --------------
 
@@ -844,6 +891,16 @@ higher flavours draw less internal power as well as less leakage. It keeps 25 ps
 SS and 12 ps of hold slack on every cell it swaps, and it leaves the clock network as built.
 On trial 7 of release 1.1 it swapped 11,624 cells, 7,321 SDFHx1 flops among them that ended at RVT,
 and took the SLVT share from 14.3% to 8.7% (runs/recovery-1.1.rst, Threshold-voltage recovery).
+
+The stage works in rounds at falling slack thresholds (250, 150, 100, 70, 50 and 35 ps), one
+flavour step a round. The flavours of a cell share its footprint and pins, so no wire changes.
+A cell keeps its swap only if its setup slack at SS stays at or above 25 ps and its hold slack at
+or above 12 ps or above what it was before, since the other cells' loads change a little with
+each swap. A round that still takes the worst setup or hold slack more than 2 ps under where the
+ECO left it, and under those floors, goes back whole, and its worst paths are written to the
+reports. The stage writes its swaps as a list, and the finish stage applies the list to the ECO's
+database, because extraction in the stage's own session drops the router's patch wires. Spare
+cells are left out and keep the LVT they were inserted with.
 
 Registers
 =========

@@ -19,7 +19,7 @@ finish: $(BUILD)/final.gds
 views: $(VIEWS) $(BUILD)/views_readback.ok
 
 # Content stamps
-$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/spare_cells.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)
 $(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(stamp)

@@ -280,12 +280,18 @@ set core_lengths [lrange $lengths 1 end]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
     fail "core_clk chains differ by more than one flop: $core_lengths"
 }
+# Spare flops are counted apart: an unused one is on no chain, and one that a change has
+# put to use must be on a chain like any other.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
-        if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $on_chain $inst]} {
+        incr spare_flops
+        continue
     }
+    incr scan_flops
+    if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
 }
 set listed [open $build_dir/scan_chains.txt]
 set chain_count 0
@@ -303,4 +309,4 @@ if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
     error "check_floorplan: [llength $failures] failures on $stage.odb"
 }
-puts "check_floorplan: $stage.odb passed ($scan_flops scan flops on 16 chains)"
+puts "check_floorplan: $stage.odb passed ($scan_flops scan flops on 16 chains, $spare_flops spare flops on none)"

@@ -46,6 +46,8 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
 
+source flow/spare_cells.tcl
+
 # Port buffers
 # Each data port meets one buffer beside its pin, and the logic meets only the buffer.
 # The clock ports get theirs once the trees are built.
@@ -196,6 +198,7 @@ foreach inst $gates {
 puts "clock gates: [llength $gates] gates, $gate_copies copies added"
 global_connect
 detailed_placement
+report_spare_cells $report_dir/spare_cells.txt
 
 # Clock trees
 # Both trees start at the north-centre pins and use one buffer, the SLVT BUFx12. With
@@ -556,12 +559,11 @@ puts "clock tree: $added buffers on long wires"
 global_connect
 detailed_placement
 
-# Port budgets follow the built tree, so the constraints are read again. The scan ports
-# are then freed, so that the shift paths get their hold repair with the functional ones.
-set ::clock_tree_built 1
-read_mode_sdc func
-free_scan_ports
+# Port budgets follow the built tree, so the constraints are read again once the wires
+# are estimated. The scan ports are then freed, so that the shift paths get their hold
+# repair with the functional ones.
 estimate_parasitics -placement
+read_stage_constraints
 
 # Branch balance
 # Registers that come early, such as the axi_clk tree, whose builder gives it fewer

@@ -33,6 +33,7 @@ puts "eco: $renamed cells and nets renamed"
 save_stage eco
 
 extract_corners $build_dir/eco.spef
+read_stage_constraints
 set before [violations]
 puts "eco: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
     [dict get $before slew] slew and [dict get $before capacitance] capacitance violations"

@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/scan_ports.tcl
 open_routing_stage cts
+estimate_parasitics -placement
+read_stage_constraints
 
 # Global route
 # A quarter of every signal layer's tracks is left to the detailed router. Global

@@ -46,17 +46,24 @@ proc repair_hold {margin shift_margin} {
     set_dont_use $delay_cells
 }
 
-# A stage after the clock tree: its database, the functional constraints with the scan
-# ports free, and the globals that the stage scripts share
+# A stage after the clock tree: its database and the globals that the stage scripts share
 proc open_routing_stage {name} {
     global build_dir report_dir block stage_start
     open_stage $name
-    set ::clock_tree_built 1
-    read_mode_sdc func
-    free_scan_ports
     set report_dir $build_dir/reports
     set block [ord::get_db_block]
     set stage_start [clock seconds]
+}
+
+# The functional constraints with the scan ports free. They are read once the stage's
+# parasitics are in, because the port budgets stand at the register nearest the mean
+# clock arrival, and sign-off picks that register with extracted parasitics at every
+# corner. Picked with no wire load, the reference differed from sign-off's, and the worst
+# hold path at FF (an agc_gain input in release 1.1) was not the flow's worst.
+proc read_stage_constraints {} {
+    set ::clock_tree_built 1
+    read_mode_sdc func
+    free_scan_ports
 }
 
 # Worst setup slack at SS, worst hold slack at FF, and slew and capacitance violations.

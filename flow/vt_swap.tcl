@@ -1,24 +1,10 @@
 # Threshold-voltage recovery on the routed database
-#
-# Cells of the data paths that have setup slack to spare move to a higher threshold
-# voltage flavour (SLVT to LVT, LVT to RVT), one step a round. The flavours of a cell share
-# its footprint and pins, so no wire changes. On trial 6's final database the workload
-# power at SS fell by 0.64 mW when every SDFHx1 went from LVT to RVT, and by 1.0 mW of
-# combinational power when every SLVT cell went to LVT, in internal power as much as in
-# leakage (runs/recovery-1.1.rst, Threshold-voltage recovery).
-#
-# The clock network keeps its flavours, so insertion delay and skew stay as the tree
-# stage left them. A cell keeps its swap only if its setup slack at SS stays at or above
-# 25 ps, and its hold slack at or above 12 ps or above what it was. A round that takes the
-# worst setup or hold slack more than 2 ps under where the ECO left it (and under those
-# floors) goes back whole; the other cells' loads change a little with each swap. The stage writes the swaps as a list, which the finish
-# stage applies to the ECO's database, because extraction here drops the router's patch
-# wires (flow/eco.tcl, Databases).
 
 source flow/common.tcl
 source flow/scan_ports.tcl
 open_routing_stage eco
 extract_corners $build_dir/vt_swap.spef
+read_stage_constraints
 
 set setup_floor 25
 set hold_floor 12
@@ -43,13 +29,17 @@ proc flavour_of {master} {
     return {}
 }
 
-# Candidates: standard cells of the data paths below RVT whose higher flavours have timing
-# models. The tap cells have none, and at commit c231e98, which lacked this test, each round
-# listed all 2,372 of them as swapped while replace_cell left them as they were.
+# Candidates
+# Standard cells of the data paths below RVT whose higher flavours have timing models. The
+# tap cells have none, and at commit c231e98, which lacked this test, each round listed all
+# 2,372 of them as swapped while replace_cell left them as they were. Spare cells sit on
+# tie nets with unbounded slack and keep the flavour they were inserted with.
 set candidates {}
 set clock_cells 0
 set untimed 0
+set spares 0
 foreach inst [get_cells *] {
+    if {[string match spare_* [get_full_name $inst]]} { incr spares; continue }
     set parts [flavour_of [get_property $inst ref_name]]
     if {$parts eq "" || [lindex $parts 1] eq "R"} continue
     if {[get_lib_cells -quiet */[lindex $parts 0]_ASAP7_75t_R] eq ""} { incr untimed; continue }
@@ -60,8 +50,8 @@ foreach inst [get_cells *] {
     if {$in_clock} { incr clock_cells; continue }
     lappend candidates $inst
 }
-puts "vt_swap: [llength $candidates] candidates, $clock_cells cells of the clock network and\
-    $untimed cells without timing models left out"
+puts "vt_swap: [llength $candidates] candidates, $clock_cells cells of the clock network,\
+    $untimed cells without timing models and $spares spare cells left out"
 
 set before [violations]
 puts "vt_swap: before [dict get $before setup] ps setup, [dict get $before hold] ps hold,\
