@@ -118,12 +118,14 @@ test:
 
 include flow/backend.mk
 include checks/checks.mk
+include flow/eco1.mk
 
-# Full sign-off from a clean checkout: every stage to GDS and the views, the signoff
-# command, which records its figures in runs/signoff.csv, then our own checks. The clock,
-# scan, SLVT, slice and floorplan checks read the final database, and the four-state
-# simulation the RTL and the synthesized netlist. Every check runs even when one before
-# it fails, and the target fails if any did.
+# Full sign-off from a clean checkout: every stage of the base to GDS and the views, the
+# signoff command, which records its figures in runs/signoff.csv, then our own checks, and
+# the same for ECO 1 on the base's final database. The clock, scan, SLVT, slice and
+# floorplan checks read the final databases, and the four-state simulation the RTL and
+# the synthesized netlists. Every check runs even when one before it fails, and the
+# target fails if any did.
 signoff: $(BUILD)/final.gds views
 	status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml --record || status=1; \
@@ -133,6 +135,7 @@ signoff: $(BUILD)/final.gds views
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_vt.log checks/vt_share.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_slices_final.log flow/check_slices.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 clean:

@@ -317,6 +317,36 @@ The shift simulation (checks/scan_shift.sh) flushed all 16 chains of run 14's fi
 838 cycles with both resets high and the functional inputs at 0, and found every length and
 inversion as listed. Capture patterns were not simulated.
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 the block carries 944 spare cells in 59 clusters of 16, named
+``spare_N_CELL_I`` (cluster N). 53 clusters stand on a grid of 19.8 by 18.9 um over the
+standard-cell area, clear of the SRAMs, and six more stand beside the register block, the
+combiner and output registers and the LMS strip, at free-running registers of each. Each cluster
+holds two INVx2, two BUFx4, two NAND2xp5, two NOR2xp33 and one each of AND2x2, OR2x2, AO22x1,
+OAI21xp5, XOR2xp5 and SDFHx1, all LVT, with a TIEHIx1 and a TIELOx1 that tie its inputs
+(``spare_N_high`` and ``spare_N_low``). Outputs are open and the spare flop's clock is tied low, so
+the spares draw only leakage. They are marked do-not-touch, which no repair of the flow overrides.
+reports/spare_cells.txt lists each cluster's flop with its distance to the nearest free-running
+and gated ``core_clk`` registers.
+
+A later functional change is made on the block's final database without moving a cell:
+
+- the change's logic is mapped onto the spare gates of clusters near the nets it taps, whose inputs
+  leave the tie nets for those nets, and whose outputs get new nets;
+- a spare flop that is used takes the clock leaf that its RTL register would have: a free-running
+  group (``clknet_free_N``) for a register with no enable, or a copy of the right clock gate;
+- it joins a scan chain between two flops of that same leaf, so the shift hop sees one clock edge,
+  and the chain list is written again with the longer chain;
+- only the nets whose connections changed are routed again, and every other wire is kept.
+
+flow/eco1_rewire.tcl is the worked example, ECO 1. It finds the nets it taps by their logic
+function, evaluating candidates in the fan-out of named registers under case analysis, so it does
+not depend on the names that synthesis gave to internal nets. A change that needs more than a
+cluster offers, or a cell type that the clusters lack, needs the cells above the base layers
+changed as well, and is no longer metal-only.
+
 Power and IR drop
 =================
 

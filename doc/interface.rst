@@ -105,19 +105,25 @@ The slave runs on ``axi_clk`` and handles one transaction at a time.
 Register map
 ============
 
-Unused fields read 0. Offsets not listed are unmapped. With TAPS = 2 the ID register reads
-0x4845_5112.
+Unused fields read 0. Offsets not listed are unmapped.
+
+The block exists in two versions, told apart by the version field of ID. Version 1 is the base
+design. Version 2 is ECO 1, which adds the sticky saturation flags (STATUS.sat and the clear bits
+of COMMAND, see `Saturation flags`_). In version 1 the ID register reads 0x4845_5110 + TAPS, STATUS
+bits 27:24 read 0 and COMMAND bits 5:2 are ignored. Everything else is the same in both. With
+TAPS = 2 the ID register reads 0x4845_5112 in version 1 and 0x4845_5122 in version 2.
 
 .. table:: Registers
 
    ===============  =============  ======  ==============  ===================================================
    offset           name           access  reset           fields
    ===============  =============  ======  ==============  ===================================================
-   0x000            ID             RO      0x4845_5110     [31:8] 0x484551, [7:4] 1, [3:0] TAPS
+   0x000            ID             RO      0x4845_5120     [31:8] 0x484551, [7:4] version, [3:0] TAPS
                                            + TAPS
    0x004            CTRL           RW      0               [0] lms_enable, [1] freeze, [11:8] step s
    0x008            STATUS         RO      see below       see below
-   0x00C            COMMAND        WO                      [0] reload, [1] pass
+   0x00C            COMMAND        WO                      [0] reload, [1] pass, [5:2] clear sat[3:0]
+                                                           (version 2)
    0x010            PASS_COUNT     RO      0               [15:0] completed passes, [31:16] discarded passes
    0x020            TAP_ADDR       RW      0               [7:3] gain, [2:0] branch br
    0x024            TAP_CMD        WO                      [0] write, [1] read
@@ -143,11 +149,12 @@ All registers are in the core domain, so only a core reset clears them.
    4      load_active  a bank load is pending or running
    12:8   held_gain    gain of the bank held in the tap registers
    20:16  agc_reg      ``agc_gain`` as registered
+   27:24  sat          version 2: bit 24 + b is the saturation flag of band b
    =====  ===========  ====================================================
 
 STATUS has no reset value of its own. Right after a core reset it shows bank_valid 0 and
 load_active 1, because the bank of the current gain is loaded at once. Once that bank g is committed
-it reads bank_valid 1 and held_gain and agc_reg equal to g, with every other bit 0.
+it reads bank_valid 1 and held_gain and agc_reg equal to g, with every other bit 0, sat included.
 
 CTRL
    lms_enable starts the pass timer. Counted from the handshake of the CTRL write that sets it (see
@@ -161,7 +168,8 @@ COMMAND
    Each bit is a one-cycle pulse. reload loads the bank of the current gain again. pass asks for an
    LMS pass, which starts only under the conditions given in the plan and is otherwise skipped.
    With both bits set the reload is taken and the pass is skipped, because a pass never starts while
-   a load is pending.
+   a load is pending. In version 2, bit 2 + b clears the saturation flag of band b (bit 5 clears
+   sat[3]). The clear bits act alone or together and do not affect reload and pass.
 
 PASS_COUNT
    Both counters wrap. A skipped pass is not counted anywhere.
@@ -189,6 +197,40 @@ writes new taps for gain 5 into the active bank and makes them take effect like 
 
 A capture is read by setting CTRL.freeze, waiting for STATUS.frozen = 1, then for each word writing
 CAP_ADDR and CAP_CMD = 1 and reading CAP_DATA0 and CAP_DATA1.
+
+Saturation flags
+----------------
+
+In version 2 each band has a sticky flag, sat[b] in STATUS bit 24 + b. The flag is set when
+``chan_strobe`` presents a frame in which the combiner clamped band b's I or Q value, that is, when
+the rounded value rnd(D, 4) of the plan's combiner left the 14-bit range. An output of exactly 8191
+or -8192 that needed no clamp does not set it. The flag then stays set until software clears it or
+a core reset. The flags are registers of the free-running ``core_clk``, so a clear or a core reset
+acts whether or not frames flow.
+
+A flag rises on the ``core_clk`` edge that raises ``chan_strobe`` for the clamped frame, so STATUS
+shows it from the strobe cycle on. A STATUS read performed on edge 1 of its handshake returns the
+flags of cycle 0 and therefore includes every frame presented up to cycle 0. A COMMAND write with bit
+2 + b set clears flag b on edge 1 of its handshake, so the flag reads 0 from cycle 1. The flags of
+the other bands are left as they are, so software clears only the flags it has read, and a clamp of
+another band between the read and the write is kept. A clamp of band b presented in cycle 0 or
+earlier is cleared with the flag.
+
+When a clear of flag b and a clamped frame of band b meet on edge 1, the frame wins and the flag
+reads 1 from cycle 1, so no clip is lost. For example, software reads sat = 0b0001, writes
+COMMAND = 0x04 with its handshake on edge h, and a frame with band 0 clamped is presented in cycle
+h + 1. sat[0] then still reads 1. Had that frame been presented in cycle h, sat[0] would read 0.
+
+A core reset clears the flags. They read 0 from cycle 2 after the fall of ``core_rst_n``, the
+cycle in which core_reset rises and ``chan_strobe`` is forced low, and stay 0 until a clamped frame
+is presented after the reset. Of the STATUS reads that are still performed at the start of a reset
+(see `Clock crossing`_), one accepted on edge 1 shows the flags as before the reset, and one
+accepted on edges 2 to 4 reads them as 0. An AXI reset alone keeps the flags.
+
+Note that with TAPS = 2 the combiner cannot clamp. The band samples stay within 7,612 and each
+branch output within 4,064, so abs(D) is at most 16 x 7,612 + 2 x 4,064 = 129,920 and the
+corrected values stay within 8,120. The flags therefore stay 0 for every input at the ports. The
+same bound exceeds 8,191 only at TAPS = 3 or 4.
 
 Clock crossing
 ==============
@@ -345,6 +387,7 @@ Commands, gain and registers
                                                                  value acts from the next pass
    a BIN register written during a pass                          an entry that has not yet begun uses the new value, an entry
                                                                  that has begun keeps the old one
+   a clear of sat[b] and a clamped frame of band b on one edge   the flag is set (version 2)
    a tap write into the held bank near a due pass                as in the next table
    ============================================================  ============================================================
 
@@ -389,4 +432,7 @@ Resets against transfers and work in progress
                                                     started
    AXI reset during a load, a pass or a write-back  no effect on them
    AXI reset while the ADC streams                  no effect, no frame is lost
+   core reset with saturation flags set             the flags read 0 from cycle 2 after the fall
+                                                    of ``core_rst_n``
+   AXI reset with saturation flags set              the flags are kept
    ===============================================  ==========================================================

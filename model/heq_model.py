@@ -13,6 +13,12 @@ CAPTURE_DEPTH = 256
 DEST = [1, 0, 3, 1, 2, 2, 0, 3]
 CONJUGATE_SQUARE = [False, False, True, True]
 
+# ID version field: 1 for the base design, 2 once the saturation flags are in (ECO 1)
+BASE_VERSION = 1
+VERSION = 2
+STATUS_SAT_SHIFT = 24
+COMMAND_CLEAR_SHIFT = 2
+
 
 def _round_half_away(value):
     return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
@@ -117,11 +123,21 @@ def fir(taps_used, history):
     return rnd(acc_i, 4), rnd(acc_q, 4)
 
 
+def _difference(band_sample, y_cube, y_square):
+    return (16 * band_sample[0] - (y_cube[0] + y_square[0]),
+            16 * band_sample[1] - (y_cube[1] + y_square[1]))
+
+
 def combine(band_sample, y_cube, y_square):
     """Corrected 14-bit output of one band."""
-    d_i = 16 * band_sample[0] - (y_cube[0] + y_square[0])
-    d_q = 16 * band_sample[1] - (y_cube[1] + y_square[1])
+    d_i, d_q = _difference(band_sample, y_cube, y_square)
     return sat(rnd(d_i, 4), 14), sat(rnd(d_q, 4), 14)
+
+
+def clamped(band_sample, y_cube, y_square):
+    """True when the combiner clamps I or Q of this band, that is when rnd(D, 4) leaves the 14-bit
+    range. An output of exactly 8191 or -8192 that needed no clamp gives False."""
+    return any(sat(rnd(d, 4), 14) != rnd(d, 4) for d in _difference(band_sample, y_cube, y_square))
 
 
 def top8(wide):
@@ -135,16 +151,18 @@ def zero_wide(taps=TAPS):
 
 
 class Frame:
-    """Results of one frame: band, square (conjugated for bands 2 and 3), cube, fir (y per branch), out."""
+    """Results of one frame: band, square (conjugated for bands 2 and 3), cube, fir (y per branch), out,
+    and clamped, one bool per band that is True when the combiner clamped its I or Q."""
 
-    __slots__ = ("band", "square", "cube", "fir", "out")
+    __slots__ = ("band", "square", "cube", "fir", "out", "clamped")
 
-    def __init__(self, band, square, cube, fir_outputs, out):
+    def __init__(self, band, square, cube, fir_outputs, out, clamped_bands):
         self.band = band
         self.square = square
         self.cube = cube
         self.fir = fir_outputs
         self.out = out
+        self.clamped = clamped_bands
 
 
 class Datapath:
@@ -200,13 +218,15 @@ class Datapath:
         for br in range(BRANCHES):
             z = squares[br >> 1] if br % 2 == 0 else cubes[br >> 1]
             outputs.append(fir(committed[br], [z] + self.history[br]))
-        out = [combine(bands[d], outputs[SOURCES[d][0]], outputs[SOURCES[d][1]]) for d in range(BANDS)]
-        return outputs, out
+        landing = [(bands[d], outputs[SOURCES[d][0]], outputs[SOURCES[d][1]]) for d in range(BANDS)]
+        out = [combine(*terms) for terms in landing]
+        clamped_bands = [clamped(*terms) for terms in landing]
+        return outputs, out, clamped_bands
 
     def frame(self, samples):
         """Process x[8n..8n+7] (12-bit ints) and return the Frame; history shifts once."""
         bands, squares, cubes = self._front(samples)
-        outputs, out = self._back(bands, squares, cubes, self.committed)
+        outputs, out, clamped_bands = self._back(bands, squares, cubes, self.committed)
 
         # Shift history
         for r in range(FRAME):
@@ -214,7 +234,7 @@ class Datapath:
         for br in range(BRANCHES):
             z = squares[br >> 1] if br % 2 == 0 else cubes[br >> 1]
             self.history[br] = [z] + self.history[br][:self.taps - 2]
-        return Frame(bands, squares, cubes, outputs, out)
+        return Frame(bands, squares, cubes, outputs, out, clamped_bands)
 
     def peek(self, samples, wide):
         """out[4] that this frame would give with `wide` committed instead; state is unchanged."""
@@ -225,6 +245,42 @@ class Datapath:
         """Process a flat sample sequence (a multiple of 8 long) and return the list of Frames."""
         assert len(samples) % FRAME == 0
         return [self.frame(samples[start:start + FRAME]) for start in range(0, len(samples), FRAME)]
+
+
+# Registers
+
+def identifier(taps=TAPS, version=VERSION):
+    """Value of the ID register."""
+    return 0x48455100 | (version << 4) | taps
+
+
+class SaturationFlags:
+    """Sticky saturation flags, STATUS.sat[3:0]. Version 1 has none: they read 0 and COMMAND bits 5:2
+    do nothing."""
+
+    def __init__(self, version=VERSION):
+        self.version = version
+        self.flags = 0
+
+    def reset(self):
+        """Core reset."""
+        self.flags = 0
+
+    def edge(self, frame=None, command=0):
+        """One core_clk edge. frame is the Frame whose chan_strobe cycle begins on this edge, command
+        the data of a COMMAND write performed on it. A band that is set and cleared on the same edge
+        stays set."""
+        if self.version < 2:
+            return
+        clear = (command >> COMMAND_CLEAR_SHIFT) & 0xF
+        setting = 0
+        if frame is not None:
+            setting = sum(1 << band for band in range(BANDS) if frame.clamped[band])
+        self.flags = (self.flags & ~clear) | setting
+
+    def status(self):
+        """The flags' bits of a STATUS read."""
+        return self.flags << STATUS_SAT_SHIFT
 
 
 # Bus words

@@ -127,12 +127,14 @@ def vector_model(samples, committed, taps):
     landing = {0: (1, 6), 1: (3, 0), 2: (5, 4), 3: (7, 2)}
     out_i = np.zeros((frames, 4), dtype=np.int64)
     out_q = np.zeros((frames, 4), dtype=np.int64)
+    clamped = np.zeros((frames, 4), dtype=bool)
     for d, (cube_branch, square_branch) in landing.items():
         difference_i = 16 * band_i[:, d] - y_i[:, cube_branch] - y_i[:, square_branch]
         difference_q = 16 * band_q[:, d] - y_q[:, cube_branch] - y_q[:, square_branch]
         out_i[:, d] = clamp(round_away(difference_i, 4), -8192, 8191)
         out_q[:, d] = clamp(round_away(difference_q, 4), -8192, 8191)
-    return band_i, band_q, square_i, square_q, cube_i, cube_q, y_i, y_q, out_i, out_q
+        clamped[:, d] = (out_i[:, d] != round_away(difference_i, 4)) | (out_q[:, d] != round_away(difference_q, 4))
+    return band_i, band_q, square_i, square_q, cube_i, cube_q, y_i, y_q, out_i, out_q, clamped
 
 
 def test_vector_model():
@@ -166,11 +168,13 @@ def test_vector_model():
             mismatches += frame.square[b] != (vector[2][n, b], vector[3][n, b])
             mismatches += frame.cube[b] != (vector[4][n, b], vector[5][n, b])
             mismatches += frame.out[b] != (vector[8][n, b], vector[9][n, b])
+            mismatches += frame.clamped[b] != bool(vector[10][n, b])
         for br in range(8):
             mismatches += frame.fir[br] != (vector[6][n, br], vector[7][n, br])
 
     band_peak = int(max(np.abs(vector[0]).max(), np.abs(vector[1]).max()))
     out_limit = int(np.sum(np.abs(vector[8]) >= 8191) + np.sum(np.abs(vector[9]) >= 8191))
+    clamped_words = int(np.sum(vector[10]))
     basis_limit = int(np.sum(np.abs(vector[2]) == 127) + np.sum(np.abs(vector[4]) == 127))
 
     # Peek and the bus words
@@ -188,7 +192,8 @@ def test_vector_model():
     passed = mismatches == 0 and before == after and words_ok
     report("model matches vector form", passed,
            f"{len(frames)} frames, {mismatches} field mismatches, largest band value {band_peak}, "
-           f"output words at the 14-bit limit {out_limit}, basis words at the 127 limit {basis_limit}, "
+           f"output words at the 14-bit limit {out_limit}, band outputs clamped {clamped_words}, "
+           f"basis words at the 127 limit {basis_limit}, "
            f"peek {'equals' if before == after else 'differs from'} committed frame, "
            f"bus words {'ok' if words_ok else 'wrong'}")
 
@@ -531,6 +536,65 @@ def test_uncovered():
            f"{image_on:.1f} dBc with the trained taps, {image_after:.1f} dBc after the passes")
 
 
+# Test 5: saturation flags and the version field
+
+def largest_output(taps):
+    """Bound on abs(out): the largest band value plus the largest output of two branches, rounded."""
+    branch_high = [model.rnd(sum(max(2047 * c, -2048 * c) for c in weights), 8) for weights in model._PFB_WEIGHTS]
+    branch_low = [model.rnd(sum(min(2047 * c, -2048 * c) for c in weights), 8) for weights in model._PFB_WEIGHTS]
+    band = 0
+    for k in range(4):
+        for part in range(2):
+            weights = [model._DFT_WEIGHTS[k][r][part] for r in range(8)]
+            high = sum(max(w * branch_high[r], w * branch_low[r]) for r, w in enumerate(weights))
+            band = max(band, model.rnd(high, 15))
+    branch_output = model.rnd(taps * 2 * 128 * 127, 4)
+    return model.rnd(16 * band + 2 * branch_output, 4)
+
+
+class Presented:
+    def __init__(self, clamped_bands):
+        self.clamped = clamped_bands
+
+
+def test_saturation_flags():
+    # D = 16 band - y at the edges of the 14-bit range: 8191 and -8192 are reached without a clamp
+    cases = [((7612, 0), (-4632, 0), (-4632, 0), (8191, 0), False),
+             ((7612, 0), (-4636, 0), (-4636, 0), (8191, 0), True),
+             ((0, -7612), (0, 4636), (0, 4636), (0, -8192), False),
+             ((0, -7612), (0, 4644), (0, 4644), (0, -8192), True)]
+    edges_ok = all(model.combine(*terms) == out and model.clamped(*terms) == flag
+                   for *terms, out, flag in cases)
+
+    flags = model.SaturationFlags()
+    trace = []
+    flags.edge(Presented([False, False, True, False]))
+    trace.append(flags.status())
+    flags.edge(command=1 << 2)
+    trace.append(flags.status())
+    flags.edge(Presented([False, False, True, True]), command=1 << 4)
+    trace.append(flags.status())
+    flags.edge(command=0b1100 << 2)
+    trace.append(flags.status())
+    flags.edge(Presented([True, False, False, False]))
+    flags.reset()
+    trace.append(flags.status())
+    base = model.SaturationFlags(model.BASE_VERSION)
+    base.edge(Presented([True] * 4))
+    trace.append(base.status())
+    expected = [0x4 << 24, 0x4 << 24, 0xC << 24, 0, 0, 0]
+    identifiers = (model.identifier(version=model.BASE_VERSION), model.identifier())
+
+    reach = [largest_output(taps) for taps in (2, 3, 4)]
+    passed = edges_ok and trace == expected and identifiers == (0x48455112, 0x48455122)
+    report("saturation flags", passed,
+           f"edges of the 14-bit range {'ok' if edges_ok else 'wrong'}, flag trace "
+           f"{' '.join('%x' % (value >> 24) for value in trace)} against "
+           f"{' '.join('%x' % (value >> 24) for value in expected)}, ID {identifiers[0]:08x} and "
+           f"{identifiers[1]:08x}; largest corrected value {reach[0]}, {reach[1]} and {reach[2]} "
+           f"at 2, 3 and 4 taps")
+
+
 def main():
     test_vector_model()
     test_lms_complex_form()
@@ -539,6 +603,7 @@ def main():
     test_third_order()
     test_update_sign()
     test_uncovered()
+    test_saturation_flags()
     passed = sum(results)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
