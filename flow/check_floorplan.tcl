@@ -293,6 +293,14 @@ foreach inst [$block getInsts] {
     incr scan_flops
     if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
 }
+# Spare cells by master, apart from the design's cells
+set spare_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { dict incr spare_masters [[$inst getMaster] getName] }
+}
+dict for {master count} $spare_masters { puts [format "spare %-24s %5d" $master $count] }
+puts "spare cells: [tcl::mathop::+ 0 {*}[dict values $spare_masters]]"
+
 set listed [open $build_dir/scan_chains.txt]
 set chain_count 0
 while {[gets $listed line] >= 0} {

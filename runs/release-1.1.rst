@@ -120,7 +120,7 @@ and renewed runs/signoff.csv with its figures. The release run ended in::
 The record check compared the figures with those the recorded run had just written, and the goal
 on ``die_area_um2`` passed at 27,998 (27,997.5 um2). Of the recorded figures, cell area, power,
 wire length, setup and hold slack and the timed endpoints changed against run 12 (runs/signoff.csv):
-the timed endpoints fell from 47,551 to 47,371, which was not analysed further.
+the timed endpoints fell from 47,551 to 47,371 (accounted for in review-1.1-findings.rst, F2).
 
 Our own checks all passed on the final database: the clock trees in both modes, the scan shift
 through all 16 chains in 838 cycles, the four-state start-up simulation on the RTL and on the
@@ -174,7 +174,8 @@ from ``u_adapt.u_lms.u_update.tap_index[1]_reg`` to ``u_adapt.u_lms.u_update.pai
 the LMS update, and the worst hold path at FF is the input ``agc_gain[1]`` into
 ``agc_reg[1]_reg/D``. Skew grew from 43.1 to 52.7 ps at SS, which we take to come from the balance's
 30 ps band (release 1.0 balanced every register to the latest arrival). The wire length grew
-4.6%; its cause was not analysed.
+4.6%, almost all of it in data nets that run 14's placement put further apart
+(review-1.1-findings.rst, F4).
 
 Breakdown before and after
 --------------------------
@@ -370,9 +371,10 @@ Unchecked
 ---------
 
 - The views of run 14 were read back by our own read-back only; no chip-level flow read them.
-- The threshold-voltage stage's guards (a slack or slew count that got worse, a swap that did not
-  take) have not been seen to stop the stage on a bad input; the finish stage's list check was seen
-  to stop on a list whose names had lost their escapes (trial 7).
+- The threshold-voltage stage's swap and round guards were made to fire on a copy of run 14's ECO
+  database afterwards (review-1.1-findings.rst, F3). Its end checks on hold, slew and capacitance
+  have not been seen to stop it. The finish stage's list check was seen to stop on a list whose
+  names had lost their escapes (trial 7).
 - 54 of the die's 294 windows were never drawn by the drc check (above): 50 over an SRAM alone and
   4 over neither.
 - Why the placement mirrored one cell fewer than run 13's from the same inputs was not found.

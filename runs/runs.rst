@@ -44,3 +44,6 @@ mutant-draws.rst.
 
 The cells and the workload power of run 12's final database, sorted by kind, are in
 breakdown-1.0.rst, and those of run 14 in release-1.1.rst.
+
+The timed endpoints, the threshold-voltage stage's guards and the wire length of runs 12 and 14,
+which release 1.1's review asked about, are in review-1.1-findings.rst.
