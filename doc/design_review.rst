@@ -236,3 +236,64 @@ from an empty build folder).
        2).
        Survivors got new checks. The windows never drawn and the survivors left are listed.
      - runs/release-1.0.rst (198 of 294 windows, 0 violations), runs/mutant-draws.rst
+
+.. list-table:: Findings of the release 1.2 plan review (spare cells and ECO 1)
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A used spare flop joined to the nearest clock leaf lands on a gated clock in most places
+       (756 gate copies against 98 free-running groups), and the east clusters stand among copies
+       of the output gate (enable ``corrected_valid & ~reset``). A burst that ends on a clamped
+       frame leaves a flag set that neither a clear nor a core reset reaches while no frame flows,
+       and equivalence with the patched RTL's free-running flag fails.
+     - serious
+     - A used spare flop joins a leaf gated as its RTL register is. The flags are free-running, so
+       each flag flop joins a free-running ``core_clk`` group (``clknet_free_N``) within 15 um of
+       its cluster, and the spare cell stage puts extra clusters at free-running registers beside
+       the combiner, the output registers, the register block and the LMS strip.
+     - eco/flags_tb.sv (a clear of one band, of all bands and a core reset after 40 idle cycles
+       behind a clamped frame; a copy with the flags on the output gate's clock fails it),
+       sign-off's ``equiv`` of ``heq_eco1``
+   * - E2
+     - One clear bit for all four flags loses clips. A STATUS read and the COMMAND write after it
+       are at least 8 core cycles apart, so a clamp of band 3 in between is wiped by a clear meant
+       for band 0.
+     - serious
+     - COMMAND bits 5:2 clear flags 3 to 0 one by one, and a clamp presented on the edge of a
+       clear of its own band keeps its flag set (doc/interface.rst, Saturation flags).
+     - eco/flags_tb.sv (a clamp of another band between the read and the clear is kept; a clear
+       meeting a clamp of its band on one edge leaves the flag set; a copy where the clear wins
+       fails)
+   * - E3
+     - Unused spare scan flops fail our floorplan check on the final database (one SDFHx1 a
+       cluster on no chain), spares inserted before placement stop the scan stitch (a tied clock
+       has no clock port), and spares inserted between placement and the tree get a tie cell per
+       input from tie-fanout repair (2,150 to 2,670 cells in all).
+     - serious
+     - The clock tree stage inserts the spares after tie-fanout repair and before the tree, each
+       cluster tied through its own TIEHI and TIELO, and the floorplan check counts unused
+       ``spare_*`` flops apart, so full scan applies to the functional flops.
+     - flow/check_floorplan.tcl on the base's final database, and the spare count by master in the
+       release record
+   * - E4
+     - The ECO's timing goal (setup +11.3 ps, hold +4.5 ps) leaves little above release 1.1's,
+       while the flow's ECO routes the whole design again, which moved run 13 by 8.1 ps of setup
+       and 3.6 ps of hold.
+     - serious
+     - The ECO routes only the nets that the rewiring touched and keeps every other wire
+       (flow/eco1_route.tcl), checks that no other wire changed, and reads timing before and after
+       the route.
+     - the ECO's route summary (nets routed again, other wires changed, slacks before and after),
+       sign-off's ``frozen`` of ``heq_eco1``
+   * - E5
+     - The threshold-voltage stage would move every spare to RVT, because a cell on tie nets has
+       unbounded slack, and the base layers would keep those masters for good.
+     - minor
+     - The stage leaves ``spare_*`` out, and the spares keep the LVT they were inserted with.
+     - the spare count by master and flavour in the release record
