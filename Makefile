@@ -108,13 +108,30 @@ check: $(BUILD)/$(CHECK_STAGE).odb
 
 ci: check image
 
-# The test command of CI: the model, the sign-off of function, the flow through
-# placement with its checks, and the early sign-off of the placed database.
+# The test command of CI
+# The model tests and the function sign-offs of the base and of ECO 1 read only the
+# sources, so they run beside the flow, and the checks and the early sign-off of the placed
+# database run side by side. The model and the function sign-offs are kept off the flow's
+# cores, because the placer's result has changed when another job shared its cores.
+# FUNCTION_CPUS= lifts that pinning.
+FUNCTION_CPUS ?= 8-14
+FUNCTION_PIN := $(if $(FUNCTION_CPUS),taskset -c $(FUNCTION_CPUS))
+
+.PHONY: model-tests function-signoff early-signoff
+
 test:
-	python3 model/tone_tests.py
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) ci
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+	$(MAKE) --jobs=8 --keep-going --output-sync=target --no-print-directory \
+		model-tests function-signoff eco1-function ci early-signoff
+
+model-tests:
+	$(FUNCTION_PIN) python3 model/tone_tests.py
+
+function-signoff:
+	$(FUNCTION_PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function
+
+early-signoff: $(BUILD)/place.odb
+	$(PIN) signoff run signoff/$(DESIGN).toml --early $<
 
 include flow/backend.mk
 include checks/checks.mk

@@ -109,10 +109,10 @@ $(ECO)/views_readback.ok: $(ECO_VIEW_FILES) flow/check_views.tcl flow/check_view
 # clamp, so the flags' set and clear logic is tested on the combiner and the register block
 # alone, by eco/flags_tb.sv.
 eco1-unit: $(ECO)/design.json eco/flags_tb.sv eco/flags_unit.sh
-	eco/flags_unit.sh $(ECO_SRC)/rtl $(ECO_LOGS)/flags_unit.log
+	$(FUNCTION_PIN) eco/flags_unit.sh $(ECO_SRC)/rtl $(ECO_LOGS)/flags_unit.log
 
 eco1-function: $(ECO)/design.json eco1-unit
-	signoff run signoff/heq_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
+	$(FUNCTION_PIN) signoff run signoff/heq_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
 
 # Our own checks on the ECO's database: the same scripts as for the base. Every check
 # runs even when one before it fails.
