@@ -352,33 +352,44 @@ set pairs [group_pairs]
 set reach [dbu 15.0]
 
 # Flags
-# Each band's flag takes one cluster whole, nearest its clamp taps among those whose flop
-# has a free-running core_clk group within reach on a chain not yet lengthened.
-set flag_cells {AND2x2 NOR2xp33 NOR2xp33 AO22x1 OR2x2 NAND2xp5 NAND2xp5 INVx2 SDFHx1}
+# Each band's flag logic takes the cluster nearest its clamp taps, so the taps, which lie on
+# the combiner's paths, get short wires. Its flop is the spare flop nearest that cluster
+# that has a free-running core_clk group within reach, on a chain not yet lengthened.
+set flag_cells {AND2x2 NOR2xp33 NOR2xp33 AO22x1 OR2x2 NAND2xp5 NAND2xp5 INVx2}
 set flags [dict create]
 set placements {}
 for {set band 0} {$band < 4} {incr band} {
     set taps {}
     foreach part {i q} { foreach side {high low} { lappend taps [dict get $clamp_taps $band $part $side] } }
+    set cluster [lindex [clusters_near [centroid $taps] $flag_cells] 0]
+    set logic_point [centre [dict get $cluster_flops $cluster]]
+    set ranked {}
+    dict for {flop_cluster flop} $cluster_flops {
+        if {![llength [free_cells $flop_cluster SDFHx1]]} continue
+        lappend ranked [list [distance [centre $flop] $logic_point] $flop_cluster]
+    }
     set chosen {}
-    foreach cluster [clusters_near [centroid $taps] $flag_cells] {
-        set flop_point [centre [dict get $cluster_flops $cluster]]
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set flop [dict get $cluster_flops [lindex $entry 1]]
         foreach pair $pairs {
             lassign $pair buffer net chain
             if {[dict exists $chains_taken $chain]} continue
-            if {[distance [centre $buffer] $flop_point] <= $reach} { set chosen [list $cluster $pair]; break }
+            if {[distance [centre $buffer] [centre $flop]] <= $reach} { set chosen [list $flop $pair]; break }
         }
         if {[llength $chosen]} break
     }
-    if {![llength $chosen]} { error "eco1: no cluster for the flag of band $band" }
-    lassign $chosen cluster pair
+    if {![llength $chosen]} { error "eco1: no spare flop for the flag of band $band" }
+    lassign $chosen flop pair
+    dict set used [$flop getName] 1
     lassign [centroid $taps] tap_x tap_y
-    lassign [centre [dict get $cluster_flops $cluster]] flop_x flop_y
-    lappend placements [format "sat\[%d\]: cluster %d at %.1f, %.1f um, clamp taps around %.1f, %.1f um, chain %d" \
-        $band $cluster [microns $flop_x] [microns $flop_y] [microns $tap_x] [microns $tap_y] [lindex $pair 2]]
+    lassign $logic_point logic_x logic_y
+    lassign [centre $flop] flop_x flop_y
+    lappend placements [format "sat\[%d\]: clamp taps around %.1f, %.1f um, logic in cluster %d at %.1f, %.1f um,\
+        flop %s at %.1f, %.1f um on chain %d" $band [microns $tap_x] [microns $tap_y] $cluster \
+        [microns $logic_x] [microns $logic_y] [$flop getName] [microns $flop_x] [microns $flop_y] [lindex $pair 2]]
     dict set chains_taken [lindex $pair 2] 1
     dict set reserved $cluster 1
-    dict set flags $band [list $cluster $pair]
+    dict set flags $band [list $cluster $flop $pair]
 }
 
 # Inverse of command_write, shared by the four clears
@@ -389,7 +400,7 @@ set command_write_n [use_spare $cluster OR2x2 "command write, inverted" \
 # Flag b: next state ~reset & (output_valid & clamp | sat & ~clear), set winning
 set sat_n [dict create]
 for {set band 0} {$band < 4} {incr band} {
-    lassign [dict get $flags $band] cluster pair
+    lassign [dict get $flags $band] cluster flop pair
     lassign $pair buffer clock_net chain first second
     dict unset reserved $cluster
     set high_i [dict get $clamp_taps $band i high]
@@ -411,8 +422,6 @@ for {set band 0} {$band < 4} {incr band} {
     set data [use_spare $cluster INVx2 "band $band: flag input" [list A $data_n] eco1_data_$band]
 
     # The flop joins the free-running leaf of its pair and goes between the pair on the chain.
-    set flop [dict get $cluster_flops $cluster]
-    dict set used [$flop getName] 1
     $flop setDoNotTouch 0
     set scan_in [[$second findITerm SI] getNet]
     foreach {pin net} [list CLK $clock_net D $data SE [[$second findITerm SE] getNet] SI $scan_in] {

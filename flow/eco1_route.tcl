@@ -1,0 +1,292 @@
+# Route of the nets that the ECO's rewiring changed, beside the kept wires of every other net
+
+source flow/common.tcl
+source flow/scan_ports.tcl
+
+set input_stage rewired
+set output_stage eco
+set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/heq"}]
+set base_database $base_dir/final.odb
+
+open_routing_stage $input_stage
+set drc_report $report_dir/eco1_route_drc.rpt
+file delete -force $drc_report
+
+# Base
+# The base's final database is read into a database of its own and only read.
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_database
+set base_block [[$base_db getChip] getBlock]
+
+# Cells
+# The rewiring may change connections only, so every cell, fill and taps included, must
+# stand where the base has it, with the same master and orientation.
+set cells_changed 0
+set cells_found 0
+foreach inst [$block getInsts] {
+    set base_inst [$base_block findInst [$inst getName]]
+    if {$base_inst eq "NULL"} {
+        incr cells_changed
+        continue
+    }
+    incr cells_found
+    if {[[$base_inst getMaster] getName] ne [[$inst getMaster] getName]
+            || [$base_inst getLocation] ne [$inst getLocation]
+            || [$base_inst getOrient] ne [$inst getOrient]} {
+        incr cells_changed
+    }
+}
+incr cells_changed [expr {[llength [$base_block getInsts]] - $cells_found}]
+if {$cells_changed} { error "eco1 route: $cells_changed cells added, removed, moved or changed" }
+
+# Touched nets
+# A net is touched when its pins differ from those of the base's net of that name, or
+# when the base has no such net. A net that the rewiring removed takes its wire with it.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set base_net [$base_block findNet [$net getName]]
+    if {$base_net eq "NULL" || [net_pins $net] ne [net_pins $base_net]} { lappend touched $net }
+}
+set removed_nets 0
+foreach base_net [$base_block getNets] {
+    if {[$block findNet [$base_net getName]] eq "NULL"} { incr removed_nets }
+}
+set touched_names [lsort [lmap net $touched { $net getName }]]
+puts "eco1 route: [llength $touched] nets touched, $removed_nets removed"
+set channel [open $report_dir/eco1_route_nets.txt w]
+puts $channel [join $touched_names \n]
+close $channel
+
+# Global route
+# Opened from a database, the global router keeps no routes of its own, and incremental
+# routing then reroutes nothing (0 nets in a trial, even after a cell was moved and moved
+# back). The whole design is therefore routed globally as in the routing stage, and only
+# the touched nets keep their guides, so that the detailed router has no other net to
+# route. With the guides of every net it takes the whole design through track
+# assignment again (run 7).
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/eco1_route_congestion.rpt
+
+# Wire capacitance of the touched nets on their global routes, for the reading before
+# the route below
+estimate_parasitics -global_routing
+set estimated_caps {}
+foreach name $touched_names {
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1} continue
+    sta::redirect_string_begin
+    report_net -digits 6 [get_full_name $sta_net]
+    if {[regexp {Wire capacitance: ([0-9.e+-]+?)(?:-[0-9.e+]+)?\s} [sta::redirect_string_end] -> cap]} {
+        dict set estimated_caps $name $cap
+    }
+}
+
+foreach net [$block getNets] {
+    if {[$net getName] ni $touched_names} { $net clearGuides }
+}
+
+# Rules of the clock nets
+# Reading back the kept wire of a net with a non-default rule, the router gives the rule
+# to its via stubs as well and then chases the M1 spacing markers of the wider stubs into
+# the nets around them. The rules (double spacing only) are therefore taken off every net
+# that is not routed again, and put back after the route together with the base's wire,
+# which the router writes again without them.
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getName] in $touched_names} continue
+    lappend ruled $net $rule
+    $net setNonDefaultRule NULL
+}
+
+# Detailed route
+# Fill cells and every other wire stay in place as obstacles. Where the router finds no
+# access point for a pin (DRT-1231), which happens on nets the ECO did not touch, it
+# stops and names the pin: the wire of that pin's net is removed as well and the route
+# is run again.
+set tech [ord::get_db_tech]
+set routed $touched
+set route_arguments [list -output_drc $drc_report -verbose 1]
+set detail_start [clock seconds]
+
+# Nets that go back to the router get the base's guides, as their connections are the base's.
+proc route_again {nets} {
+    global base_block tech routed
+    foreach net $nets {
+        foreach guide [[$base_block findNet [$net getName]] getGuides] {
+            set via_layer [$guide getViaLayer]
+            if {$via_layer ne "NULL"} { set via_layer [$tech findLayer [$via_layer getName]] }
+            odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+                [$guide getBox] [$guide isCongested]
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$net ni $routed} { lappend routed $net }
+    }
+}
+
+# Nets named by the router's markers
+proc marker_nets {} {
+    global drc_report block
+    if {![file exists $drc_report]} { return {} }
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} { lappend nets $net }
+    }
+    return $nets
+}
+
+set marker_passes 0
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route {*}$route_arguments} message]
+    set route_log [utl::teeStringEnd]
+    if {$attempt >= 5} {
+        if {$stopped} { error "eco1 route: detailed route stopped: $message" }
+        break
+    }
+    if {$stopped} {
+        set named {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net ni $routed && $net ni $named} { lappend named $net }
+        }
+        if {![llength $named]} { error "eco1 route: detailed route stopped: $message" }
+        puts "eco1 route: detailed route stopped ($message), [join [lmap net $named { $net getName }] {, }] routed again"
+        route_again $named
+        continue
+    }
+
+    # Where the router leaves markers, the nets they name, kept ones too, are routed again
+    # once, and every net that came out clean keeps its new wire.
+    set named [marker_nets]
+    if {![llength $named] || $marker_passes >= 1} break
+    incr marker_passes
+    puts "eco1 route: [llength $named] nets named by the router's markers routed again"
+    set again {}
+    foreach net $named { dict set again [$net getName] 1 }
+    foreach net [$block getNets] {
+        if {![dict exists $again [$net getName]]} { $net clearGuides }
+    }
+    route_again $named
+}
+set detail_time [expr {[clock seconds] - $detail_start}]
+
+foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+    if {$net in $routed} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set base_wire [[$base_block findNet [$net getName]] getWire]
+    if {$base_wire ne "NULL"} { [odb::dbWire_create $net] append $base_wire }
+}
+
+# Kept wires
+# Every net that was not routed again must have exactly the base's wire. Wires are
+# compared as the database stores them, path by path, in any order.
+proc wire_signature {wire} {
+    if {$wire eq "NULL"} { return {} }
+    set pieces {}
+    set piece {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        set opcode [$wire getOpcode $index]
+        # Path, short, junction and virtual wire start a new path.
+        if {($opcode & 31) in {0 1 2 13} && [llength $piece]} {
+            lappend pieces $piece
+            set piece {}
+        }
+        lappend piece $opcode [$wire getData $index]
+    }
+    if {[llength $piece]} { lappend pieces $piece }
+    return [lsort $pieces]
+}
+set routed_names {}
+foreach net $routed { dict set routed_names [$net getName] 1 }
+set kept 0
+set wires_changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed_names [$net getName]]} continue
+    set base_net [$base_block findNet [$net getName]]
+    if {[wire_signature [$net getWire]] eq [wire_signature [$base_net getWire]]} {
+        incr kept
+    } else {
+        lappend wires_changed [$net getName]
+    }
+}
+if {[llength $wires_changed]} {
+    puts "eco1 route: wires changed on [join [lrange $wires_changed 0 9] {, }]"
+}
+
+# Every signal net with more than one pin must have wires, and the router's own
+# violations are counted.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set antenna_violations [check_antennas -report_file $report_dir/eco1_route_antennas.txt]
+
+# The database is saved before any extraction, because extract_parasitics drops every
+# patch wire and writes every wire again in its own order.
+save_stage $output_stage
+
+# Timing after the route
+extract_corners $build_dir/eco1_route.spef
+read_stage_constraints
+set after [violations]
+report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded \
+    > $report_dir/eco1_route_setup.txt
+report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $report_dir/eco1_route_hold.txt
+
+# Timing before the route
+# It is read last, on the saved database with the wires of the rerouted nets taken off
+# again: every other net is extracted from the same wires as in the input, and the
+# rerouted nets get their global-route capacitance as a lumped load, because a
+# reading of the input itself would drop its patch wires before the route.
+foreach net $routed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+extract_corners $build_dir/eco1_route.spef
+dict for {name cap} $estimated_caps { set_load $cap [get_nets $name] }
+set before [violations]
+
+write_stage_summary eco1_route $before $after [list \
+    [format "%-22s %10d" "nets touched" [llength $touched]] \
+    [format "%-22s %10d" "nets routed again" [llength $routed]] \
+    [format "%-22s %10d" "wires kept" $kept] \
+    [format "%-22s %10d" "other wires changed" [llength $wires_changed]] \
+    [format "%-22s %10d" "router violations" $markers] \
+    [format "%-22s %10d" "unrouted nets" $unrouted] \
+    [format "%-22s %10d" "antenna violations" $antenna_violations] \
+    [format "%-22s %10d s" "detailed route" $detail_time]]
+
+if {$unrouted} { error "eco1 route: $unrouted nets are not routed" }
+if {[llength $wires_changed]} { error "eco1 route: [llength $wires_changed] wires of other nets changed" }
+if {$markers} { error "eco1 route: $markers router violations" }
