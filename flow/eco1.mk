@@ -19,22 +19,21 @@ eco1: $(ECO)/final.gds
 eco1-views: $(ECO_VIEW_FILES) $(ECO)/views_readback.ok
 
 # Content stamps
-$(ECO)/src.sha: eco/eco1.patch $(RTL) tb/heq_tb.sv design.json FORCE
+define eco_stamp
 	@mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+$(ECO)/src.sha: eco/eco1.patch $(RTL) tb/heq_tb.sv design.json FORCE
+	$(call eco_stamp)
 $(ECO)/synth.sha: $(ECO)/design.json flow/synth.tcl flow/common.tcl FORCE
-	@sha256sum $(filter-out FORCE,$^) $(ECO_SRC)/rtl/*.v > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call eco_stamp,$(ECO_SRC)/rtl/*.v)
 $(ECO)/rewired.sha: $(BUILD)/final.odb $(BUILD)/scan_chains.txt flow/eco1_rewire.tcl flow/common.tcl FORCE
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call eco_stamp)
 $(ECO)/eco.sha: $(ECO)/rewired.odb flow/eco1_route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call eco_stamp)
 $(ECO)/final.sha: $(ECO)/eco.odb $(ECO)/vt_swap.txt flow/finish.tcl flow/common.tcl FORCE
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call eco_stamp)
 
 # Patched sources
 # The base's rtl/ and tb/ with the patch applied, and a design file that names them
