@@ -9,9 +9,13 @@ corrected bands leave on the east edge. The AXI4-Lite slave, the AGC's gain inde
 both resets and the scan ports are on the north edge, and nothing connects on the south edge.
 Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
 
-These notes describe release 1.1, the block that run 14 built from commit c231e98. Its clock tree,
-scan chain order, threshold-voltage mix and timing differ from release 1.0's (run 12), whose
-figures these notes carried before.
+These notes describe release 1.1, the block that run 14 built from commit c231e98, and its
+figures. Release 1.2's base (run 15, commit 1b30edc) has the same pins, views, constraints and
+scan ports, with 944 spare cells (below); its timing, power, clock and IR figures, all within
+release 1.1's, are in runs/release-1.2.rst. Each of its SPEF files lists 866 drivers without load:
+the outputs of the 826 spare gates, which have no net, 32 unread SRAM outputs and the buffers of 8
+ignored AXI inputs. ECO 1, the register change of the
+interface specification's version 2, is not closed, so the block handed off is version 1.
 
 The function, the registers and the behaviour at the ports are specified in the *Pintlehook-HEQ
 design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 14,

@@ -352,76 +352,84 @@ set pairs [group_pairs]
 set reach [dbu 15.0]
 
 # Flags
-# Each band's flag logic takes the cluster nearest its clamp taps, so the taps, which lie on
-# the combiner's paths, get short wires. Its flop is the spare flop nearest that cluster
-# that has a free-running core_clk group within reach, on a chain not yet lengthened.
-set flag_cells {AND2x2 NOR2xp33 NOR2xp33 AO22x1 OR2x2 NAND2xp5 NAND2xp5 INVx2}
-set flags [dict create]
-set placements {}
-for {set band 0} {$band < 4} {incr band} {
-    set taps {}
-    foreach part {i q} { foreach side {high low} { lappend taps [dict get $clamp_taps $band $part $side] } }
-    set cluster [lindex [clusters_near [centroid $taps] $flag_cells] 0]
-    set logic_point [centre [dict get $cluster_flops $cluster]]
-    set ranked {}
-    dict for {flop_cluster flop} $cluster_flops {
-        if {![llength [free_cells $flop_cluster SDFHx1]]} continue
-        lappend ranked [list [distance [centre $flop] $logic_point] $flop_cluster]
-    }
-    set chosen {}
-    foreach entry [lsort -integer -index 0 $ranked] {
-        set flop [dict get $cluster_flops [lindex $entry 1]]
-        foreach pair $pairs {
-            lassign $pair buffer net chain
-            if {[dict exists $chains_taken $chain]} continue
-            if {[distance [centre $buffer] [centre $flop]] <= $reach} { set chosen [list $flop $pair]; break }
-        }
-        if {[llength $chosen]} break
-    }
-    if {![llength $chosen]} { error "eco1: no spare flop for the flag of band $band" }
-    lassign $chosen flop pair
-    dict set used [$flop getName] 1
-    lassign [centroid $taps] tap_x tap_y
-    lassign $logic_point logic_x logic_y
-    lassign [centre $flop] flop_x flop_y
-    lappend placements [format "sat\[%d\]: clamp taps around %.1f, %.1f um, logic in cluster %d at %.1f, %.1f um,\
-        flop %s at %.1f, %.1f um on chain %d" $band [microns $tap_x] [microns $tap_y] $cluster \
-        [microns $logic_x] [microns $logic_y] [$flop getName] [microns $flop_x] [microns $flop_y] [lindex $pair 2]]
-    dict set chains_taken [lindex $pair 2] 1
-    dict set reserved $cluster 1
-    dict set flags $band [list $cluster $flop $pair]
-}
+# Flag b's next state is ~reset & (set | sat & ~clear), set = output_valid & clamp, clear =
+# command_write & request_data[b + 2]. It is split in two parts:
+#   beside the clamp taps, which lie on the combiner's paths and so get short wires:
+#     set_n = no_low & no_high | output_valid_n, driven on by a BUFx4
+#   beside the register block, in the cluster of the flag's flop:
+#     data = (~reset & sat) & command_write_n | ~reset & (set | sat & request_data_n)
+# command_write comes late from the address decode of the AXI side, so it meets only the last
+# gate before the flop. The flop is one with a free-running core_clk group within reach, on a
+# chain not yet lengthened.
+set tap_cells {AND2x2 NOR2xp33 AO22x1 BUFx4}
+set flop_cells {INVx2 INVx2 OAI21xp5 AND2x2 NOR2xp33 AO22x1 SDFHx1}
 
 # Inverse of command_write, shared by the four clears
 set cluster [lindex [clusters_near [centroid [list $start_write_n [dict get $decode_n COMMAND]]] OR2x2] 0]
 set command_write_n [use_spare $cluster OR2x2 "command write, inverted" \
     [list A $start_write_n B [dict get $decode_n COMMAND]] eco1_command_write_n]
 
-# Flag b: next state ~reset & (output_valid & clamp | sat & ~clear), set winning
+# output_valid_n drives the capture buffers' writes, so it meets one buffer beside its flop,
+# and the buffer drives the four flags' set terms.
+set point [centre [[output_iterm_of $output_valid_n] getInst]]
+set cluster [lindex [clusters_near $point BUFx4] 0]
+set output_valid_n_copy [use_spare $cluster BUFx4 "output_valid, inverted, to the flags" \
+    [list A $output_valid_n] eco1_output_valid_n]
+
+set register_point [centroid [concat [list $command_write_n] [dict values $request_data_n]]]
+set flags [dict create]
+set placements {}
 set sat_n [dict create]
 for {set band 0} {$band < 4} {incr band} {
-    lassign [dict get $flags $band] cluster flop pair
+    set taps {}
+    foreach part {i q} { foreach side {high low} { lappend taps [dict get $clamp_taps $band $part $side] } }
+    set tap_cluster [lindex [clusters_near [centroid $taps] $tap_cells] 0]
+    dict set reserved $tap_cluster 1
+
+    set chosen {}
+    foreach cluster [clusters_near $register_point $flop_cells] {
+        set flop [lindex [free_cells $cluster SDFHx1] 0]
+        foreach pair $pairs {
+            lassign $pair buffer net chain
+            if {[dict exists $chains_taken $chain]} continue
+            if {[distance [centre $buffer] [centre $flop]] <= $reach} { set chosen [list $cluster $pair]; break }
+        }
+        if {[llength $chosen]} break
+    }
+    if {![llength $chosen]} { error "eco1: no spare flop for the flag of band $band" }
+    lassign $chosen flop_cluster pair
     lassign $pair buffer clock_net chain first second
-    dict unset reserved $cluster
-    set high_i [dict get $clamp_taps $band i high]
-    set high_q [dict get $clamp_taps $band q high]
-    set low_i_n [dict get $clamp_taps $band i low]
-    set low_q_n [dict get $clamp_taps $band q low]
+    dict set chains_taken $chain 1
+    dict set reserved $flop_cluster 1
+
+    # Set term beside the taps
+    set no_low [use_spare $tap_cluster AND2x2 "band $band: no low clamp" \
+        [list A [dict get $clamp_taps $band i low] B [dict get $clamp_taps $band q low]] eco1_no_low_$band]
+    set no_high [use_spare $tap_cluster NOR2xp33 "band $band: no high clamp" \
+        [list A [dict get $clamp_taps $band i high] B [dict get $clamp_taps $band q high]] eco1_no_high_$band]
+    set set_n [use_spare $tap_cluster AO22x1 "band $band: set, inverted" \
+        [list A1 $no_low A2 $no_high B1 $output_valid_n_copy] eco1_set_n_$band]
+    set set_n_copy [use_spare $tap_cluster BUFx4 "band $band: set, inverted, driven to the flag" \
+        [list A $set_n] eco1_set_n_copy_$band]
+
+    # Hold and clear beside the flop
     set flag_n [odb::dbNet_create $block eco1_sat_n_$band]
     dict set sat_n $band $flag_n
-
-    set no_low [use_spare $cluster AND2x2 "band $band: no low clamp" [list A $low_i_n B $low_q_n] eco1_no_low_$band]
-    set no_high [use_spare $cluster NOR2xp33 "band $band: no high clamp" [list A $high_i B $high_q] eco1_no_high_$band]
-    set set_n [use_spare $cluster AO22x1 "band $band: set, inverted" \
-        [list A1 $no_low A2 $no_high B1 $output_valid_n] eco1_set_n_$band]
-    set clear [use_spare $cluster NOR2xp33 "band $band: clear" \
-        [list A $command_write_n B [dict get $request_data_n [expr {$band + 2}]]] eco1_clear_$band]
-    set hold_n [use_spare $cluster OR2x2 "band $band: hold, inverted" [list A $flag_n B $clear] eco1_hold_n_$band]
-    set next [use_spare $cluster NAND2xp5 "band $band: set or hold" [list A $set_n B $hold_n] eco1_next_$band]
-    set data_n [use_spare $cluster NAND2xp5 "band $band: reset, inverted" [list A $core_reset_n B $next] eco1_data_n_$band]
-    set data [use_spare $cluster INVx2 "band $band: flag input" [list A $data_n] eco1_data_$band]
+    set data_n [use_spare $flop_cluster INVx2 "band $band: request_data\[[expr {$band + 2}]\]" \
+        [list A [dict get $request_data_n [expr {$band + 2}]]] eco1_request_data_$band]
+    set reset [use_spare $flop_cluster INVx2 "band $band: reset" [list A $core_reset_n] eco1_reset_$band]
+    set set_or_kept [use_spare $flop_cluster OAI21xp5 "band $band: set, or sat without data bit" \
+        [list A1 $flag_n A2 $data_n B $set_n_copy] eco1_set_or_kept_$band]
+    set early [use_spare $flop_cluster AND2x2 "band $band: out of reset, set or kept" \
+        [list A $core_reset_n B $set_or_kept] eco1_early_$band]
+    set held [use_spare $flop_cluster NOR2xp33 "band $band: out of reset and set" \
+        [list A $reset B $flag_n] eco1_held_$band]
+    set data [use_spare $flop_cluster AO22x1 "band $band: flag input, clear last" \
+        [list A1 $held A2 $command_write_n B1 $early] eco1_data_$band]
 
     # The flop joins the free-running leaf of its pair and goes between the pair on the chain.
+    set flop [lindex [free_cells $flop_cluster SDFHx1] 0]
+    dict set used [$flop getName] 1
     $flop setDoNotTouch 0
     set scan_in [[$second findITerm SI] getNet]
     foreach {pin net} [list CLK $clock_net D $data SE [[$second findITerm SE] getNet] SI $scan_in] {
@@ -442,7 +450,15 @@ for {set band 0} {$band < 4} {incr band} {
     set members [dict get $chains $chain]
     set position [lsearch -exact $members [plain [$second getName]]]
     dict set chains $chain [linsert $members $position [plain [$flop getName]]]
+
+    lassign [centroid $taps] tap_x tap_y
+    lassign [centre [dict get $cluster_flops $tap_cluster]] set_x set_y
+    lassign [centre $flop] flop_x flop_y
+    lappend placements [format "sat\[%d\]: clamp taps around %.1f, %.1f um, set term in cluster %d at %.1f, %.1f um,\
+        flop %s at %.1f, %.1f um on chain %d" $band [microns $tap_x] [microns $tap_y] $tap_cluster \
+        [microns $set_x] [microns $set_y] [$flop getName] [microns $flop_x] [microns $flop_y] $chain]
 }
+dict for {cluster value} $reserved { dict unset reserved $cluster }
 
 # STATUS[27:24]: sat & ~reset at offset 0x008, joined to the read data of the bits
 set read_point [centre [inst_named "response_data\[24\]_reg"]]

@@ -1,14 +1,45 @@
 =====================================
-Release 1.1 review: findings F2 to F4
+Release 1.1 review: findings F1 to F5
 =====================================
 
-Release 1.1's review left three findings on the release runs. F2 asks why the timed endpoints
-fell by 180 between run 12 (release 1.0) and run 14 (release 1.1) with the same 8,807 flops. F3
-asks to see the threshold-voltage stage's guards fire. F4 asks where the wire length grew by 4.6%.
+Release 1.1's review left five findings on the release runs. F1 asks that the flow's stages after
+the tree time the ports as sign-off does. F2 asks why the timed endpoints fell by 180 between run
+12 (release 1.0) and run 14 (release 1.1) with the same 8,807 flops. F3 asks to see the
+threshold-voltage stage's guards fire. F4 asks where the wire length grew by 4.6%. F5 asks that
+the threshold-voltage stage keep its reasons out of its head.
 We answered them from the two runs' build folders, which were only read: every database was
 copied to a scratch folder first, and nothing in the flow changed. The scripts are
 runs/endpoints.tcl and runs/endpoints_compare.py (F2), runs/vt_swap_guards.tcl (F3), and
 runs/wire_classes.tcl and runs/wire_compare.py (F4).
+
+F1: port timing after the tree
+==============================
+
+The port budgets stand at the register nearest the mean clock arrival (``at_mean_arrival``), and
+sign-off picks that register with the extracted parasitics of every corner loaded. The flow's
+stages after the tree read the constraints when they opened their database, before any
+parasitics, so their reference register, and with it every port budget, could differ from
+sign-off's. In run 14 the worst hold path at FF, ``agc_gain[1]`` to ``agc_reg[1]_reg/D`` at
++6.4 ps, was not the flow's worst.
+
+From commit 1b30edc the constraints are read once the stage's parasitics are in
+(``read_stage_constraints`` in flow/scan_ports.tcl): after the placement estimate in the tree and
+routing stages, and after extraction in the ECO and threshold-voltage stages. On run 15, the base
+of release 1.2, the threshold-voltage stage ended at the figures that sign-off then gave for the
+final database:
+
+.. table:: Flow against sign-off on run 15's final database
+
+   ====================  ==================================  ==================
+   figure                flow/vt_swap.tcl, end of the stage  sign-off
+   ====================  ==================================  ==================
+   worst setup, SS       +20.957 ps                          +0.020957 ns
+   worst hold, FF        +9.770 ps                           +0.00977 ns
+   ====================  ==================================  ==================
+
+The two agree within 0.001 ps. The worst hold path at FF is now a shift hop,
+``u_dft.sum_35[12]_reg`` to ``u_dft.difference_35[2]_reg/SI``, in both modes, and the port paths
+are timed against the same reference in the flow and at sign-off.
 
 F2: timed endpoints
 ===================
@@ -138,6 +169,15 @@ check is worded for a fall and here only the raised floor was crossed. With the 
 tolerance that case cannot arise. The stage's other end checks (hold slack, slew and capacitance
 counts) were not made to fire.
 
+The guards were run again on run 15's ECO database with the stage of commit 1b30edc, which also
+leaves the 944 spare cells out and reads its constraints after extraction. Both fired as before::
+
+   vt_swap: 17292 candidates, 1108 cells of the clock network, 2372 cells without timing models and 944 spare cells left out
+   vt_swap_guards: the stage stopped: vt_swap: PHY_EDGE_ROW_1_1_Right_0 did not become TAPCELL_ASAP7_75t_R
+   vt_swap_guards: PASS, the swap guard fired
+   vt_swap: threshold 250 ps, 0 swaps kept, 3818 undone; 21.15163608276886 ps setup, 9.26808633545302 ps hold, 0 slew and 0 capacitance violations
+   vt_swap_guards: PASS, the round guard fired
+
 F4: wire length
 ===============
 
@@ -236,6 +276,14 @@ Sign-off's wire capacitance rose with the data wires, from 55.93 to 59.37 pF. Tr
 the placement buffers, drew 0.39 mW more combinational power than trial 2, which kept them
 (runs/release-1.1.rst, Changes after run 13). Longer data wires fit that, but the power was not split by net
 here.
+
+F5: the head of the threshold-voltage stage
+===========================================
+
+flow/vt_swap.tcl opened with a summary of the stage. From commit 1b30edc it opens with a one-line
+title and short labels, and the reasons (the rounds and their thresholds, the floors, the
+tolerance, why the finish stage applies the list, why spares are left out) are in the plan,
+*Pintlehook-HEQ design plan*, Threshold voltage mix.
 
 Commands
 ========

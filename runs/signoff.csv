@@ -1,16 +1,16 @@
 name,figure,value
 heq,bench_latency_cycles,23
 heq,bench_samples_per_cycle,4
-heq,cell_area_um2,9558.6
+heq,cell_area_um2,9647.98
 heq,core_area_um2,26254.9
 heq,die_area_um2,27997.5
 heq,excepted_endpoints,24
 heq,exceptions,7
-heq,hold_slack_ns,0.006435
+heq,hold_slack_ns,0.00977
 heq,max_delays_ns,0.889
 heq,period_ns,0.889
-heq,power_mw,69.149
-heq,setup_slack_ns,0.01394
+heq,power_mw,69.1329
+heq,setup_slack_ns,0.020957
 heq,synth_cells,61008
 heq,timed_endpoints,47371
-heq,wire_length_um,365381
+heq,wire_length_um,366292

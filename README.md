@@ -15,14 +15,59 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: release 1.1.** The figures below come from release 1.1's release run (run 14,
-runs/release-1.1.rst), made on a fresh clone of commit c231e98 with an empty build folder on
-cores 0 to 7: `make signoff` rebuilt every stage to GDS, wrote the hand-off views and read them
-back, ran `signoff run signoff/heq.toml --record` and our own checks, and `signoff run
-signoff/heq.toml --release` then judged the same final database. Both ended in SIGNOFF PASS, and
-our own checks passed on the same database. The RTL is frozen at commit 933982d (doc/plan.rst, RTL
+**Status: release 1.2, base signed off, ECO 1 not closed.** Release 1.2 adds 944 spare cells to
+release 1.1's block and signs that base off (level `heq`), and was to make a first functional
+change, the sticky saturation flags of ECO 1 (level `heq_eco1`), in metal only on the base's routed
+database. The base's figures come from run 15 (runs/release-1.2.rst), made on a fresh clone of
+commit 1b30edc with an empty build folder on cores 0 to 7: `make signoff` rebuilt every stage to
+GDS, wrote the hand-off views and read them back, ran `signoff run signoff/heq.toml --record` and
+our own checks, and `signoff run signoff/heq.toml --release` then judged the same final database.
+Both ended in SIGNOFF PASS, and our own checks passed on the same database. ECO 1's function
+passes its sign-off checks on the patched sources, but its routed database misses timing by
+163 ps, so `heq_eco1` has no SIGNOFF PASS and `make signoff`, which now builds and signs off ECO 1
+after the base, fails at that step (Release 1.2 below). The RTL is frozen at commit 933982d (doc/plan.rst, RTL
 freeze), and the outline fixed at the freeze, a die of 27,997.5 um2, is a goal of the
 specification's limits. Nothing stands in signoff/pending.
+
+### Release 1.2
+
+The base is release 1.1's flow with spare cells (doc/plan.rst, Spare cells; doc/integration.rst,
+Spare cells and metal-only changes). The clock tree stage inserts 59 clusters of 16 LVT cells
+(two each of INVx2, BUFx4, NAND2xp5 and NOR2xp33, one each of AND2x2, OR2x2, AO22x1, OAI21xp5,
+XOR2xp5 and SDFHx1, and their own TIEHIx1 and TIELOx1) after tie-fanout repair and before the
+tree: 53 on a 19.8 by 18.9 um grid clear of the SRAMs and 6 at free-running registers beside the
+register block, the combiner and output registers and the LMS strip. The threshold-voltage stage
+leaves them at LVT, and our floorplan check counts the unused spare flops apart. The stages after
+the tree now read the port budgets once their parasitics are in, as sign-off does, and the flow's
+last stage ended at the same worst slacks as sign-off (+20.957 ps setup, +9.770 ps hold).
+
+| figure | run 14, release 1.1 | run 15, base of release 1.2 | target of release 1.2 |
+|---|---|---|---|
+| commit | c231e98 | 1b30edc | |
+| cells after routing, spares left out | 63,789 | 63,761 | at most 64,000 |
+| spare cells | none | 944 (all LVT) | counted apart |
+| logic power on the workload, `func` at SS, spares included | 23.37 mW | 23.36 mW | at most 24.0 mW |
+| worst setup slack, `func` at SS | +13.9 ps | +21.0 ps | at least +11.3 ps |
+| worst hold slack, both modes, SS / TT / FF | +20.8 / +13.2 / +6.4 ps | +29.9 / +17.5 / +9.8 ps | at least +4.5 ps |
+| static IR drop, VDD / VSS | 1.58% / 1.49% | 1.58% / 1.49% | at most 1.59% / 1.49% |
+| insertion at SS, max; skew at SS and FF | 255.9 ps; 52.7, 37.9 ps | 241.3 ps; 37.6, 25.5 ps | at most 350 ps; within 80 ps |
+| SLVT share | 8.7% | 8.4% | at most 28% |
+
+ECO 1 (eco/eco1.patch, flow/eco1_rewire.tcl, flow/eco1_route.tcl, signoff/heq_eco1.toml) adds
+`sat[3:0]` to STATUS bits 27:24, set by a clamp of the combiner's saturation in a presented frame,
+cleared one by one by COMMAND bits 5:2 and by a core reset, and ID version 2 (doc/interface.rst,
+Saturation flags). With two taps no input at the ports can make the combiner clamp, so the flags
+read 0 in every run of the top-level bench, and eco/flags_tb.sv tests their set and clear logic on
+the combiner and the register block alone. On the patched sources `signoff run
+signoff/heq_eco1.toml` passed lock, design, bench, coverage and mutants, and on a trial database
+equiv proved the rewired netlist equal to the patched RTL. The rewiring finds the nets it taps
+by their logic function. Its route touches only the nets it changed (112 nets, 0 router
+violations, 64,340 wires kept, one spare tie net's wire rewritten). But the clamp decision comes
+at the end of the combiner's critical chain in the east and the clear from the AXI decode in the
+west, and the spare flops that fit the clock and scan rules lie between: the first attempt ended
+at -163.4 ps of setup and the second at -123 ps by estimate. runs/release-1.2.rst gives the figures,
+the cause, a third arrangement that was worked out but not run, and the cells that a full-layer
+change would add.
 
 ### Release 1.1
 
@@ -60,9 +105,11 @@ and the breakdown after.
 | SLVT share | 11.5% | 8.7% | at most 28% |
 | cell area | 10,052 um2 | 9,559 um2 | |
 
-Release 1.1 is rebuilt from its commit: `git checkout c231e98`, an empty build folder, then `make
-signoff CPUS=0-7 THREADS=8` and `signoff run signoff/heq.toml --release`. Release 1.0 is rebuilt
-the same way from commit 4c43d32. A rebuild repeats a release run exactly only with the same
+The base of release 1.2 is rebuilt from its commit: `git checkout 1b30edc`, an empty build
+folder, then `make signoff CPUS=0-7 THREADS=8` and `signoff run signoff/heq.toml --release` (at
+that commit `make signoff` does not yet build ECO 1). Release 1.1 is rebuilt the same way from
+commit c231e98, and release 1.0 from commit 4c43d32. From a later commit, `make eco1` builds ECO
+1 on the base's final database and `make signoff-eco1` signs it off. A rebuild repeats a release run exactly only with the same
 commit, the same tools and platform and the same thread count (8). Even then the detailed
 placement's mirroring has differed by one cell between runs from the same inputs: run 12 against
 run 10, when run 12 shared its cores with another job, and run 14 against run 13, each on cores 0
@@ -91,48 +138,58 @@ doc/integration.rst is the guide for placing the block in the chip.
 ## Targets and results
 
 Figures come from the run named in the last column, made on the commit in the column before it.
-Run 14 is release 1.1's release run. "Sign-off" is `signoff run signoff/heq.toml` on its final
-database, and our own checks ran on the same database.
+Run 15 is the release run of release 1.2's base. "Sign-off" is `signoff run signoff/heq.toml` on
+its final database, and our own checks ran on the same database.
 
 | target | specification | measured | commit | run |
 |---|---|---|---|---|
-| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +13.9 ps worst setup slack at SS (func), +151.6 at TT, +220.5 at FF; +577.6 ps in shift at SS | c231e98 | sign-off, run 14 |
-| hold | 8 ps uncertainty, every corner, both modes | +6.4 ps worst (FF, both modes), +13.2 at TT, +20.8 at SS | c231e98 | sign-off, run 14 |
-| throughput | 4 samples per cycle | 4.00 | c231e98 | testbench, test=workload, run 14 |
-| latency, pin to pin | at most 28 core cycles | 23 | c231e98 | testbench, test=workload, run 14 |
-| size | about 50,000 placed cells (TAPS 2 to 4) | 63,789 after routing at TAPS = 2 (61,008 synthesized) | c231e98 | run 14 |
-| outline | 1.5:1 at 48% starting utilization, die 27,997 to 27,998 um2 | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | c231e98 | floorplan, sign-off goal, run 14 |
-| SLVT share | at most 28% of cells | 8.7% (5,550 of 63,789) | c231e98 | checks/vt_share.tcl, run 14 |
-| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | c231e98 | flow/check_slices.tcl, run 14 |
-| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15; shift simulation passes | c231e98 | checks/scan_shift.sh, run 14 |
-| insertion, skew | at most 350 ps, within 80 ps | 255.9 ps max and 52.7 ps skew at SS, 168.8 ps and 37.9 ps at FF, both modes | c231e98 | checks/clock_tree.tcl, run 14 |
-| static IR drop | within 2% on VDD and VSS | 1.58% (9.98 mV) on VDD, 1.49% (9.40 mV) on VSS | c231e98 | sign-off, run 14 |
-| logic power | release 1.1: at most 24.0 mW on the workload, `func` at SS | 23.37 mW (clock network 5.61, sequential 7.17, combinational 10.59); SRAMs 45.77 mW, estimate | c231e98 | sign-off, run 14 |
-| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on 240 of the 294 windows over 32 draws; 0 shapes missing from the GDS | c231e98 | sign-off and drc seeds 1 to 31, run 14 |
-| function sign-off | bench, coverage, mutants | pass; coverage 98.9% of lines, 98.9% of branches; mutants 30 of 30 and 20 of 20 caught | c231e98 | sign-off, run 14 |
+| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +21.0 ps worst setup slack at SS (func), +151.3 at TT, +216.7 at FF; +578.6 ps in shift at SS | 1b30edc | sign-off, run 15 |
+| hold | 8 ps uncertainty, every corner, both modes | +9.8 ps worst (FF, both modes), +17.5 at TT, +29.9 at SS | 1b30edc | sign-off, run 15 |
+| throughput | 4 samples per cycle | 4.00 | 1b30edc | testbench, test=workload, run 15 |
+| latency, pin to pin | at most 28 core cycles | 23 | 1b30edc | testbench, test=workload, run 15 |
+| size | about 50,000 placed cells (TAPS 2 to 4) | 63,761 after routing at TAPS = 2, spares left out (64,705 with the 944 spares; 61,008 synthesized) | 1b30edc | run 15 |
+| outline | 1.5:1 at 48% starting utilization, die 27,997 to 27,998 um2 | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | 1b30edc | floorplan, sign-off goal, run 15 |
+| SLVT share | at most 28% of cells | 8.4% (5,448 of 64,705) | 1b30edc | checks/vt_share.tcl, run 15 |
+| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | 1b30edc | flow/check_slices.tcl, run 15 |
+| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15, 59 unused spare flops on none; shift simulation passes | 1b30edc | checks/scan_shift.sh, flow/check_floorplan.tcl, run 15 |
+| insertion, skew | at most 350 ps, within 80 ps | 241.3 ps max and 37.6 ps skew at SS, 156.9 ps and 25.5 ps at FF, both modes | 1b30edc | checks/clock_tree.tcl, run 15 |
+| static IR drop | within 2% on VDD and VSS | 1.58% (9.98 mV) on VDD, 1.49% (9.40 mV) on VSS | 1b30edc | sign-off, run 15 |
+| logic power | release 1.2: at most 24.0 mW on the workload, `func` at SS, spares included | 23.36 mW (clock network 5.60, sequential 7.17, combinational 10.59); SRAMs 45.77 mW, estimate | 1b30edc | sign-off, run 15 |
+| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on the 59 windows of the default draw; 0 shapes missing from the GDS | 1b30edc | sign-off, run 15 |
+| function sign-off | bench, coverage, mutants | pass for `heq`; for `heq_eco1` lock, design, bench, coverage and mutants pass on the patched sources | 1b30edc; b7af3a8 | sign-off, run 15; `--only` runs of `heq_eco1` |
+| ECO 1 | SIGNOFF PASS of `heq_eco1` with `--release`, no cell added, removed or moved | not met: the routed ECO misses setup by 163.4 ps (attempt 1); 0 cells added, 112 nets routed again | 6e5286b | runs/release-1.2.rst |
 
 ## Open items
 
-- The cell count, 63,789 after routing, is 28% over the size estimate of about 50,000 even at
-  TAPS = 2, the smallest that the plan accepts (doc/plan.rst, Size). 8,287 of them are buffers and inverters of
-  synthesis: 2,301 fanout buffers that ABC adds when it maps for delay, and 5,986 inverters.
+- ECO 1 is not closed. Its routed database (attempt 1) misses setup by 163.4 ps and a second
+  arrangement by about 123 ps on estimates, because the flags' set term comes from the end of the
+  combiner's carry chain, the clear from the AXI decode at the other side of the die, and the
+  spare flops that a free-running leaf and a scan pair on a shorter chain allow lie away from both.
+  `heq_eco1` therefore has no SIGNOFF PASS, its `frozen`, `equiv` and layout checks were not run on
+  a routed database, and `make signoff` fails at its ECO step (runs/release-1.2.rst).
+- With two taps the combiner cannot clamp, so the flags of ECO 1 never set in this block: the
+  top-level bench can only check that they read 0, and the set and clear logic is tested on the
+  combiner and the register block alone (eco/flags_tb.sv). Mutants in that logic could only be
+  caught by that bench, which sign-off's mutants check does not run.
+- ECO 1's route rewrote the wire of one spare tie net (`spare_10_low`) that it had not been asked
+  to route; the stage lists such wires instead of stopping. The cause was not traced.
+- 37 of the 59 spare clusters have their flop within 15 um of a free-running `core_clk` register,
+  and only the seven shorter core chains can take a used spare flop without breaking the balance
+  of the chains, which is what left ECO 1's flops far from its logic.
+- The cell count, 63,761 after routing without the spares, is 28% over the size estimate of about
+  50,000 even at TAPS = 2, the smallest that the plan accepts (doc/plan.rst, Size).
 - The clock network keeps its SLVT cells. With every SLVT cell at LVT, the estimate on trial 6's
   database put the clock group 1.25 mW lower, but the tree would be slower and its balance is not
   known; that was not tried (runs/recovery-1.1.rst).
-- The worst hold slack, +6.4 ps at FF in run 14, is on the input path from `agc_gain[1]` to
-  `agc_reg[1]_reg`. The flow's own view gives that port more hold than sign-off's port budgets, so
-  the flow does not see that path as its worst (runs/recovery-1.1.rst, Threshold-voltage recovery).
-- Run 14's `make signoff` did not pin `signoff run` to `CPUS`, so the first minutes of its recorded
-  sign-off ran on every core, beside the drc draws on cores 8 to 14, until it was pinned to cores
-  0 to 7 by hand (runs/release-1.1.rst). `make signoff` now runs it under `CPUS` too.
+- CI took 1,531 s (25.5 min) on cores 8 to 14 shared with other jobs, against the aim of 20
+  minutes; placement alone is about 1,550 s of the flow's path and was not shortened.
 - The flow's scan restitch repeats a net walk of the clock tree stage and a centre proc of the
   placement stitch, which the `duplicates` tool lists. They are left as released.
-- The drc check draws 59 of the die's 294 windows a run. 32 draws on run 14's GDS (the default
-  and seeds 1 to 31, the last five before seed 31 adding none) covered 240 windows with no
-  violation. The other 54 were never drawn: 50 lie over an SRAM with no standard cell, and 4 in the
-  south-east corner over neither (runs/release-1.1.rst).
+- The drc check draws 59 of the die's 294 windows a run. Run 15 was judged on the default draw
+  only; release 1.1's 32 draws on run 14's GDS covered 240 windows with no violation, and the
+  other 54 were never drawn (runs/release-1.1.rst).
 - The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
-  derate, and no layout. Hold and setup through them, their power (45.77 mW of 69.15 mW) and the IR
+  derate, and no layout. Hold and setup through them, their power (45.77 mW of 69.13 mW) and the IR
   drop that rests on that power are estimates (doc/integration.rst).
 - Known limits of the function, from the specification and its tests:
   - The fixed harmonic map corrects the second harmonic of tones in the upper half of each band
@@ -149,8 +206,12 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's tone tests, `signoff run signoff/heq.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with our floorplan, scan and slice checks (`make ci`), and
-`signoff run --early` on the placed database. Stages can be run alone: `make synth`, `floorplan`,
+ECO 1's function (`make eco1-function`: eco/eco1.patch applied to a copy of rtl/ and tb/ under
+build/heq_eco1/src, the flags' unit bench and `signoff run signoff/heq_eco1.toml --only
+lock,design,bench`), the flow through placement with our floorplan, scan and slice checks (`make
+ci`), and `signoff run --early` on the placed database. The model tests and both function
+sign-offs read only the sources, so they run beside the flow on the cores that `FUNCTION_CPUS`
+names (default 8-14), and the checks run beside the early sign-off. Stages can be run alone: `make synth`, `floorplan`,
 `pdn`, `scan`, `slices`, `place`, then `cts`, `route`, `eco`, `vt-swap`, `finish` and `views` from
 flow/backend.mk. Each stage keeps its database under build/heq/ and reruns only when the content
 of its inputs changes. `CPUS=` and `THREADS=` set the cores (default 0-7 and 8 threads).
@@ -164,9 +225,13 @@ and then our own checks, which the command does not make: insertion delay and sk
 so clock slew is judged by the command's clocks check alone), a scan shift through every chain
 (checks/scan_shift.sh), a four-state start-up simulation in Icarus (checks/xprop.sh), the SLVT share
 (checks/vt_share.tcl), the bit-slice placement (flow/check_slices.tcl) and the floorplan targets
-(flow/check_floorplan.tcl), all on the final database.
-Run 14 ran `make signoff CPUS=0-7 THREADS=8` from an empty build folder from 06:10 to 08:13 UTC
-(the stages to GDS until 07:44, detailed routing peaking at 23.8 GB) and `--release` until 08:36.
+(flow/check_floorplan.tcl), all on the final database. It then builds ECO 1 on the base's final
+database (`make eco1`: the patched copy, flow/eco1_rewire.tcl, flow/eco1_route.tcl and the finish
+stage, in build/heq_eco1/) and runs `make signoff-eco1`: the views, `signoff run
+signoff/heq_eco1.toml --record` and the same own checks on the ECO's database.
+Run 15 ran `make signoff CPUS=0-7 THREADS=8` from an empty build folder at commit 1b30edc from
+11:10 to 13:39 UTC and `--release` until about 14:03; `make eco1` at commit 6e5286b then took
+17 minutes in the same folder, 16 of them in the ECO's route.
 A rebuild can differ from a release run in the detailed placement's mirroring of a cell
 (runs/release-1.0.rst, runs/release-1.1.rst).
 `runs/drc_windows.py` places the windows that several drc runs with `--seed` drew on the die's grid,
