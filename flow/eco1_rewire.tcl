@@ -269,8 +269,9 @@ proc clusters_near {point cells} {
 set touched [dict create]
 set functions {}
 proc touch {net} { dict set ::touched [$net getName] $net }
-proc use_spare {cluster cell function inputs output_name} {
-    set inst [lindex [free_cells $cluster $cell] 0]
+
+# Pins of a spare leave their tie nets (or whatever they were on) for the given nets.
+proc take_spare {inst inputs} {
     dict set ::used [$inst getName] 1
     $inst setDoNotTouch 0
     foreach {pin net} $inputs {
@@ -282,6 +283,11 @@ proc use_spare {cluster cell function inputs output_name} {
         $iterm connect $net
         touch $net
     }
+}
+
+proc use_spare {cluster cell function inputs output_name} {
+    set inst [lindex [free_cells $cluster $cell] 0]
+    take_spare $inst $inputs
     set output [odb::dbNet_create $::block $output_name]
     [output_iterm $inst] connect $output
     touch $output
@@ -429,18 +435,8 @@ for {set band 0} {$band < 4} {incr band} {
 
     # The flop joins the free-running leaf of its pair and goes between the pair on the chain.
     set flop [lindex [free_cells $flop_cluster SDFHx1] 0]
-    dict set used [$flop getName] 1
-    $flop setDoNotTouch 0
-    set scan_in [[$second findITerm SI] getNet]
-    foreach {pin net} [list CLK $clock_net D $data SE [[$second findITerm SE] getNet] SI $scan_in] {
-        set iterm [$flop findITerm $pin]
-        set old [$iterm getNet]
-        $old setDoNotTouch 0
-        touch $old
-        $iterm disconnect
-        $iterm connect $net
-        touch $net
-    }
+    take_spare $flop [list CLK $clock_net D $data SE [[$second findITerm SE] getNet] \
+        SI [[$second findITerm SI] getNet]]
     [$flop findITerm QN] connect $flag_n
     [$second findITerm SI] disconnect
     [$second findITerm SI] connect $flag_n
