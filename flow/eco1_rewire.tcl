@@ -359,16 +359,15 @@ set reach [dbu 15.0]
 
 # Flags
 # Flag b's next state is ~reset & (set | sat & ~clear), set = output_valid & clamp, clear =
-# command_write & request_data[b + 2]. It is split in two parts:
-#   beside the clamp taps, which lie on the combiner's paths and so get short wires:
-#     set_n = no_low & no_high | output_valid_n, driven on by a BUFx4
-#   beside the register block, in the cluster of the flag's flop:
-#     data = (~reset & sat) & command_write_n | ~reset & (set | sat & request_data_n)
-# command_write comes late from the address decode of the AXI side, so it meets only the last
-# gate before the flop. The flop is one with a free-running core_clk group within reach, on a
-# chain not yet lengthened.
-set tap_cells {AND2x2 NOR2xp33 AO22x1 BUFx4}
-set flop_cells {INVx2 INVx2 OAI21xp5 AND2x2 NOR2xp33 AO22x1 SDFHx1}
+# command_write & request_data[b + 2]. The clamps come last in the combiner's carry chain and
+# command_write last from the AXI decode, so each meets only the last two gates:
+#   data = (sat & ~reset) & command_write_n | (output_valid & ~reset) & (high_i | high_q)
+#        | (output_valid & ~reset) & (low_i | low_q) | (sat & ~reset) & request_data_n
+# The flop is the spare flop nearest the clamp taps that has a free-running core_clk group
+# within reach, on a chain not yet lengthened, and the clamp terms come from the cluster
+# nearest the taps.
+set tap_cells {OR2x2 NAND2xp5 AO22x1}
+set flop_cells {INVx2 NOR2xp33 NOR2xp33 AO22x1 OR2x2 SDFHx1}
 
 # Inverse of command_write, shared by the four clears
 set cluster [lindex [clusters_near [centroid [list $start_write_n [dict get $decode_n COMMAND]]] OR2x2] 0]
@@ -376,24 +375,22 @@ set command_write_n [use_spare $cluster OR2x2 "command write, inverted" \
     [list A $start_write_n B [dict get $decode_n COMMAND]] eco1_command_write_n]
 
 # output_valid_n drives the capture buffers' writes, so it meets one buffer beside its flop,
-# and the buffer drives the four flags' set terms.
+# and the buffer drives the four flags.
 set point [centre [[output_iterm_of $output_valid_n] getInst]]
 set cluster [lindex [clusters_near $point BUFx4] 0]
 set output_valid_n_copy [use_spare $cluster BUFx4 "output_valid, inverted, to the flags" \
     [list A $output_valid_n] eco1_output_valid_n]
 
-set register_point [centroid [concat [list $command_write_n] [dict values $request_data_n]]]
 set flags [dict create]
 set placements {}
 set sat_n [dict create]
 for {set band 0} {$band < 4} {incr band} {
     set taps {}
     foreach part {i q} { foreach side {high low} { lappend taps [dict get $clamp_taps $band $part $side] } }
-    set tap_cluster [lindex [clusters_near [centroid $taps] $tap_cells] 0]
-    dict set reserved $tap_cluster 1
+    set tap_point [centroid $taps]
 
     set chosen {}
-    foreach cluster [clusters_near $register_point $flop_cells] {
+    foreach cluster [clusters_near $tap_point $flop_cells] {
         set flop [lindex [free_cells $cluster SDFHx1] 0]
         foreach pair $pairs {
             lassign $pair buffer net chain
@@ -407,31 +404,29 @@ for {set band 0} {$band < 4} {incr band} {
     lassign $pair buffer clock_net chain first second
     dict set chains_taken $chain 1
     dict set reserved $flop_cluster 1
+    set tap_cluster [lindex [clusters_near $tap_point $tap_cells] 0]
+    dict set reserved $tap_cluster 1
 
-    # Set term beside the taps
-    set no_low [use_spare $tap_cluster AND2x2 "band $band: no low clamp" \
-        [list A [dict get $clamp_taps $band i low] B [dict get $clamp_taps $band q low]] eco1_no_low_$band]
-    set no_high [use_spare $tap_cluster NOR2xp33 "band $band: no high clamp" \
-        [list A [dict get $clamp_taps $band i high] B [dict get $clamp_taps $band q high]] eco1_no_high_$band]
-    set set_n [use_spare $tap_cluster AO22x1 "band $band: set, inverted" \
-        [list A1 $no_low A2 $no_high B1 $output_valid_n_copy] eco1_set_n_$band]
-    set set_n_copy [use_spare $tap_cluster BUFx4 "band $band: set, inverted, driven to the flag" \
-        [list A $set_n] eco1_set_n_copy_$band]
-
-    # Hold and clear beside the flop
     set flag_n [odb::dbNet_create $block eco1_sat_n_$band]
     dict set sat_n $band $flag_n
-    set data_n [use_spare $flop_cluster INVx2 "band $band: request_data\[[expr {$band + 2}]\]" \
-        [list A [dict get $request_data_n [expr {$band + 2}]]] eco1_request_data_$band]
+
+    # Clamp terms beside the taps
+    set high [use_spare $tap_cluster OR2x2 "band $band: high clamp" \
+        [list A [dict get $clamp_taps $band i high] B [dict get $clamp_taps $band q high]] eco1_high_$band]
+    set low [use_spare $tap_cluster NAND2xp5 "band $band: low clamp" \
+        [list A [dict get $clamp_taps $band i low] B [dict get $clamp_taps $band q low]] eco1_low_$band]
+
+    # Terms of the flop's cluster
     set reset [use_spare $flop_cluster INVx2 "band $band: reset" [list A $core_reset_n] eco1_reset_$band]
-    set set_or_kept [use_spare $flop_cluster OAI21xp5 "band $band: set, or sat without data bit" \
-        [list A1 $flag_n A2 $data_n B $set_n_copy] eco1_set_or_kept_$band]
-    set early [use_spare $flop_cluster AND2x2 "band $band: out of reset, set or kept" \
-        [list A $core_reset_n B $set_or_kept] eco1_early_$band]
-    set held [use_spare $flop_cluster NOR2xp33 "band $band: out of reset and set" \
+    set valid [use_spare $flop_cluster NOR2xp33 "band $band: output_valid out of reset" \
+        [list A $reset B $output_valid_n_copy] eco1_valid_$band]
+    set held [use_spare $flop_cluster NOR2xp33 "band $band: sat out of reset" \
         [list A $reset B $flag_n] eco1_held_$band]
-    set data [use_spare $flop_cluster AO22x1 "band $band: flag input, clear last" \
-        [list A1 $held A2 $command_write_n B1 $early] eco1_data_$band]
+    set late [use_spare $flop_cluster AO22x1 "band $band: kept unless cleared, or high clamp" \
+        [list A1 $held A2 $command_write_n B1 $valid B2 $high] eco1_late_$band]
+    set early [use_spare $tap_cluster AO22x1 "band $band: low clamp, or kept without data bit" \
+        [list A1 $valid A2 $low B1 $held B2 [dict get $request_data_n [expr {$band + 2}]]] eco1_early_$band]
+    set data [use_spare $flop_cluster OR2x2 "band $band: flag input" [list A $late B $early] eco1_data_$band]
 
     # The flop joins the free-running leaf of its pair and goes between the pair on the chain.
     set flop [lindex [free_cells $flop_cluster SDFHx1] 0]
@@ -447,10 +442,10 @@ for {set band 0} {$band < 4} {incr band} {
     set position [lsearch -exact $members [plain [$second getName]]]
     dict set chains $chain [linsert $members $position [plain [$flop getName]]]
 
-    lassign [centroid $taps] tap_x tap_y
+    lassign $tap_point tap_x tap_y
     lassign [centre [dict get $cluster_flops $tap_cluster]] set_x set_y
     lassign [centre $flop] flop_x flop_y
-    lappend placements [format "sat\[%d\]: clamp taps around %.1f, %.1f um, set term in cluster %d at %.1f, %.1f um,\
+    lappend placements [format "sat\[%d\]: clamp taps around %.1f, %.1f um, clamp terms in cluster %d at %.1f, %.1f um,\
         flop %s at %.1f, %.1f um on chain %d" $band [microns $tap_x] [microns $tap_y] $tap_cluster \
         [microns $set_x] [microns $set_y] [$flop getName] [microns $flop_x] [microns $flop_y] $chain]
 }

@@ -161,7 +161,7 @@ stopped, since its slack could not pass.
 Attempt 2: set term at the taps, flop at the register block
 -----------------------------------------------------------
 
-The second rewiring (the checkout's flow/eco1_rewire.tcl) kept only the set term beside the taps,
+The second rewiring (commit 5e05798) kept only the set term beside the taps,
 driven on by a BUFx4, put the clear and hold terms and the flop beside the register block so that
 ``command_write`` meets only the last gate, and gave ``corrected_valid_reg`` one spare BUFx4
 beside it for the four set terms. It used 59 spare cells. Timed on the rewired database with
@@ -181,6 +181,10 @@ in the 105 ps left.
 Cause, and what a full-layer change would add
 ---------------------------------------------
 
+After three attempts ECO 1 is listed as missed. Its best figures are attempt 1's routed database,
+-163.4 ps of setup at SS with 0 cells added, removed or moved and 112 nets routed again, and
+attempt 3's estimate for the two flags near their taps, +0.3 and -11.6 ps.
+
 The flag must take its set term from the end of the combiner's critical chain and its clear term
 from the AXI decode at the other side of the die within one cycle, and the spare flops that can
 join a free-running group with a scan neighbour on a shorter chain lie away from both. The
@@ -188,17 +192,29 @@ metal-only change leaves about 100 ps after the clamp, which allows two or three
 long wire, and about 150 ps after ``command_write``, which must also cross the die. ECO 1 is
 therefore not closed, and no sign-off of ``heq_eco1`` on a routed database has passed.
 
-A third metal-only arrangement was worked out on the same figures but not run. With the flop
-beside the taps, the high clamps and the clear must both reach the last gate: ``D = AO22(sat &
-~reset, command_write_n, output_valid & ~reset, hi_I | hi_Q)`` leaves the high clamp two gates
-(about 68 ps, to about 1,030 ps) and ``command_write_n`` one gate after its crossing of the die
-(about 1,040 ps), but the low clamps and the data bit then need a third gate in front of it, which
-takes them to about 1,057 ps, some 10 ps before the capture edge, under the +11.3 ps goal before
-any wire. The flops themselves cannot all stand beside the taps: in attempt 1 the spare flops
-nearest each band's taps that had a free-running group and a scan pair on a shorter chain within
-reach stood 22, 40, 117 and 140 um from them, measured along x and y (``sat[0]`` to ``sat[3]``), and a flop on a longer
-chain would put a core chain two flops over another. We judged that it could not close
-either, and did not spend a route on it.
+Attempt 3: the flop beside the taps, the late signals at the last two gates
+---------------------------------------------------------------------------
+
+The third rewiring (the checkout's flow/eco1_rewire.tcl) takes as each flag's flop the spare flop
+nearest its clamp taps that fits the clock and chain rules, and lets the high clamps and
+``command_write`` meet only the last two gates::
+
+   data = (sat & ~reset) & command_write_n | (output_valid & ~reset) & (high_i | high_q)
+        | (output_valid & ~reset) & (low_i | low_q) | (sat & ~reset) & request_data_n
+
+built from an OR2 and a NAND2 beside the taps, two AO22, an OR2, two NOR2 and an INV, 51 spare
+cells in all. Sign-off's ``equiv`` passed on it against the patched RTL. Timed with placement
+estimates, the two flags whose flops stand near the taps came close, and the other two did not,
+because the nearest flops that fit the rules stand 117 and 140 um from their taps (the same flops
+as in attempt 1)::
+
+   spare_35_SDFHx1_0/D setup 0.297318
+   spare_29_SDFHx1_0/D setup -11.594171
+   spare_23_SDFHx1_0/D setup -138.161926
+   spare_11_SDFHx1_0/D setup -278.365540
+
+With the flop beside the taps the logic reaches about 0 ps of slack, still under the +11.3 ps
+goal, and the chain rule keeps two of the four flops far away. The attempt was not routed.
 
 A change that may add cells would place, for each band, one SDFHx1 and two or three gates beside
 that band's clamp logic in the combiner, on a free-running leaf there, stitch the four flops into
