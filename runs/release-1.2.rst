@@ -155,8 +155,26 @@ the GDS. The timing is far from closed. The worst path runs from ``request_addre
 894 ps) and across the die to the clear gates in the east cluster and back west to a flag flop
 that the chain rule had put at x = 35 um: -163.4 ps. The next ones come from ``corrected_valid_reg``,
 whose QN now also drove four set gates across the east of the die, and lost about 90 ps on its
-existing paths to the capture buffers (-74.7 ps). Sign-off was started on this database and
-stopped, since its slack could not pass.
+existing paths to the capture buffers (-74.7 ps). ``make signoff-eco1`` was started on this database and stopped, since its slack
+could not pass. ``signoff run signoff/heq_eco1.toml --only
+lock,design,frozen,placement,routing,equiv,structure,slack,electrical,clocks`` then judged the same
+database (commit 6e5286b, cores 0 to 7, 15:05 to 15:12 UTC)::
+
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 132 s
+   FAIL  electrical   11 of 13 items passed, 133 s
+   FAIL  slack        34 of 36 items passed, 135 s
+   PASS  frozen       4 of 4 items passed, 139 s
+   PASS  clocks       16 of 16 items passed, 318 s
+   PASS  routing      6 of 6 items passed, 390 s
+   SIGNOFF FAIL heq_eco1 (not signed off): 8 passed; failed: slack, electrical
+
+The frozen check found 0 changes to the base layers, pins, pin order and outline, with
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and
+``nets_rerouted`` 113 (sign-off counts the tie net's rewritten wire too). Routing found 0 opens,
+shorts and rule violations. The misses are setup at SS (-0.16343 ns, 83 of 18,745 endpoints),
+output setup at SS (``chan_strobe``, -0.029 ns) and slew at SS (36 pins, the worst at the east
+clusters' inputs, 0.431 ns against 0.32 ns). Hold was +9.8 ps, as in the base.
 
 Attempt 2: set term at the taps, flop at the register block
 -----------------------------------------------------------

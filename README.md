@@ -65,9 +65,9 @@ by their logic function. Its route touches only the nets it changed (112 nets, 0
 violations, 64,340 wires kept, one spare tie net's wire rewritten). But the clamp decision comes
 at the end of the combiner's critical chain in the east and the clear from the AXI decode in the
 west, and the spare flops that fit the clock and scan rules lie between: the first attempt ended
-at -163.4 ps of setup and the second at -123 ps by estimate. runs/release-1.2.rst gives the figures,
-the cause, a third arrangement that was worked out but not run, and the cells that a full-layer
-change would add.
+at -163.4 ps of setup, the second at -123 ps and the third at -278 ps by estimate (two of its
+four flags at +0.3 and -11.6 ps). ECO 1 is therefore listed as missed after three attempts;
+runs/release-1.2.rst gives the figures, the cause and the cells that a full-layer change would add.
 
 ### Release 1.1
 
@@ -157,16 +157,18 @@ its final database, and our own checks ran on the same database.
 | logic power | release 1.2: at most 24.0 mW on the workload, `func` at SS, spares included | 23.36 mW (clock network 5.60, sequential 7.17, combinational 10.59); SRAMs 45.77 mW, estimate | 1b30edc | sign-off, run 15 |
 | routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on the 59 windows of the default draw; 0 shapes missing from the GDS | 1b30edc | sign-off, run 15 |
 | function sign-off | bench, coverage, mutants | pass for `heq`; for `heq_eco1` lock, design, bench, coverage and mutants pass on the patched sources | 1b30edc; b7af3a8 | sign-off, run 15; `--only` runs of `heq_eco1` |
-| ECO 1 | SIGNOFF PASS of `heq_eco1` with `--release`, no cell added, removed or moved | not met: the routed ECO misses setup by 163.4 ps (attempt 1); 0 cells added, 112 nets routed again | 6e5286b | runs/release-1.2.rst |
+| ECO 1 | SIGNOFF PASS of `heq_eco1` with `--release`, no cell added, removed or moved | missed after three attempts: the routed ECO (attempt 1) fails slack (-163.4 ps at SS) and slew; frozen passes with 0 cells added, removed or moved and 113 nets rerouted | 6e5286b | sign-off `--only` on attempt 1, runs/release-1.2.rst |
 
 ## Open items
 
-- ECO 1 is not closed. Its routed database (attempt 1) misses setup by 163.4 ps and a second
-  arrangement by about 123 ps on estimates, because the flags' set term comes from the end of the
+- ECO 1 is not closed. Its routed database (attempt 1) misses setup by 163.4 ps, and two other
+  arrangements miss by about 123 and 278 ps on estimates, because the flags' set term comes from the end of the
   combiner's carry chain, the clear from the AXI decode at the other side of the die, and the
   spare flops that a free-running leaf and a scan pair on a shorter chain allow lie away from both.
-  `heq_eco1` therefore has no SIGNOFF PASS, its `frozen`, `equiv` and layout checks were not run on
-  a routed database, and `make signoff` fails at its ECO step (runs/release-1.2.rst).
+  `heq_eco1` therefore has no SIGNOFF PASS: on attempt 1's routed database its frozen, equiv,
+  routing, placement, clocks and structure checks passed (0 cells added, removed or moved, 113 nets
+  rerouted) and slack and electrical failed. Attempt 3 was timed on estimates only. `make signoff`
+  fails at its ECO step (runs/release-1.2.rst).
 - With two taps the combiner cannot clamp, so the flags of ECO 1 never set in this block: the
   top-level bench can only check that they read 0, and the set and clear logic is tested on the
   combiner and the register block alone (eco/flags_tb.sv). Mutants in that logic could only be
