@@ -199,9 +199,10 @@ in the 105 ps left.
 Cause, and what a full-layer change would add
 ---------------------------------------------
 
-After three attempts ECO 1 is listed as missed. Its best figures are attempt 1's routed database,
--163.4 ps of setup at SS with 0 cells added, removed or moved and 112 nets routed again, and
-attempt 3's estimate for the two flags near their taps, +0.3 and -11.6 ps.
+After three attempts ECO 1 is listed as missed. Its best routed figure is attempt 3's, -155.2 ps
+of setup at SS with 0 cells added, removed or moved and 114 nets routed again. Attempt 1's routed
+database, at -163.4 ps, is the one that sign-off judged (frozen passing), and attempt 3's estimate
+put the two flags near their taps at +0.3 and -11.6 ps.
 
 The flag must take its set term from the end of the combiner's critical chain and its clear term
 from the AXI decode at the other side of the die within one cycle, and the spare flops that can
@@ -232,7 +233,31 @@ as in attempt 1)::
    spare_11_SDFHx1_0/D setup -278.365540
 
 With the flop beside the taps the logic reaches about 0 ps of slack, still under the +11.3 ps
-goal, and the chain rule keeps two of the four flops far away. The attempt was not routed.
+goal, and the chain rule keeps two of the four flops far away. The attempt was routed all the same
+(flow/eco1_route.tcl at commit 502b255, in a scratch folder on run 15's base, cores 0 to 7): four
+passes brought the router from 34 markers to 0, and the same spare tie net's wire was rewritten.
+
+.. table:: Attempt 3, flow/eco1_route.tcl on run 15 (setup at SS, hold at FF)
+
+   ======================  ==========  =========
+   figure                  before      after
+   ======================  ==========  =========
+   setup                   -178.8 ps   -155.2 ps
+   hold                    +9.8 ps     +9.8 ps
+   slew violations         26          28
+   capacitance violations  2           1
+   nets touched                        114
+   nets routed again                   114
+   wires kept                          64,339
+   other wires changed                 1
+   router violations                   0
+   detailed route                      775 s
+   ======================  ==========  =========
+
+The worst paths are the far flags' set paths, ``u_combiner.difference[133]_reg`` to
+``spare_11_SDFHx1_0`` (-155.2 ps) and ``difference[113]`` to ``spare_23_SDFHx1_0`` (-94.0 ps), then
+a STATUS read bit (``request_address[5]_reg`` to ``response_data[25]_reg``, -32.8 ps) and
+``chan_strobe`` (-26.9 ps). No sign-off was run on it.
 
 A change that may add cells would place, for each band, one SDFHx1 and two or three gates beside
 that band's clamp logic in the combiner, on a free-running leaf there, stitch the four flops into

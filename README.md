@@ -65,8 +65,9 @@ by their logic function. Its route touches only the nets it changed (112 nets, 0
 violations, 64,340 wires kept, one spare tie net's wire rewritten). But the clamp decision comes
 at the end of the combiner's critical chain in the east and the clear from the AXI decode in the
 west, and the spare flops that fit the clock and scan rules lie between: the first attempt ended
-at -163.4 ps of setup, the second at -123 ps and the third at -278 ps by estimate (two of its
-four flags at +0.3 and -11.6 ps). ECO 1 is therefore listed as missed after three attempts;
+at -163.4 ps of setup, the second at -123 ps by estimate and the third, routed, at -155.2 ps
+(two of its four flags at +0.3 and -11.6 ps by estimate, the other two with flops that the chain
+rule kept 117 and 140 um away). ECO 1 is therefore listed as missed after three attempts;
 runs/release-1.2.rst gives the figures, the cause and the cells that a full-layer change would add.
 
 ### Release 1.1
@@ -161,13 +162,13 @@ its final database, and our own checks ran on the same database.
 
 ## Open items
 
-- ECO 1 is not closed. Its routed database (attempt 1) misses setup by 163.4 ps, and two other
-  arrangements miss by about 123 and 278 ps on estimates, because the flags' set term comes from the end of the
+- ECO 1 is not closed. Its routed databases miss setup by 163.4 ps (attempt 1) and 155.2 ps
+  (attempt 3), and a second arrangement by about 123 ps on estimates, because the flags' set term comes from the end of the
   combiner's carry chain, the clear from the AXI decode at the other side of the die, and the
   spare flops that a free-running leaf and a scan pair on a shorter chain allow lie away from both.
   `heq_eco1` therefore has no SIGNOFF PASS: on attempt 1's routed database its frozen, equiv,
   routing, placement, clocks and structure checks passed (0 cells added, removed or moved, 113 nets
-  rerouted) and slack and electrical failed. Attempt 3 was timed on estimates only. `make signoff`
+  rerouted) and slack and electrical failed. Attempt 3's routed database was not signed off. `make signoff`
   fails at its ECO step (runs/release-1.2.rst).
 - With two taps the combiner cannot clamp, so the flags of ECO 1 never set in this block: the
   top-level bench can only check that they read 0, and the set and clear logic is tested on the
@@ -183,7 +184,7 @@ its final database, and our own checks ran on the same database.
 - The clock network keeps its SLVT cells. With every SLVT cell at LVT, the estimate on trial 6's
   database put the clock group 1.25 mW lower, but the tree would be slower and its balance is not
   known; that was not tried (runs/recovery-1.1.rst).
-- CI took 1,531 s (25.5 min) on cores 8 to 14 shared with other jobs, against the aim of 20
+- CI took 1,438 s (24.0 min) at commit 3cef8eb on cores 8 to 14 shared with other jobs, against the aim of 20
   minutes; placement alone is about 1,550 s of the flow's path and was not shortened.
 - The flow's scan restitch repeats a net walk of the clock tree stage and a centre proc of the
   placement stitch, which the `duplicates` tool lists. They are left as released.
