@@ -7,7 +7,9 @@ and who worked concrete cases through it. Each finding below gives the failing c
 the fix now in the specification or the reason for none, and the test or run that covers it. A
 second reading of the plan found five more cases (S1 to S5). Each of them held for the plan as it
 stood and is settled in the specification. A review of the signed-off design before release found
-five more (L1 to L5), listed at the end.
+five more (L1 to L5). The plan's sections for later releases were reviewed in the same way, which
+gave E1 to E5 for release 1.2 (spare cells and ECO 1 in metal only) and H1 to H5 for release 1.3
+(ECO 1 in all layers). G1 to G3 come from the review of release 1.2 as it landed.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
@@ -297,3 +299,95 @@ from an empty build folder).
      - minor
      - The stage leaves ``spare_*`` out, and the spares keep the LVT they were inserted with.
      - the spare count by master and flavour in the release record
+
+.. list-table:: Findings of the release 1.3 plan review (ECO 1 in all layers)
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The four set gates loaded ``corrected_valid_reg`` directly, across the east of the die.
+       Release 1.2's first attempt did that, and the register's paths to the capture buffers fell
+       to -74.7 ps and its path to ``chan_strobe`` to -29 ps, against the goal of +11.3 ps. The
+       plan read only the taps on the difference registers.
+     - serious
+     - ``output_valid`` reaches the set gates through one new buffer, ``eco1_valid_buffer``
+       (BUFx4), placed at ``corrected_valid_reg``. flow/eco1_cells.tcl reads that register's paths
+       to the capture buffers and ``chan_strobe`` on the base's extracted wires and again after
+       placement, and flow/eco1_route.tcl reads them after the route.
+     - build/heq_eco1/reports/eco1_cells_base.txt and eco1_cells_placed.txt, the route's timing
+       reports, sign-off's ``slack`` of ``heq_eco1``
+   * - H2
+     - Naming the replaced fillers as ``[frozen]`` exceptions fails the frozen check. The check
+       leaves physical cells out of its comparison, so such an exception matches no change, and an
+       exception that matches no change is a failure.
+     - serious
+     - No exception for fillers. The table's reason says that fillers are removed and filled
+       again. flow/eco1_cells.tcl removes the 314,626 fillers of the base's final database
+       (remove_fillers) and counts them, and the finish stage fills every gap again.
+     - sign-off's ``frozen`` of ``heq_eco1``
+   * - H3
+     - The plan kept release 1.2's cell count as the figure while handing off ECO 1's database.
+       With 63,761 base cells the ECO has 239 cells before the count passes 64,000. Its
+       comparisons, set gates, four flops with their logic, read bits and repeaters come to about
+       140 cells, and to about 290 with buffers on the difference taps.
+     - serious
+     - The hand-off count is the base's cells plus the ECO's against 64,000. The goal
+       ``placed_cells`` of signoff/heq_eco1.toml is at most 64,944, which is 64,000 and the 944
+       spares. build/heq_eco1/reports/eco1_cells.txt counts the ECO's cells by master.
+     - the cell count of the release run
+   * - H4
+     - A level of its own for the metal-only attempt, kept with its misses, would never pass.
+       ``make signoff`` rebuilds every level, the design is signed off only when every level
+       passes, and no run that ``make signoff`` makes would read that level's pending rows.
+     - serious
+     - No level for the metal-only attempt. It stays as release 1.2's record, rebuildable from
+       commits 6e5286b and 502b255, flow/eco1_rewire.tcl leaves the tree, and the README keeps
+       its miss (-155.2 ps routed at best) with the cause.
+     - the README's open items, ``make signoff`` from a clean checkout
+   * - H5
+     - The drc check draws 59 of the 294 windows by seed and no setting places a window, so
+       ``heq_eco1`` could pass with no new cell ever under the deck.
+     - medium
+     - Further seeds are drawn until every tile that holds a new cell has been drawn.
+       runs/drc_windows.py maps the drawn tiles against the new cells.
+     - the drc runs listed in runs/release-1.3.rst
+
+.. list-table:: Findings on release 1.2 as landed
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - As released, ``make signoff`` failed at its ECO step. The misses of ``heq_eco1`` stood
+       only in the README, and signoff/pending was empty.
+     - medium
+     - Every miss stands in signoff/pending with its figure until it is closed, and the README
+       says plainly whether every level is signed off.
+     - the README's status and signoff/pending
+   * - G2
+     - The chain balance rule (core chains within one flop of each other) had no written reason,
+       although it decided where release 1.2's flag flops could stand.
+     - low
+     - The plan states the reason and its cost (doc/plan.rst, Spare cells). The longest chain sets
+       the shift cycles of every pattern, so a flop added to a chain of 582 lengthens every load
+       by one cycle, while one added to a chain of 581 costs nothing.
+     - flow/check_floorplan.tcl, which fails when the core chains differ by more than one flop
+   * - G3
+     - The router changed the wire of the spare tie net ``spare_10_low``, which the metal-only
+       change had not touched, and the cause was not traced.
+     - low
+     - Traced to one M3 patch of 18 x 9 nm at (32.040, 68.171) um, which the router added to the
+       kept wire beside three rerouted nets. The pins, wires and vias stayed the base's, and the
+       router's own check finds no marker there with the patch or without it. Which of the
+       router's rules adds such a patch is not known. flow/eco1_route.tcl now lists these
+       changes and tells a change of patches alone from a moved wire.
+     - runs/eco-route-method.rst, the route's list of changed wires

@@ -3,23 +3,52 @@ Pintlehook-HEQ integration notes
 ================================
 
 ``heq`` is handed to the chip as a flat hard block of 204.93 x 136.62 um in ASAP7. It holds its
-five SRAMs (one 256 x 128 tap store and four 256 x 64 capture buffers) along its south edge and
-63,789 standard cells after routing (run 14). The ADC sample bus comes in on the west edge and the
-corrected bands leave on the east edge. The AXI4-Lite slave, the AGC's gain index, both clocks,
-both resets and the scan ports are on the north edge, and nothing connects on the south edge.
-Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
+five SRAMs (one 256 x 128 tap store and four 256 x 64 capture buffers) along its south edge, and
+its standard cells fill the rest. The ADC sample bus comes in on the west edge and the corrected
+bands leave on the east edge. The AXI4-Lite slave, the AGC's gain index, both clocks, both resets
+and the scan ports are on the north edge, and nothing connects on the south edge. Signals are
+routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
 
-These notes describe release 1.1, the block that run 14 built from commit c231e98, and its
-figures. Release 1.2's base (run 15, commit 1b30edc) has the same pins, views, constraints and
-scan ports, with 944 spare cells (below); its timing, power, clock and IR figures, all within
-release 1.1's, are in runs/release-1.2.rst. Each of its SPEF files lists 866 drivers without load:
-the outputs of the 826 spare gates, which have no net, 32 unread SRAM outputs and the buffers of 8
-ignored AXI inputs. ECO 1, the register change of the
-interface specification's version 2, is not closed, so the block handed off is version 1.
+Release 1.3 hands off ECO 1, which is version 2 of the interface specification. It is release
+1.2's base (run 15, commit 1b30edc) with the sticky saturation flags added in all layers: new cells
+in free sites, every base cell in its place and the wires of every untouched net kept. Its database
+is build/heq_eco1/final.odb, and its views are in build/heq_eco1/views/ with the same files as the
+base's (see `Views`_): LEF, netlist, Liberty at SS and FF, SPEF at SS and FF, SDC of ``func`` and
+``shift``, GDS, slice map and scan chains. ``make eco1-views`` writes them from that database and
+reads each one back, as ``make views`` does for the base. The chip must take every view from there
+and not from build/heq/views/, which matters most for the timing models and the SPEF, because the
+new cells and wires change both. The release's cell count and its timing, power, clock and IR
+figures are in runs/release-1.3.rst.
+
+.. table:: What release 1.3 changes for the chip
+
+   ==================  ============================  ==================================================
+   item                release 1.2 base, version 1   release 1.3, version 2
+   ==================  ============================  ==================================================
+   ID (0x000)          0x4845_5112                   0x4845_5122, version field [7:4] = 2
+   STATUS bits 27:24   read 0                        sat[3:0], bit 24 + b is the sticky saturation
+                                                     flag of band b
+   COMMAND bits 5:2    ignored                       bit 2 + b clears the saturation flag of band b,
+                                                     alone or with the others
+   core scan chains    8 of 582 flops, 7 of 581      12 of 582 flops, 3 of 581
+   views               build/heq/views/              build/heq_eco1/views/
+   ==================  ============================  ==================================================
+
+The pins, the constraints, the clocks and the scan ports stay the same. The four flag flops
+lengthen four core chains from 581 to 582 flops, so the longest chain still takes 582 shift cycles.
+Each flop passes on the inverse of its state (see `Scan`_), so those four chains no longer invert
+from ``scan_in`` to ``scan_out``. The ECO's heq_scan_chains.txt names them. With two taps the
+combiner cannot clamp, so in this block the flags read 0 for every input at the ports (interface
+specification, Saturation flags). ECO 1 uses none of the spare cells, so all 944 are left for a
+later change.
 
 The function, the registers and the behaviour at the ports are specified in the *Pintlehook-HEQ
-design plan* and the *Pintlehook-HEQ interface* specification. The figures below come from run 14,
-release 1.1's release run from an empty build folder, and each is marked with its run.
+design plan* and the *Pintlehook-HEQ interface* specification. The figures in the rest of these
+notes come from run 14, release 1.1's release run from an empty build folder (commit c231e98), and
+each is marked with its run. Release 1.2's base kept its timing, power, clock and IR figures within
+release 1.1's (runs/release-1.2.rst). In the base each SPEF file lists 866 drivers without load:
+the outputs of the 826 spare gates, which have no net, 32 unread SRAM outputs and the buffers of 8
+ignored AXI inputs.
 
 Views
 =====
@@ -345,11 +374,15 @@ A later functional change is made on the block's final database without moving a
   and the chain list is written again with the longer chain;
 - only the nets whose connections changed are routed again, and every other wire is kept.
 
-flow/eco1_rewire.tcl is the worked example, ECO 1. It finds the nets it taps by their logic
-function, evaluating candidates in the fan-out of named registers under case analysis, so it does
-not depend on the names that synthesis gave to internal nets. A change that needs more than a
-cluster offers, or a cell type that the clusters lack, needs the cells above the base layers
-changed as well, and is no longer metal-only.
+Release 1.2's attempts at ECO 1 are the worked example (flow/eco1_rewire.tcl at commit 502b255,
+runs/release-1.2.rst). The script found the nets it taps by their logic function, evaluating
+candidates in the fan-out of named registers under case analysis, so it did not depend on the names
+that synthesis gave to internal nets. The routed attempts missed setup by 155.2 ps at best, because
+the set term comes at the end of the combiner's carry chain and the spare flops that fitted the
+clock and chain rules stood far from the logic they served. Release 1.3 therefore makes ECO 1 with
+new cells in all layers (*Pintlehook-HEQ design plan*, Release 1.3: ECO 1 in all layers). A change
+that needs more than a cluster offers, or a cell type that the clusters lack, needs the cells above
+the base layers changed as well, and is no longer metal-only.
 
 Power and IR drop
 =================

@@ -781,6 +781,80 @@ to the functional flops. The spares are counted apart from the design's cells. T
 stage writes each cluster's flop with its distance to the nearest free-running and gated core_clk
 registers to reports/spare_cells.txt, and doc/integration.rst tells how a change uses them.
 
+Release 1.2's attempts to make ECO 1 from these spares in metal only showed where the arrangement
+falls short (runs/release-1.2.rst). A set term that comes at the end of a long carry chain could
+not be reached from spares 20 um or more away, and the best routed attempt (attempt 3) still ended
+at -155.2 ps of setup. The chain balance rule below also leaves a used spare flop few places to go.
+Two of attempt 3's four flag flops stood 117 and 140 um from their taps, although they were the
+nearest spare flops that fitted the clock and chain rules. The next base should therefore place
+spare flops with room on a chain beside the critical endpoints. Release 1.2's base is not rebuilt
+for this.
+
+Chain balance
+~~~~~~~~~~~~~
+
+The tester shifts every chain in parallel, so the load and unload of each pattern take as many
+shift cycles as the longest chain holds. The base's 15 core chains hold 582 flops (eight chains)
+and 581 flops (seven chains). A flop added to a chain of 582 makes every pattern one shift cycle
+longer, 583 cycles or 0.17% more, which is 5 ns a load at the 200 MHz shift clock. The four flags
+of ECO 1 go onto four chains of 581 and leave the longest at 582, so the shift time does not
+change. We keep the core chains within one flop of each other so that no change lengthens the
+longest chain while a shorter one still has room. The cost is the one above, since a used spare
+flop may only join a shorter chain. flow/check_floorplan.tcl fails when the core chains differ by
+more than one flop.
+
+Release 1.3: ECO 1 in all layers
+--------------------------------
+
+Release 1.3 makes ECO 1, the sticky saturation flags of the interface specification's version 2,
+as a change in all layers on release 1.2's base. New cells take free sites beside the logic they
+serve, every base cell keeps its place and master, and every net that the change does not touch
+keeps its wire. The RTL and testbench change stays in eco/eco1.patch, and sign-off proves the
+ECO's netlist equivalent to the patched RTL. The metal-only attempts stay as release 1.2's record
+(commits 6e5286b and 502b255).
+
+The new logic is two small modules. eco/heq_eco1_band.v forms one band's set term from the band's
+difference registers, not from the end of the combiner's rounding adder. For a 19-bit difference d
+the rounded value leaves the 14-bit range exactly when d >= 131,064 or d <= -131,080, because the
+rounding adds 8 to a non-negative d and 7 to a negative one before the shift by four. For example
+d = 131,064 rounds to 8,192 and is clamped, while 131,063 rounds to 8,191. Each band's clamp is
+therefore four comparisons with constants, a few gate levels from a register, ANDed with
+``output_valid``. eco/heq_eco1_flags.v holds the four flags, their clear by COMMAND[5:2] and by a
+core reset, the STATUS read bits and the ID version bits. eco/clamp_check.sh compares the band
+term with the combiner's rounded clamp over every 19-bit difference, and then runs the same bench
+with the upper constant at 131,063, which must fail.
+
+flow/eco1_synth.tcl maps both modules with the base's cell settings. flow/eco1_cells.tcl then
+builds the change in the base's final database, and every new cell's name starts with ``eco1_``:
+
+1. The base's fillers are removed, and the finish stage fills every gap again. They are not named
+   as exceptions of the frozen check, which leaves physical cells out of its comparison.
+2. The cells of the modules are created and connected to the nets they tap. ``output_valid``
+   reaches the four set gates through one new buffer, ``eco1_valid_buffer`` (BUFx4), placed at
+   ``corrected_valid_reg``, so that the set gates do not load that register's paths to the
+   capture buffers and ``chan_strobe``.
+3. Each new cell is placed at the mean of the pins it connects, with the set terms and
+   ``output_valid`` left out of the means. The clamp logic then stands beside its difference
+   registers and the flag logic beside the register block, and only the set terms cross the die,
+   with a full cycle for it. The new cells are legalized with every base cell locked.
+4. Each flag flop hangs on the nearest free-running ``core_clk`` group buffer and goes onto one of
+   the seven 581-flop core chains, four chains in all (see `Chain balance`_).
+5. A tapped net whose driver would fall under the flow's 25 ps setup margin with the new load gets
+   a buffer beside its driver.
+6. The STATUS bits and ID bit 5 join the read data at the least critical input of the OR gate that
+   drives each response register. The new term is 0 at every other offset, so any input serves,
+   and the one with the most setup slack keeps the new gate off the critical read path. ID bit 4
+   is cleared at its register's D pin.
+7. Delay cells are added only on new endpoints under the 12 ps hold margin whose setup slack
+   exceeds 100 ps.
+
+flow/eco1_route.tcl then routes the new and touched nets beside the kept wires of every other net
+and lists any other wire that changed. flow/eco1_cells.tcl reads the paths of
+``corrected_valid_reg`` and of the difference registers on the base and after placement, and
+flow/eco1_route.tcl reads timing again after the route. The hand-off count is
+the base's cells plus the ECO's against 64,000, which leaves the ECO 239 cells with its buffers
+(goal ``placed_cells`` at most 64,944 with the spares).
+
 Timing budgets
 --------------
 

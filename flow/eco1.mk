@@ -1,4 +1,4 @@
-# ECO 1: sticky saturation flags, made in metal only on the base's final database
+# ECO 1: sticky saturation flags, made in all layers on the base's final database
 
 ECO := build/heq_eco1
 ECO_SRC := $(ECO)/src
@@ -6,15 +6,18 @@ ECO_LOGS := $(ECO)/logs
 ECO_REPORTS := $(ECO)/reports
 ECO_VIEWS := $(ECO)/views
 ECO_OPENROAD := BUILD_DIR=$(ECO) $(OPENROAD)
+ECO_LOGIC_SOURCES := eco/heq_eco1_band.v eco/heq_eco1_flags.v
+ECO_LOGIC := $(ECO)/eco1_heq_eco1_band.json $(ECO)/eco1_heq_eco1_flags.json
 ECO_VIEW_FILES := $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v \
 	$(foreach corner,ss ff,$(ECO_VIEWS)/$(DESIGN)_$(corner).lib $(ECO_VIEWS)/$(DESIGN)_$(corner).spef) \
 	$(foreach mode,func shift,$(ECO_VIEWS)/$(DESIGN)_$(mode).sdc) \
 	$(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS)/$(DESIGN)_slice_map.txt $(ECO_VIEWS)/$(DESIGN)_scan_chains.txt
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-unit eco1-function eco1-checks signoff-eco1
+.PHONY: eco1-src eco1-synth eco1-logic eco1 eco1-views eco1-unit eco1-clamp eco1-function eco1-checks signoff-eco1
 
 eco1-src: $(ECO)/design.json
 eco1-synth: $(ECO)/synth.v
+eco1-logic: $(ECO_LOGIC)
 eco1: $(ECO)/final.gds
 eco1-views: $(ECO_VIEW_FILES) $(ECO)/views_readback.ok
 
@@ -28,9 +31,12 @@ $(ECO)/src.sha: eco/eco1.patch $(RTL) tb/heq_tb.sv design.json FORCE
 	$(call eco_stamp)
 $(ECO)/synth.sha: $(ECO)/design.json flow/synth.tcl flow/common.tcl FORCE
 	$(call eco_stamp,$(ECO_SRC)/rtl/*.v)
-$(ECO)/rewired.sha: $(BUILD)/final.odb $(BUILD)/scan_chains.txt flow/eco1_rewire.tcl flow/common.tcl FORCE
+$(ECO)/logic.sha: $(ECO_LOGIC_SOURCES) flow/eco1_synth.tcl flow/common.tcl FORCE
 	$(call eco_stamp)
-$(ECO)/eco.sha: $(ECO)/rewired.odb flow/eco1_route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+$(ECO)/cells.sha: $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(ECO_LOGIC) flow/eco1_cells.tcl flow/scan_ports.tcl \
+		flow/common.tcl $(SDC) FORCE
+	$(call eco_stamp)
+$(ECO)/eco.sha: $(ECO)/cells.odb flow/eco1_route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
 	$(call eco_stamp)
 $(ECO)/final.sha: $(ECO)/eco.odb $(ECO)/vt_swap.txt flow/finish.tcl flow/common.tcl FORCE
 	$(call eco_stamp)
@@ -50,11 +56,15 @@ $(ECO)/synth.v: $(ECO)/synth.sha | $(LIBS)
 	ln -sfn $(CURDIR)/flow $(ECO_SRC)/flow
 	cd $(ECO_SRC) && BUILD_DIR=.. LIB_CACHE=$(CURDIR)/$(LIB_CACHE) $(YOSYS) -l ../logs/synth.log -c flow/synth.tcl
 
-# Rewiring of spare cells, route of the touched nets, finish
+# The new logic, mapped with the base's cell settings
+$(ECO_LOGIC) &: $(ECO)/logic.sha | $(LIBS)
+	BUILD_DIR=$(ECO) $(YOSYS) -l $(ECO_LOGS)/eco1_synth.log -c flow/eco1_synth.tcl
+
+# New cells in the base's final database, route of the nets they touch, finish
 # The floorplan database and the slice map come along for our own checks.
-$(ECO)/rewired.odb: $(ECO)/rewired.sha
+$(ECO)/cells.odb: $(ECO)/cells.sha
 	cp $(BUILD)/floorplan.odb $(BUILD)/slice_map.txt $(ECO)/
-	BASE_DIR=$(BUILD) $(ECO_OPENROAD) -log $(ECO_LOGS)/rewire.log flow/eco1_rewire.tcl
+	BASE_DIR=$(BUILD) $(ECO_OPENROAD) -log $(ECO_LOGS)/cells.log flow/eco1_cells.tcl
 
 $(ECO)/eco.odb: $(ECO)/eco.sha
 	BASE_DIR=$(BUILD) $(ECO_OPENROAD) -log $(ECO_LOGS)/route.log flow/eco1_route.tcl
@@ -84,11 +94,11 @@ $(ECO_VIEWS)/$(DESIGN).gds: $(ECO)/final.gds
 	@mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
-$(ECO_VIEWS)/$(DESIGN)_slice_map.txt: $(ECO)/rewired.odb
+$(ECO_VIEWS)/$(DESIGN)_slice_map.txt: $(ECO)/cells.odb
 	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO)/slice_map.txt $@
 
-$(ECO_VIEWS)/$(DESIGN)_scan_chains.txt: $(ECO)/rewired.odb
+$(ECO_VIEWS)/$(DESIGN)_scan_chains.txt: $(ECO)/cells.odb
 	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO)/scan_chains.txt $@
 
@@ -110,7 +120,11 @@ $(ECO)/views_readback.ok: $(ECO_VIEW_FILES) flow/check_views.tcl flow/check_view
 eco1-unit: $(ECO)/design.json eco/flags_tb.sv eco/flags_unit.sh
 	$(FUNCTION_PIN) eco/flags_unit.sh $(ECO_SRC)/rtl $(ECO_LOGS)/flags_unit.log
 
-eco1-function: $(ECO)/design.json eco1-unit
+# The new logic's clamp term against the combiner's, over every 19-bit difference
+eco1-clamp: eco/clamp_check.sv eco/clamp_check.sh $(ECO_LOGIC_SOURCES)
+	$(FUNCTION_PIN) eco/clamp_check.sh $(ECO_LOGS)/clamp_check.log
+
+eco1-function: $(ECO)/design.json eco1-unit eco1-clamp
 	$(FUNCTION_PIN) signoff run signoff/heq_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
 
 # Our own checks on the ECO's database: the same scripts as for the base. Every check

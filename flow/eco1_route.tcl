@@ -1,9 +1,9 @@
-# Route of the nets that the ECO's rewiring changed, beside the kept wires of every other net
+# Route of the nets that ECO 1 added or changed, beside the kept wires of every other net
 
 source flow/common.tcl
 source flow/scan_ports.tcl
 
-set input_stage rewired
+set input_stage cells
 set output_stage eco
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/heq"}]
 set base_database $base_dir/final.odb
@@ -19,29 +19,33 @@ odb::read_db $base_db $base_database
 set base_block [[$base_db getChip] getBlock]
 
 # Cells
-# The rewiring may change connections only, so every cell, fill and taps included, must
-# stand where the base has it, with the same master and orientation.
+# Every base cell, taps included, must stand where the base has it, with the same master
+# and orientation. New cells carry the prefix eco1_, and only fillers may be missing.
 set cells_changed 0
-set cells_found 0
+set cells_added 0
+set fillers_removed 0
 foreach inst [$block getInsts] {
     set base_inst [$base_block findInst [$inst getName]]
     if {$base_inst eq "NULL"} {
-        incr cells_changed
+        if {[string match eco1_* [$inst getName]]} { incr cells_added } else { incr cells_changed }
         continue
     }
-    incr cells_found
     if {[[$base_inst getMaster] getName] ne [[$inst getMaster] getName]
             || [$base_inst getLocation] ne [$inst getLocation]
             || [$base_inst getOrient] ne [$inst getOrient]} {
         incr cells_changed
     }
 }
-incr cells_changed [expr {[llength [$base_block getInsts]] - $cells_found}]
-if {$cells_changed} { error "eco1 route: $cells_changed cells added, removed, moved or changed" }
+foreach base_inst [$base_block getInsts] {
+    if {[$block findInst [$base_inst getName]] ne "NULL"} continue
+    if {[string match FILLER* [[$base_inst getMaster] getName]]} { incr fillers_removed } else { incr cells_changed }
+}
+if {$cells_changed} { error "eco1 route: $cells_changed base cells removed, moved or changed" }
+puts "eco1 route: $cells_added cells added, $fillers_removed fillers removed"
 
 # Touched nets
 # A net is touched when its pins differ from those of the base's net of that name, or
-# when the base has no such net. A net that the rewiring removed takes its wire with it.
+# when the base has no such net. A net that the change removed takes its wire with it.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
@@ -218,21 +222,40 @@ proc wire_signature {wire} {
     if {[llength $piece]} { lappend pieces $piece }
     return [lsort $pieces]
 }
+
+# The router can add patches (rectangles) to a kept wire in a region that it works on,
+# without routing that net again, so a change made of patches alone is told apart.
+proc drawn_pieces {signature} {
+    set drawn {}
+    foreach piece $signature {
+        set patch 0
+        foreach {opcode data} $piece {
+            if {($opcode & 31) == 14} { set patch 1 }
+        }
+        if {!$patch} { lappend drawn $piece }
+    }
+    return $drawn
+}
 set routed_names {}
 foreach net $routed { dict set routed_names [$net getName] 1 }
 set kept 0
 set wires_changed {}
+set changed_signatures {}
+set patches_only 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $routed_names [$net getName]]} continue
-    set base_net [$base_block findNet [$net getName]]
-    if {[wire_signature [$net getWire]] eq [wire_signature [$base_net getWire]]} {
+    set base_signature [wire_signature [[$base_block findNet [$net getName]] getWire]]
+    set signature [wire_signature [$net getWire]]
+    if {$signature eq $base_signature} {
         incr kept
-    } else {
-        lappend wires_changed [$net getName]
+        continue
     }
+    lappend wires_changed [$net getName]
+    dict set changed_signatures [$net getName] [list $base_signature $signature]
+    if {[drawn_pieces $signature] eq [drawn_pieces $base_signature]} { incr patches_only }
 }
 if {[llength $wires_changed]} {
-    puts "eco1 route: wires changed on [join [lrange $wires_changed 0 9] {, }]"
+    puts "eco1 route: wires changed on [join [lrange $wires_changed 0 9] {, }], $patches_only by patches only"
 }
 
 # Every signal net with more than one pin must have wires, and the router's own
@@ -264,6 +287,23 @@ report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock
 report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded \
     > $report_dir/eco1_route_hold.txt
 
+# Paths of the registers that the change loads: output_valid into the capture buffers and
+# chan_strobe, and the difference registers into the output register
+set difference_pins {}
+for {set bit 0} {$bit < 152} {incr bit} {
+    lappend difference_pins [sta::find_pin "u_combiner.difference\\\[$bit\\\]_reg/QN"]
+}
+sta::redirect_string_begin
+report_checks -through [get_pins corrected_valid_reg/QN] -corner ss -path_delay max \
+    -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -from [get_cells corrected_valid_reg] -to [get_ports chan_strobe] -corner ss -path_delay max \
+    -format full_clock_expanded
+report_checks -through $difference_pins -corner ss -path_delay max -group_path_count 8 \
+    -endpoint_path_count 1 -format end
+set channel [open $report_dir/eco1_route_taps.txt w]
+puts $channel [sta::redirect_string_end]
+close $channel
+
 # Timing before the route
 # It is read last, on the saved database with the wires of the rerouted nets taken off
 # again: every other net is extracted from the same wires as in the input, and the
@@ -274,14 +314,17 @@ foreach net $routed {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 extract_corners $build_dir/eco1_route.spef
-dict for {name cap} $estimated_caps { set_load $cap [get_nets $name] }
+dict for {name cap} $estimated_caps { set_load $cap [sta::find_net $name] }
 set before [violations]
 
 write_stage_summary eco1_route $before $after [list \
+    [format "%-22s %10d" "cells added" $cells_added] \
+    [format "%-22s %10d" "fillers removed" $fillers_removed] \
     [format "%-22s %10d" "nets touched" [llength $touched]] \
     [format "%-22s %10d" "nets routed again" [llength $routed]] \
     [format "%-22s %10d" "wires kept" $kept] \
     [format "%-22s %10d" "other wires changed" [llength $wires_changed]] \
+    [format "%-22s %10d" "of them patches only" $patches_only] \
     [format "%-22s %10d" "router violations" $markers] \
     [format "%-22s %10d" "unrouted nets" $unrouted] \
     [format "%-22s %10d" "antenna violations" $antenna_violations] \
@@ -289,14 +332,18 @@ write_stage_summary eco1_route $before $after [list \
 
 if {$unrouted} { error "eco1 route: $unrouted nets are not routed" }
 
-# A changed wire of a net that was not routed again is listed, with the base's wire and the new
-# one, and the route goes on: in run 15 the router rewrote the wire of one spare tie net,
-# spare_10_low, whose connections the rewiring had left as they were.
+# A changed wire of a net that was not routed again is listed, with the base's wire and the
+# new one as they were compared (the extraction above writes every wire again), and the
+# route goes on. In run 15 the router added one M3 patch to the wire of spare_10_low, a
+# spare tie net beside three rerouted nets, and left its pins, wires and vias as they were.
 if {[llength $wires_changed]} {
     set channel [open $report_dir/eco1_route_wires_changed.txt w]
-    foreach name $wires_changed {
-        puts $channel "$name base: [wire_signature [[$base_block findNet $name] getWire]]"
-        puts $channel "$name eco: [wire_signature [[$block findNet $name] getWire]]"
+    dict for {name signatures} $changed_signatures {
+        lassign $signatures base_signature signature
+        set change [expr {[drawn_pieces $signature] eq [drawn_pieces $base_signature] ? "patches only" : "wire"}]
+        puts $channel "$name changed: $change"
+        puts $channel "$name base: $base_signature"
+        puts $channel "$name eco: $signature"
     }
     close $channel
 }

@@ -1,4 +1,4 @@
-# Sign-off of ECO 1 on the flat heq block: the base's database with the saturation flags made from spare cells
+# Sign-off of ECO 1 on the flat heq block: the base's database with the saturation flags added in all layers
 include = "signoff/heq.limits.toml"
 name = "heq_eco1"
 design = "build/heq_eco1/design.json"
@@ -57,15 +57,15 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 [power]
 workload = "test=workload"
 
-# A metal-only change: the base's cells stay as they are and where they are, fill too,
-# with the same pins and outline. Only wires change.
+# A change in all layers: new cells in free sites beside the logic they serve, with every
+# base cell kept in its place and the same pins and outline.
 [frozen]
 start = "build/heq/final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "ECO 1 rewires spare cells of the base and routes only the nets it touched"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "ECO 1 adds its cells in free sites, whose fillers are removed and filled again after the route, and routes only the nets it adds or touches"
 
 [[goal]]
-figure = "cells_added"
+figure = "cells_moved"
 max = 0
 
 [[goal]]
@@ -73,11 +73,15 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
+figure = "cells_added"
 
 [[goal]]
 figure = "nets_rerouted"
+
+# 64,000 cells of logic, base and ECO together, and the base's 944 spare cells
+[[goal]]
+figure = "placed_cells"
+max = 64944
 
 # margins of release 1.0
 [[goal]]
