@@ -685,6 +685,29 @@ foreach inst $base_cells entry $base_status {
 }
 lassign [read_timing placed] after after_taps
 
+# Kept wires
+# extract_parasitics wrote every wire again in its own order and dropped the router's
+# patches, which a detailed route then reads as violations all over the die (run 7 of the
+# metal-only attempts). Every net that the change did not touch therefore takes the base's
+# wire back before the database is saved, and a touched net keeps no wire.
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_dir/final.odb
+set base_block [[$base_db getChip] getBlock]
+set wires_restored 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[dict exists $touched [$net getName]]} continue
+    set base_wire [[$base_block findNet [$net getName]] getWire]
+    if {$base_wire ne "NULL"} {
+        [odb::dbWire_create $net] append $base_wire
+        incr wires_restored
+    }
+}
+odb::dbDatabase_destroy $base_db
+puts "eco1: $wires_restored wires restored from the base"
+
 # Outputs: the database, the chains with the flags in them, and a report
 save_stage cells
 
