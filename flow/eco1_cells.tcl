@@ -698,8 +698,9 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    if {[dict exists $touched [$net getName]]} continue
-    set base_wire [[$base_block findNet [$net getName]] getWire]
+    set base_net [$base_block findNet [$net getName]]
+    if {[dict exists $touched [$net getName]] || $base_net eq "NULL"} continue
+    set base_wire [$base_net getWire]
     if {$base_wire ne "NULL"} {
         [odb::dbWire_create $net] append $base_wire
         incr wires_restored
