@@ -121,18 +121,24 @@ foreach net [$block getNets] {
 # is run again.
 set tech [ord::get_db_tech]
 set routed $touched
-set route_arguments [list -output_drc $drc_report -verbose 1]
+# The router's passes stop at 24: in the first trial the last 21 shorts, each between a new
+# pin's access and a kept wire, stood from the 7th pass to the 33rd, when it was stopped. They
+# go to the marker passes below instead.
+set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 24]
 set detail_start [clock seconds]
 
-# Nets that go back to the router get the base's guides, as their connections are the base's.
+# Kept nets that go back to the router get the base's guides, as their connections are the
+# base's. A touched net keeps the guides of the global route above.
 proc route_again {nets} {
-    global base_block tech routed
+    global base_block tech routed touched_names
     foreach net $nets {
-        foreach guide [[$base_block findNet [$net getName]] getGuides] {
-            set via_layer [$guide getViaLayer]
-            if {$via_layer ne "NULL"} { set via_layer [$tech findLayer [$via_layer getName]] }
-            odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
-                [$guide getBox] [$guide isCongested]
+        if {[$net getName] ni $touched_names} {
+            foreach guide [[$base_block findNet [$net getName]] getGuides] {
+                set via_layer [$guide getViaLayer]
+                if {$via_layer ne "NULL"} { set via_layer [$tech findLayer [$via_layer getName]] }
+                odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+                    [$guide getBox] [$guide isCongested]
+            }
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -178,10 +184,10 @@ for {set attempt 1} {1} {incr attempt} {
         continue
     }
 
-    # Where the router leaves markers, the nets they name, kept ones too, are routed again
-    # once, and every net that came out clean keeps its new wire.
+    # Where the router leaves markers, the nets they name, kept ones too, are routed again, at
+    # most twice, and every net that came out clean keeps its new wire.
     set named [marker_nets]
-    if {![llength $named] || $marker_passes >= 1} break
+    if {![llength $named] || $marker_passes >= 2} break
     incr marker_passes
     puts "eco1 route: [llength $named] nets named by the router's markers routed again"
     set again {}
