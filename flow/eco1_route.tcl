@@ -82,13 +82,71 @@ foreach net $touched {
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/eco1_route_congestion.rpt
 
+# Nets over the new cells
+# Kept wires on the lower layers over a new cell leave its pins too little room: in the
+# first trial 73 markers stood among the flag logic's cells after 24 passes and did not
+# clear when the 47 nets they named were routed again. Every untouched net whose global
+# route runs on M1 to M3 over a new cell is therefore routed again as well, on its new
+# guides.
+set bucket [dbu 2.0]
+set windows [dict create]
+foreach inst [$block getInsts] {
+    if {![string match eco1_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+        for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+            dict lappend windows "$x $y" $window
+        }
+    }
+}
+proc over_new_cell {net} {
+    global bucket windows
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
+        set box [$guide getBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+            for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+                if {![dict exists $windows "$x $y"]} continue
+                foreach window [dict get $windows "$x $y"] {
+                    lassign $window wx0 wy0 wx1 wy1
+                    if {$x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1} { return 1 }
+                }
+            }
+        }
+    }
+    return 0
+}
+set touched_set [dict create]
+foreach name $touched_names { dict set touched_set $name 1 }
+set cleared {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched_set [$net getName]]} continue
+    if {[over_new_cell $net]} {
+        lappend cleared $net
+        dict set touched_set [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+set touched [concat $touched $cleared]
+set touched_names [lsort [dict keys $touched_set]]
+puts "eco1 route: [llength $cleared] nets over the new cells routed again"
+set channel [open $report_dir/eco1_route_nets.txt w]
+puts $channel [join $touched_names \n]
+close $channel
+
 # Wire capacitance of the touched nets on their global routes, for the reading before
 # the route below
 estimate_parasitics -global_routing
 set estimated_caps {}
 foreach name $touched_names {
-    set sta_net [get_nets -quiet $name]
-    if {[llength $sta_net] != 1} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL"} continue
     sta::redirect_string_begin
     report_net -digits 6 [get_full_name $sta_net]
     if {[regexp {Wire capacitance: ([0-9.e+-]+?)(?:-[0-9.e+]+)?\s} [sta::redirect_string_end] -> cap]} {
@@ -97,7 +155,7 @@ foreach name $touched_names {
 }
 
 foreach net [$block getNets] {
-    if {[$net getName] ni $touched_names} { $net clearGuides }
+    if {![dict exists $touched_set [$net getName]]} { $net clearGuides }
 }
 
 # Rules of the clock nets
@@ -326,7 +384,8 @@ set before [violations]
 write_stage_summary eco1_route $before $after [list \
     [format "%-22s %10d" "cells added" $cells_added] \
     [format "%-22s %10d" "fillers removed" $fillers_removed] \
-    [format "%-22s %10d" "nets touched" [llength $touched]] \
+    [format "%-22s %10d" "nets touched" [expr {[llength $touched] - [llength $cleared]}]] \
+    [format "%-22s %10d" "nets over new cells" [llength $cleared]] \
     [format "%-22s %10d" "nets routed again" [llength $routed]] \
     [format "%-22s %10d" "wires kept" $kept] \
     [format "%-22s %10d" "other wires changed" [llength $wires_changed]] \
