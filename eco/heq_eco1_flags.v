@@ -2,9 +2,10 @@
 // register block
 // A flag is set by its band's set term, cleared by its COMMAND bit [5:2] and by a core reset,
 // and read in STATUS [27:24], where it reads 0 during a core reset. The ID version field reads
-// 2: bit 4 of the ID is cleared and bit 5 set. Every input is a net of the base: the registers'
-// QN nets, the inverse of start_write, the inverse decodes of ID, STATUS and COMMAND, and the
-// read data bits ahead of their response registers, which the outputs then drive.
+// 2: bit 4 of the ID is cleared here, and bit 5 is set by one gate that the ECO stage puts into
+// the base's read multiplexer. Every input is a net of the base: the registers' QN nets, the
+// inverse of start_write, the inverse decodes of ID, STATUS and COMMAND, and the read data bits
+// ahead of their response registers, which the outputs then drive.
 module heq_eco1_flags (
     input  wire       clk,
     input  wire       reset_n,
@@ -15,9 +16,9 @@ module heq_eco1_flags (
     input  wire       command_n,
     input  wire [3:0] request_data_n,
     input  wire [3:0] read_status,
-    input  wire [1:0] read_version,
+    input  wire       read_version,
     output wire [3:0] read_status_eco,
-    output wire [1:0] read_version_eco
+    output wire       read_version_eco
 );
 
     reg [3:0] sat_flags;
@@ -34,6 +35,6 @@ module heq_eco1_flags (
     end
 
     assign read_status_eco = read_status | ({4{~status_n & reset_n}} & sat_flags);
-    assign read_version_eco = {read_version[1] | ~id_n, read_version[0] & id_n};
+    assign read_version_eco = read_version & id_n;
 
 endmodule

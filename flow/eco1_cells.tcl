@@ -226,14 +226,25 @@ read_stage_constraints
 lassign [read_timing base] before before_taps
 
 # Read data entries
-# STATUS [27:24] and ID bit 5 gain a term that is 0 at every other offset, so it may join
-# the read multiplexer at any input of the OR gate that drives the response register. The
-# input with the most setup slack is taken, which keeps the new gate off the critical read
-# path. ID bit 4 is cleared at the register's D pin.
-proc read_entry {bit} {
+# STATUS [27:24] gain a term that is 0 at every other offset, so it may join the read
+# multiplexer at any input of the OR gate that drives the response register. The input
+# with the most setup slack is taken, which keeps the new gate off the critical read path.
+# A bit whose register has another kind of driver takes the term at its D pin.
+# ID bit 5 is set where the ID is read: its register is driven by a NAND gate in the base,
+# so one AND gate with the inverse ID decode goes ahead of that gate's input with the most
+# slack. ID bit 4 is cleared at the register's D pin, which has slack to spare.
+proc output_iterm_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    error "eco1: net [$net getName] has no driver"
+}
+proc read_entry {bit pattern {fallback 0}} {
     set d_pin [[inst_named "response_data\[$bit\]_reg"] findITerm D]
     set driver [output_iterm_of [$d_pin getNet]]
-    if {![regexp {^OR[2-5]x} [[[$driver getInst] getMaster] getName]]} { return $d_pin }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp $pattern $master]} {
+        if {$fallback} { return $d_pin }
+        error "eco1: response_data\[$bit\] is driven by $master, where the read term needs $pattern"
+    }
     set best ""
     foreach iterm [[$driver getInst] getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -242,12 +253,9 @@ proc read_entry {bit} {
     }
     return $best
 }
-proc output_iterm_of {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-    error "eco1: net [$net getName] has no driver"
-}
-set status_entries [lmap bit {24 25 26 27} { read_entry $bit }]
-set version_entries [list [[inst_named "response_data\[4\]_reg"] findITerm D] [read_entry 5]]
+set status_entries [lmap bit {24 25 26 27} { read_entry $bit {^OR[2-5]x} 1 }]
+set version_entries [list [[inst_named "response_data\[4\]_reg"] findITerm D]]
+set id_entry [read_entry 5 {^NAND[2-5]x}]
 
 # Nets that the new logic taps, with the slack at their drivers, extracted and on
 # placement estimates, for the buffering of taps below
@@ -405,6 +413,16 @@ instantiate heq_eco1_flags eco1_flags [dict create clk [list $flag_clock] reset_
 lappend new_cells $valid_buffer
 if {[dict size $flag_flops] != 4} { error "eco1: [dict size $flag_flops] flag flops" }
 
+set id_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_SL] eco1_id_version_5]
+set id_read [tap [$id_entry getNet]]
+set id_read_eco [odb::dbNet_create $block eco1_read_id_5]
+$id_entry disconnect
+$id_entry connect $id_read_eco
+[$id_gate findITerm A] connect $id_read
+[$id_gate findITerm B] connect [tap [dict get $found ID]]
+[$id_gate findITerm Y] connect $id_read_eco
+lappend new_cells $id_gate
+
 # Placement
 # Each new cell goes to the mean of the pins it connects, base pins fixed, until the places
 # settle. The set terms and output_valid are left out of the means, so that the clamp
@@ -453,6 +471,19 @@ for {set pass 0} {$pass < 60} {incr pass} {
         }
     }
 }
+# The gates that join the read multiplexer stand at the base gate or register that they
+# feed, at SLVT, since they sit on read paths of 28 to 79 ps of slack in the base.
+set read_nets [concat $read_status_eco $read_version_eco [list $id_read_eco]]
+foreach net $read_nets {
+    set gate [[output_iterm_of $net] getInst]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { dict set movable [$gate getName] [centre [$iterm getInst]] }
+    }
+    regsub {_ASAP7_75t_(R|L)$} [[$gate getMaster] getName] {_ASAP7_75t_SL} fast
+    set master [$db findMaster $fast]
+    if {$master ne "NULL"} { $gate swapMaster $master }
+}
+
 foreach inst $new_cells {
     if {$inst eq $valid_buffer} continue
     lassign [dict get $movable [$inst getName]] x y
@@ -549,9 +580,11 @@ dict for {band flop} $flag_flops {
 odb::dbNet_destroy $flag_clock
 
 # Buffered taps
-# A tapped net whose driver's paths would fall under the flow's 25 ps setup margin with the
-# new load gets a buffer beside its driver, which takes the new loads off the net. The loss
-# is read on placement estimates and taken from the extracted slack.
+# A tapped difference register whose paths would fall under the flow's 25 ps setup margin
+# with the new load gets a buffer beside it, which takes the new loads off its net. The loss
+# is read on placement estimates and taken from the extracted slack. Every tap in the
+# register block is buffered: those nets run some 40 um to the flag logic, and in the first
+# full trial the unbuffered core reset took chan_strobe from +36.5 to +2.3 ps once routed.
 estimate_parasitics -placement
 sta::arrivals_invalid
 set buffered_taps {}
@@ -560,7 +593,8 @@ dict for {net slacks} $driver_slacks {
     lassign $slacks extracted estimated
     set driver [output_iterm_of $net]
     set loss [expr {$estimated - [get_property [sta_pin $driver] slack_max]}]
-    if {$extracted - $loss >= 25} continue
+    set register_block [expr {![string match *difference* [$driver getName]]}]
+    if {!$register_block && $extracted - $loss >= 25} continue
     set loads {}
     foreach load [$net getITerms] {
         if {[string match eco1_* [[$load getInst] getName]]} { lappend loads [sta_pin $load] }
