@@ -820,7 +820,7 @@ rounding adds 8 to a non-negative d and 7 to a negative one before the shift by 
 d = 131,064 rounds to 8,192 and is clamped, while 131,063 rounds to 8,191. Each band's clamp is
 therefore four comparisons with constants, a few gate levels from a register, ANDed with
 ``output_valid``. eco/heq_eco1_flags.v holds the four flags, their clear by COMMAND[5:2] and by a
-core reset, the STATUS read bits and the ID version bits. eco/clamp_check.sh compares the band
+core reset, the STATUS read bits and ID bit 4. eco/clamp_check.sh compares the band
 term with the combiner's rounded clamp over every 19-bit difference, and then runs the same bench
 with the upper constant at 131,063, which must fail.
 
@@ -839,17 +839,23 @@ builds the change in the base's final database, and every new cell's name starts
    with a full cycle for it. The new cells are legalized with every base cell locked.
 4. Each flag flop hangs on the nearest free-running ``core_clk`` group buffer and goes onto one of
    the seven 581-flop core chains, four chains in all (see `Chain balance`_).
-5. A tapped net whose driver would fall under the flow's 25 ps setup margin with the new load gets
-   a buffer beside its driver.
-6. The STATUS bits and ID bit 5 join the read data at the least critical input of the OR gate that
-   drives each response register. The new term is 0 at every other offset, so any input serves,
-   and the one with the most setup slack keeps the new gate off the critical read path. ID bit 4
-   is cleared at its register's D pin.
+5. Every tap in the register block (the core reset, the four request data bits, ``start_write``
+   and the three offset decodes) gets a buffer beside its driver, since those nets would
+   otherwise run some 40 um to the flag logic. A difference register gets one where its paths
+   into the output register would fall under the flow's 25 ps setup margin with the new load.
+6. The STATUS bits join the read data at the input with the most setup slack of the OR gate that
+   drives each response register, or at the D pin where the driver is of another kind. The new
+   term is 0 at every other offset, so any input of an OR serves. ID bit 5, whose register has a
+   NAND driver, is set by one AND gate with the inverse ID decode ahead of that driver's input
+   with the most slack, and ID bit 4 is cleared at its register's D pin. These gates stand at the
+   base gate or register they feed, at SLVT.
 7. Delay cells are added only on new endpoints under the 12 ps hold margin whose setup slack
    exceeds 100 ps.
 
-flow/eco1_route.tcl then routes the new and touched nets beside the kept wires of every other net
-and lists any other wire that changed. flow/eco1_cells.tcl reads the paths of
+flow/eco1_route.tcl then routes the new and touched nets, with every untouched net whose global
+route runs on M1 to M3 over a new cell, beside the kept wires of every other net, and lists any
+other wire that changed. Kept wires on the lower layers over a new cell left its pins too little
+room: with the touched nets alone the router's last markers stood among the flag logic's cells. flow/eco1_cells.tcl reads the paths of
 ``corrected_valid_reg`` and of the difference registers on the base and after placement, and
 flow/eco1_route.tcl reads timing again after the route. The hand-off count is
 the base's cells plus the ECO's against 64,000, which leaves the ECO 239 cells with its buffers

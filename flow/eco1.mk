@@ -13,7 +13,8 @@ ECO_VIEW_FILES := $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v \
 	$(foreach mode,func shift,$(ECO_VIEWS)/$(DESIGN)_$(mode).sdc) \
 	$(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS)/$(DESIGN)_slice_map.txt $(ECO_VIEWS)/$(DESIGN)_scan_chains.txt
 
-.PHONY: eco1-src eco1-synth eco1-logic eco1 eco1-views eco1-unit eco1-clamp eco1-function eco1-checks signoff-eco1
+.PHONY: eco1-src eco1-synth eco1-logic eco1 eco1-views eco1-unit eco1-clamp eco1-function eco1-checks signoff-eco1 \
+	picture-eco1
 
 eco1-src: $(ECO)/design.json
 eco1-synth: $(ECO)/synth.v
@@ -113,6 +114,16 @@ $(ECO)/views_readback.ok: $(ECO_VIEW_FILES) flow/check_views.tcl flow/check_view
 	cat $(ECO_REPORTS)/views_readback.txt; \
 	exit $$status
 	touch $@
+
+# Picture of the ECO's routed layout with its new cells circled, at 800 pixels wide
+$(ECO_REPORTS)/final.png $(ECO_REPORTS)/final_marks.txt &: $(ECO)/final.odb flow/image.tcl
+	BUILD_DIR=$(ECO) IMAGE_STAGE=final IMAGE_MARK='eco1_*' QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -log $(ECO_LOGS)/image_final.log flow/image.tcl
+
+picture-eco1: $(ECO_REPORTS)/final.png $(ECO_REPORTS)/final_marks.txt
+	set --; while read x y; do set -- "$$@" -draw "circle $$x,$$y $$((x + 12)),$$y"; done < $(ECO_REPORTS)/final_marks.txt; \
+	convert $(ECO_REPORTS)/final.png -fill none -stroke red -strokewidth 4 "$$@" -resize 800x -colors 64 \
+		runs/final-eco1.png
 
 # Function of the patched design, which CI runs too. The top level cannot make the combiner
 # clamp, so the flags' set and clear logic is tested on the combiner and the register block

@@ -124,7 +124,7 @@ clamp taps and took as its flop the spare flop nearest that cluster that had a f
 ``core_clk`` group within 15 um and, in that group, two neighbours on one of the seven shorter
 chains (the floorplan check keeps the core chains within one flop of each other). 50 spare cells were used. ``make eco1`` on run 15's build
 folder then routed the 112 touched nets beside the kept wires: the first detailed route ended
-with 7 markers, and the nets they named went back to the router once, which ended with none::
+with 7 markers after one pass and with none after the next, in a single call of the router::
 
    [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.
@@ -147,8 +147,8 @@ with 7 markers, and the nets they named went back to the router once, which ende
    detailed route                      840 s
    ======================  ==========  =========
 
-One kept wire changed: the router rewrote the wire of ``spare_10_low``, a spare tie net whose
-connections the rewiring had left as they were. The stage now lists such a wire with both
+One kept wire changed: the router added one M3 patch to the wire of ``spare_10_low``, a spare
+tie net whose connections the rewiring had left as they were (traced in runs/eco-route-method.rst). The stage now lists such a wire with both
 versions (reports/eco1_route_wires_changed.txt) instead of stopping, and the finish stage wrote
 the GDS. The timing is far from closed. The worst path runs from ``request_address[2]_reg`` on
 ``axi_clk`` through the COMMAND decode (the inverse of ``command_write`` reaches the spare OR2 at
@@ -171,7 +171,7 @@ database (commit 6e5286b, cores 0 to 7, 15:05 to 15:12 UTC)::
 
 The frozen check found 0 changes to the base layers, pins, pin order and outline, with
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and
-``nets_rerouted`` 113 (sign-off counts the tie net's rewritten wire too). Routing found 0 opens,
+``nets_rerouted`` 113 (sign-off counts the tie net's patched wire too). Routing found 0 opens,
 shorts and rule violations. The misses are setup at SS (-0.16343 ns, 83 of 18,745 endpoints),
 output setup at SS (``chan_strobe``, -0.029 ns) and slew at SS (36 pins, the worst at the east
 clusters' inputs, 0.431 ns against 0.32 ns). Hold was +9.8 ps, as in the base.
@@ -235,7 +235,8 @@ as in attempt 1)::
 With the flop beside the taps the logic reaches about 0 ps of slack, still under the +11.3 ps
 goal, and the chain rule keeps two of the four flops far away. The attempt was routed all the same
 (flow/eco1_route.tcl at commit 502b255, in a scratch folder on run 15's base, cores 0 to 7): four
-passes brought the router from 34 markers to 0, and the same spare tie net's wire was rewritten.
+passes of one router call brought it from 34 markers to 0, and the same spare tie net's wire
+gained the same patch.
 
 .. table:: Attempt 3, flow/eco1_route.tcl on run 15 (setup at SS, hold at FF)
 
