@@ -2,7 +2,9 @@
 import argparse
 import hashlib
 import json
+import math
 import os
+import sys
 from pathlib import Path
 
 import klayout.db as db
@@ -21,6 +23,10 @@ WINDOW_MARGIN = 0.6
 TAP_CELL = (0.108, 0.314)
 
 MACROS = ("fakeram_256x128", "fakeram_256x64")
+
+# With --cells, a run whose drc check did not pass fails as any error does (1), and tiles over new
+# cells that no run drew fail with their own status, so that a loop of draws knows to draw again.
+UNDRAWN_STATUS = 3
 
 
 def read_layout(path):
@@ -104,6 +110,57 @@ def judged_gds(out):
     return digests[0]
 
 
+def drc_status(out):
+    report = Path(out, "report.json")
+    try:
+        return json.loads(report.read_text())["checks"]["drc"]["status"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SystemExit(f"{report}: cannot read the status of the drc check: {error}")
+
+
+def read_cells(path, die):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise SystemExit(f"{path}: cannot read the new cells: {error}")
+    cells = []
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError(f"{len(words)} fields")
+            left, bottom, right, top = (float(word) for word in words[1:])
+        except ValueError as error:
+            raise SystemExit(f"{path}:{number}: expected 'name x_min y_min x_max y_max' in um: {error}")
+        if left >= right or bottom >= top:
+            raise SystemExit(f"{path}:{number}: {words[0]} has an empty box")
+        box = db.DBox(left, bottom, right, top)
+        if not die.contains(box.p1) or not die.contains(box.p2):
+            raise SystemExit(f"{path}:{number}: {words[0]} at {box} lies outside the die {die}")
+        cells.append((words[0], box))
+    if not cells:
+        raise SystemExit(f"{path}: no cell listed")
+    return cells
+
+
+def cell_tiles(cells, die):
+    # Tiles that overlap each cell by more than an edge
+    pitch_x = die.width() / COLUMNS
+    pitch_y = die.height() / ROWS
+    tiles = {}
+    for name, box in cells:
+        first_column = int((box.left - die.left) // pitch_x)
+        last_column = min(COLUMNS, math.ceil((box.right - die.left) / pitch_x)) - 1
+        first_row = int((box.bottom - die.bottom) // pitch_y)
+        last_row = min(ROWS, math.ceil((box.top - die.bottom) / pitch_y)) - 1
+        for c in range(first_column, last_column + 1):
+            for r in range(first_row, last_row + 1):
+                tiles.setdefault((c, r), []).append(name)
+    return tiles
+
+
 def macro_size(name):
     lef = Path(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef", f"{name}.lef")
     try:
@@ -168,11 +225,20 @@ def rst_table(title, header, rows):
     return "\n".join(lines)
 
 
+def print_columns(header, rows):
+    widths = [max(len(str(row[k])) for row in [header] + rows) for k in range(len(header))]
+    for row in [header] + rows:
+        print("  ".join(str(value).rjust(width) for value, width in zip(row, widths)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("outs", nargs="+", metavar="OUT_DIR",
                         help="--out folder of a signoff run that ran drc, every one on the same GDS")
     parser.add_argument("--gds", help="the GDS that the runs judged, to tell windows over an SRAM from the rest")
+    parser.add_argument("--cells", metavar="FILE",
+                        help="new cells, one 'name x_min y_min x_max y_max' in um a line, whose tiles must all be"
+                             f" drawn by runs whose drc check passed (exit {UNDRAWN_STATUS} if only tiles are missing)")
     parser.add_argument("--rst", action="store_true", help="print the tables for a run record")
     args = parser.parse_args()
 
@@ -180,11 +246,18 @@ def main():
     die = None
     digest = None
     seen = set()
+    drawn_by = {}
+    run_tiles = []
+    statuses = []
     draws = []
     for out in args.outs:
+        status = None
+        if args.cells:
+            status = drc_status(out)
+            statuses.append((Path(out).name, status))
         drc = Path(out, "drc")
         if not drc.is_dir():
-            raise SystemExit(f"{out}: no drc folder")
+            raise SystemExit(f"{out}: no drc folder, drc check {status}" if status else f"{out}: no drc folder")
         windows = sorted(drc.glob("window*.gds"))
         if not windows:
             raise SystemExit(f"{drc}: no window*.gds")
@@ -206,12 +279,15 @@ def main():
             if tile in tiles:
                 raise SystemExit(f"{path}: tile {tile} drawn twice in one run")
             tiles.add(tile)
+            drawn_by.setdefault(tile, []).append(Path(out).name)
 
         new = tiles - seen
         seen |= tiles
-        draws.append((Path(out).name, len(windows), len(new), len(seen)))
+        run_tiles.append(tiles)
+        draws.append([Path(out).name, len(windows), len(new), len(seen)])
         if not args.rst:
-            print(f"{out}: {len(windows)} windows, {len(new)} not drawn before, {len(seen)} in all")
+            judged = f", drc check {status}" if status else ""
+            print(f"{out}: {len(windows)} windows, {len(new)} not drawn before, {len(seen)} in all{judged}")
 
     # Windows never drawn
     areas = None
@@ -226,13 +302,17 @@ def main():
 
     pitch_x = die.width() / COLUMNS
     pitch_y = die.height() / ROWS
+
+    def tile_box(c, r):
+        return db.DBox(die.left + c * pitch_x, die.bottom + r * pitch_y,
+                       die.left + (c + 1) * pitch_x, die.bottom + (r + 1) * pitch_y)
+
     undrawn = []
     for r in range(ROWS):
         for c in range(COLUMNS):
             if (c, r) in seen:
                 continue
-            tile = db.DBox(die.left + c * pitch_x, die.bottom + r * pitch_y,
-                           die.left + (c + 1) * pitch_x, die.bottom + (r + 1) * pitch_y)
+            tile = tile_box(c, r)
             row = [c, r, f"{tile.left:.2f}", f"{tile.right:.2f}", f"{tile.bottom:.2f}", f"{tile.top:.2f}"]
             if areas:
                 row.extend(cover(tile, areas))
@@ -246,41 +326,90 @@ def main():
         summary += (f" Of these, {counts['SRAM']} lie over an SRAM and no standard cell, {counts['cells']} over"
                     f" standard cells only, {counts['both']} over both and {counts['neither']} over neither.")
 
+    # Tiles over new cells
+    held = {}
+    held_rows = []
+    missed = []
+    failed = [f"{name} ({status})" for name, status in statuses if status != "pass"]
+    if args.cells:
+        cells = read_cells(args.cells, die)
+        held = cell_tiles(cells, die)
+        for c, r in sorted(held, key=lambda tile: (tile[1], tile[0])):
+            tile = tile_box(c, r)
+            runs = drawn_by.get((c, r), [])
+            if not runs:
+                missed.append((c, r))
+            held_rows.append([c, r, f"{tile.left:.2f}", f"{tile.right:.2f}", f"{tile.bottom:.2f}", f"{tile.top:.2f}",
+                              len(held[(c, r)]), " ".join(runs) or "never"])
+        covered = set()
+        for draw, tiles, (_, status) in zip(draws, run_tiles, statuses):
+            covered |= tiles & held.keys()
+            draw.extend([status, len(covered)])
+        summary += (f" {len(cells)} new cells lie in {len(held)} of the tiles, and the runs drew"
+                    f" {len(held) - len(missed)} of these and missed {len(missed)}.")
+        if failed:
+            summary += f" The drc check did not pass in {', '.join(failed)}."
+        else:
+            summary += " The drc check passed in every run."
+
     # Map, north up
     if areas:
         legend = "# drawn, M over an SRAM, . over standard cells, m over both, - over neither"
     else:
         legend = "# drawn, . never drawn"
+    if held:
+        legend += ", * drawn over new cells, ! never drawn over new cells"
     kinds = {(row[0], row[1]): row[-1] if areas else "cells" for row in undrawn}
     marks = {"SRAM": "M", "both": "m", "cells": ".", "neither": "-"}
-    die_map = ["".join("#" if (c, r) in seen else marks[kinds[(c, r)]] for c in range(COLUMNS))
-               for r in reversed(range(ROWS))]
+
+    def mark(c, r):
+        if (c, r) in held:
+            return "*" if (c, r) in seen else "!"
+        return "#" if (c, r) in seen else marks[kinds[(c, r)]]
+
+    die_map = ["".join(mark(c, r) for c in range(COLUMNS)) for r in reversed(range(ROWS))]
+
+    draw_header = ["draw", "windows", "not before", "in all"]
+    if args.cells:
+        draw_header.extend(["drc", "new-cell tiles"])
+    held_header = header[:6] + ["cells", "drawn by"]
 
     if args.rst:
         print(summary)
         print()
-        print(rst_table("DRC draws", ["draw", "windows", "not before", "in all"], draws))
+        print(rst_table("DRC draws", draw_header, draws))
         print()
         print(rst_table("Windows never drawn (um from the south-west corner of the die)", header, undrawn))
         print()
+        if held:
+            print(rst_table("Tiles over new cells (um from the south-west corner of the die)", held_header, held_rows))
+            print()
         print(f"Map of the windows, north up ({legend}):")
         print()
         print("::")
         print()
         for line in die_map:
             print(f"   {line}")
-        return
+    else:
+        print(f"distinct windows drawn: {len(seen)} of {DIE_WINDOWS}")
+        print(summary)
+        print(f"tiles of {pitch_x:.3f} x {pitch_y:.3f} um, column 0 at the west edge, row 0 at the south edge")
+        print_columns(header, undrawn)
+        if held:
+            print("tiles over new cells")
+            print_columns(held_header, held_rows)
+        print(f"map, north up: {legend}")
+        for line in die_map:
+            print(line)
 
-    print(f"distinct windows drawn: {len(seen)} of {DIE_WINDOWS}")
-    print(summary)
-    print(f"tiles of {pitch_x:.3f} x {pitch_y:.3f} um, column 0 at the west edge, row 0 at the south edge")
-    widths = [max(len(str(row[k])) for row in [header] + undrawn) for k in range(len(header))]
-    for row in [header] + undrawn:
-        print("  ".join(str(value).rjust(width) for value, width in zip(row, widths)))
-    print(f"map, north up: {legend}")
-    for line in die_map:
-        print(line)
+    if failed:
+        print(f"drc check not passed in {', '.join(failed)}", file=sys.stderr)
+        return 1
+    if missed:
+        print(f"{len(missed)} tiles over new cells never drawn: {missed}", file=sys.stderr)
+        return UNDRAWN_STATUS
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

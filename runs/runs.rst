@@ -25,6 +25,8 @@ The record of each run is the file named in the last column.
    12    2026-12-24  2       ECO        +11.3    0        +4.5       0         0    10,052    68,471  release-1.0.rst
    13    2026-12-25  2       ECO        +7.6     0        +3.4       0         1    n/a       63,488  release-1.1.rst
    14    2026-12-25  2       Vt swap    +13.9    0        +6.4       0         0    9,559     63,789  release-1.1.rst
+   15    2026-12-25  2       Vt swap    +21.0    0        +9.8       0         0    9,648     64,705  release-1.2.rst
+   16    2026-12-26  2       ECO 1      +15.5    0        +9.9       0         0    9,661     64,840  release-1.3.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing (the router's own
@@ -37,7 +39,9 @@ differs slightly (release-1.0.rst). Run 13 takes its slack from the ECO's own ex
 stopped at the finish stage and was never signed off. Run 14, release 1.1's release run, passes
 sign-off with ``--release``; its last stage before finishing is the threshold-voltage swap after
 the ECO. The trials of the release 1.1 flow, run from
-run 12's databases, are in recovery-1.1.rst.
+run 12's databases, are in recovery-1.1.rst. Run 15 is release 1.2's base with its 944 spare cells
+(counted in its cells), and run 16 rebuilt that base byte for byte and added ECO 1 in all layers
+on it; its row gives ECO 1's database, which holds the base's cells and the ECO's.
 
 Mutant draws with other seeds, and the bench checks that their survivors led to, are in
 mutant-draws.rst.

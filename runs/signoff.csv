@@ -14,3 +14,18 @@ heq,setup_slack_ns,0.020957
 heq,synth_cells,61008
 heq,timed_endpoints,47371
 heq,wire_length_um,366292
+heq_eco1,bench_latency_cycles,23
+heq_eco1,bench_samples_per_cycle,4
+heq_eco1,cell_area_um2,9661.2
+heq_eco1,core_area_um2,26254.9
+heq_eco1,die_area_um2,27997.5
+heq_eco1,excepted_endpoints,24
+heq_eco1,exceptions,7
+heq_eco1,hold_slack_ns,0.009855
+heq_eco1,max_delays_ns,0.889
+heq_eco1,period_ns,0.889
+heq_eco1,power_mw,69.1603
+heq_eco1,setup_slack_ns,0.015476
+heq_eco1,synth_cells,60671
+heq_eco1,timed_endpoints,47391
+heq_eco1,wire_length_um,368469

@@ -9,25 +9,62 @@ and software reaches the registers, the tap store and the capture buffers over A
 is hardened flat in ASAP7 with our own Yosys and OpenROAD flow: about 63,800 cells after the clock
 tree and routing, and five SRAMs (one 256x128 tap store, four 256x64 capture buffers).
 
-![Routed layout: tap store and capture buffers on the south edge, ADC pins west, channelizer pins east](runs/final.png)
+![ECO 1's routed layout (run 16): tap store and capture buffers on the south edge, ADC pins west, channelizer pins east; the 135 new cells circled in red, the clamp logic beside the combiner in the east and the flag logic beside the register block in the west](runs/final-eco1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) for
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: release 1.2, base signed off, ECO 1 not closed.** Release 1.2 adds 944 spare cells to
-release 1.1's block and signs that base off (level `heq`), and was to make a first functional
-change, the sticky saturation flags of ECO 1 (level `heq_eco1`), in metal only on the base's routed
-database. The base's figures come from run 15 (runs/release-1.2.rst), made on a fresh clone of
-commit 1b30edc with an empty build folder on cores 0 to 7: `make signoff` rebuilt every stage to
-GDS, wrote the hand-off views and read them back, ran `signoff run signoff/heq.toml --record` and
-our own checks, and `signoff run signoff/heq.toml --release` then judged the same final database.
-Both ended in SIGNOFF PASS, and our own checks passed on the same database. ECO 1's function
-passes its sign-off checks on the patched sources, but its routed database misses timing by
-163 ps, so `heq_eco1` has no SIGNOFF PASS and `make signoff`, which now builds and signs off ECO 1
-after the base, fails at that step (Release 1.2 below). The RTL is frozen at commit 933982d (doc/plan.rst, RTL
-freeze), and the outline fixed at the freeze, a die of 27,997.5 um2, is a goal of the
-specification's limits. Nothing stands in signoff/pending.
+**Status: release 1.3, base and ECO 1 signed off.** Release 1.3 hands off ECO 1 (level `heq_eco1`), the
+sticky saturation flags and ID version 2, made in all layers on release 1.2's base (level `heq`).
+Its figures come from run 16 (runs/release-1.3.rst), made on a fresh clone with an empty build
+folder on cores 0 to 7. The base was rebuilt byte for byte equal to run 15's, and `make signoff`
+at commit 9af1512 signed off the base with the record and our own checks, built ECO 1 on the
+base's final database, wrote its views and read them back, and signed it off with the record and
+the same own checks. `make signoff` ended with status 0 (`SIGNOFF PASS heq: 28
+passed`, `SIGNOFF PASS heq_eco1: 29 passed`, every own check passing on both final databases),
+and `signoff run signoff/heq_eco1.toml --release` then judged ECO 1's database: `SIGNOFF PASS
+heq_eco1: 30 passed`, with `frozen` among the passes (no base cell moved, removed or resized).
+Every level is signed off. The RTL is frozen at commit 933982d (doc/plan.rst, RTL
+freeze), and ECO 1's function is eco/eco1.patch on it. The outline fixed at the freeze, a die of
+27,997.5 um2, is a goal of the specification's limits. Nothing stands in signoff/pending.
+
+### Release 1.3
+
+Release 1.3 hands off ECO 1, the sticky saturation flags of STATUS bits 27:24 with their clear by
+COMMAND bits 5:2 and ID version 2 (doc/interface.rst, Saturation flags), made in all layers on
+release 1.2's base: ECO 1's database (build/heq_eco1/final.odb) and its views
+(build/heq_eco1/views/). The new logic is two small modules, eco/heq_eco1_band.v (each band's
+clamp from its difference registers by comparison with constants) and eco/heq_eco1_flags.v (the
+flags, their clear and the read terms), mapped with the base's cell settings by
+flow/eco1_synth.tcl. flow/eco1_cells.tcl creates their cells in the base's final database beside
+the nets they tap, with every base cell locked, and flow/eco1_route.tcl routes the nets they add or
+touch, and the nets whose global route runs over a new cell on M1 to M3, beside the kept wires of
+every other net (doc/plan.rst, Release 1.3: ECO 1 in all layers; runs/release-1.3.rst).
+
+| figure | run 16, base (as run 15) | run 16, ECO 1 | target of release 1.3 |
+|---|---|---|---|
+| commit | 11a19d1 (base stages as 1b30edc) | 9af1512 | |
+| sign-off | SIGNOFF PASS `heq`, 28 passed (record) | SIGNOFF PASS `heq_eco1`, 29 passed (record); with `--release` SIGNOFF PASS, 30 passed | SIGNOFF PASS with `--release`, `frozen` among the passes |
+| cells after routing, spares left out | 63,761 | 63,896 (135 added, 0 removed, moved or resized) | at most 64,000 |
+| nets rerouted | | 1,195 (sign-off's count); 312 touched and 983 over the new cells routed again, 63,243 wires kept, 0 other wires changed | reported |
+| logic power on the workload, `func` at SS, spares included | 23.36 mW | 23.39 mW (clock 5.60, sequential 7.18, combinational 10.61) | at most 24.0 mW |
+| worst setup slack, `func`, SS / TT / FF | +21.0 / +151.3 / +216.7 ps | +15.5 / +150.2 / +217.5 ps | at least +11.3 ps at SS |
+| worst setup slack, `shift`, SS / TT / FF | +578.6 / +656.1 / +699.3 ps | +578.9 / +656.1 / +699.3 ps | positive |
+| worst hold slack, both modes, SS / TT / FF | +29.9 / +17.5 / +9.8 ps | +29.9 / +17.5 / +9.9 ps | at least +4.5 ps |
+| static IR drop, VDD / VSS | 1.5837% / 1.4922% | 1.5837% / 1.4922% | at most 1.59% / 1.49% |
+| insertion at SS, core_clk and axi_clk; skew at SS and FF | 203.8-241.3 and 217.0-240.1 ps; 37.6, 25.5 ps | 204.2-242.5 and 217.1-240.2 ps; 38.3, 26.1 ps | at most 350 ps; within 80 ps |
+| SLVT share | 8.4% (5,448 of 64,705) | 8.5% (5,479 of 64,840) | at most 28% |
+| scan | 82 + 8 x 582 + 7 x 581 flops | 82 + 12 x 582 + 3 x 581 flops, shift simulation passes | 16 chains, the four flags on them |
+
+The ECO's 135 cells are 4 SDFHx1 flag flops (LVT), 21 BUFx2 tap buffers, the BUFx4 of
+`output_valid`, 4 HB1xp67 hold cells and 105 gates, 31 of them SLVT (runs/release-1.3.rst lists
+them by master). Before the route, on extracted wires with the rerouted nets as lumped global-route
+estimates, the flow read +21.7 ps setup and -13.1 ps hold (that hold path was not traced); after
+the route it read +15.5 and +9.9 ps, and sign-off gave the same. The worst path after the change runs from the
+difference register `u_combiner.difference[133]_reg` to `capture_data[222]_reg` (+15.5 ps), one of
+the registers whose tap was buffered.
+
 
 ### Release 1.2
 
@@ -53,7 +90,8 @@ last stage ended at the same worst slacks as sign-off (+20.957 ps setup, +9.770 
 | insertion at SS, max; skew at SS and FF | 255.9 ps; 52.7, 37.9 ps | 241.3 ps; 37.6, 25.5 ps | at most 350 ps; within 80 ps |
 | SLVT share | 8.7% | 8.4% | at most 28% |
 
-ECO 1 (eco/eco1.patch, flow/eco1_rewire.tcl, flow/eco1_route.tcl, signoff/heq_eco1.toml) adds
+Release 1.2 made ECO 1 (eco/eco1.patch, flow/eco1_rewire.tcl and flow/eco1_route.tcl at commits
+6e5286b and 502b255, signoff/heq_eco1.toml) in metal only. It adds
 `sat[3:0]` to STATUS bits 27:24, set by a clamp of the combiner's saturation in a presented frame,
 cleared one by one by COMMAND bits 5:2 and by a core reset, and ID version 2 (doc/interface.rst,
 Saturation flags). With two taps no input at the ports can make the combiner clamp, so the flags
@@ -62,13 +100,15 @@ the combiner and the register block alone. On the patched sources `signoff run
 signoff/heq_eco1.toml` passed lock, design, bench, coverage and mutants, and on a trial database
 equiv proved the rewired netlist equal to the patched RTL. The rewiring finds the nets it taps
 by their logic function. Its route touches only the nets it changed (112 nets, 0 router
-violations, 64,340 wires kept, one spare tie net's wire rewritten). But the clamp decision comes
+violations, 64,340 wires kept, one router patch on a spare tie net's wire). But the clamp decision comes
 at the end of the combiner's critical chain in the east and the clear from the AXI decode in the
 west, and the spare flops that fit the clock and scan rules lie between: the first attempt ended
 at -163.4 ps of setup, the second at -123 ps by estimate and the third, routed, at -155.2 ps
 (two of its four flags at +0.3 and -11.6 ps by estimate, the other two with flops that the chain
-rule kept 117 and 140 um away). ECO 1 is therefore listed as missed after three attempts;
-runs/release-1.2.rst gives the figures, the cause and the cells that a full-layer change would add.
+rule kept 117 and 140 um away). ECO 1 in metal only was therefore listed as missed after three
+attempts, with -155.2 ps routed as its best figure; runs/release-1.2.rst gives the figures, the
+cause and the cells that a full-layer change would add. That attempt is not kept as a level, and
+the script that only it used has left the tree.
 
 ### Release 1.1
 
@@ -139,61 +179,79 @@ doc/integration.rst is the guide for placing the block in the chip.
 ## Targets and results
 
 Figures come from the run named in the last column, made on the commit in the column before it.
-Run 15 is the release run of release 1.2's base. "Sign-off" is `signoff run signoff/heq.toml` on
-its final database, and our own checks ran on the same database.
+Run 16 is the release run of release 1.3, and the design handed off is ECO 1's database. "Sign-off"
+is `signoff run signoff/heq_eco1.toml` on that database, and our own checks ran on the same
+database. The base's own figures are in Release 1.3 above.
 
 | target | specification | measured | commit | run |
 |---|---|---|---|---|
-| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +21.0 ps worst setup slack at SS (func), +151.3 at TT, +216.7 at FF; +578.6 ps in shift at SS | 1b30edc | sign-off, run 15 |
-| hold | 8 ps uncertainty, every corner, both modes | +9.8 ps worst (FF, both modes), +17.5 at TT, +29.9 at SS | 1b30edc | sign-off, run 15 |
-| throughput | 4 samples per cycle | 4.00 | 1b30edc | testbench, test=workload, run 15 |
-| latency, pin to pin | at most 28 core cycles | 23 | 1b30edc | testbench, test=workload, run 15 |
-| size | about 50,000 placed cells (TAPS 2 to 4) | 63,761 after routing at TAPS = 2, spares left out (64,705 with the 944 spares; 61,008 synthesized) | 1b30edc | run 15 |
-| outline | 1.5:1 at 48% starting utilization, die 27,997 to 27,998 um2 | core 198.45 x 132.30 um at 48.10%, die 204.93 x 136.62 um (27,997.5 um2) | 1b30edc | floorplan, sign-off goal, run 15 |
-| SLVT share | at most 28% of cells | 8.4% (5,448 of 64,705) | 1b30edc | checks/vt_share.tcl, run 15 |
-| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) after the tree and on the final database | 1b30edc | flow/check_slices.tcl, run 15 |
-| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 581 to 582 on each of 15, 59 unused spare flops on none; shift simulation passes | 1b30edc | checks/scan_shift.sh, flow/check_floorplan.tcl, run 15 |
-| insertion, skew | at most 350 ps, within 80 ps | 241.3 ps max and 37.6 ps skew at SS, 156.9 ps and 25.5 ps at FF, both modes | 1b30edc | checks/clock_tree.tcl, run 15 |
-| static IR drop | within 2% on VDD and VSS | 1.58% (9.98 mV) on VDD, 1.49% (9.40 mV) on VSS | 1b30edc | sign-off, run 15 |
-| logic power | release 1.2: at most 24.0 mW on the workload, `func` at SS, spares included | 23.36 mW (clock network 5.60, sequential 7.17, combinational 10.59); SRAMs 45.77 mW, estimate | 1b30edc | sign-off, run 15 |
-| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on the 59 windows of the default draw; 0 shapes missing from the GDS | 1b30edc | sign-off, run 15 |
-| function sign-off | bench, coverage, mutants | pass for `heq`; for `heq_eco1` lock, design, bench, coverage and mutants pass on the patched sources | 1b30edc; b7af3a8 | sign-off, run 15; `--only` runs of `heq_eco1` |
-| ECO 1 | SIGNOFF PASS of `heq_eco1` with `--release`, no cell added, removed or moved | missed after three attempts: the routed ECO (attempt 1) fails slack (-163.4 ps at SS) and slew; frozen passes with 0 cells added, removed or moved and 113 nets rerouted | 6e5286b | sign-off `--only` on attempt 1, runs/release-1.2.rst |
+| core_clk period | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | +15.5 ps worst setup slack at SS (func), +150.2 at TT, +217.5 at FF; +578.9 ps in shift at SS | 9af1512 | sign-off, run 16 |
+| hold | 8 ps uncertainty, every corner, both modes | +9.9 ps worst (FF, both modes), +17.5 at TT, +29.9 at SS | 9af1512 | sign-off, run 16 |
+| throughput | 4 samples per cycle | 4.00 | 9af1512 | testbench, test=workload, run 16 |
+| latency, pin to pin | at most 28 core cycles | 23 | 9af1512 | testbench, test=workload, run 16 |
+| size | about 50,000 placed cells (TAPS 2 to 4) | 63,896 after routing at TAPS = 2, spares left out (64,840 with the 944 spares) | 9af1512 | sign-off, run 16 |
+| outline | 1.5:1 at 48% starting utilization, die 27,997 to 27,998 um2 | die 204.93 x 136.62 um (27,997.5 um2), unchanged by the ECO | 9af1512 | sign-off goal, run 16 |
+| SLVT share | at most 28% of cells | 8.5% (5,479 of 64,840) | 9af1512 | checks/vt_share.tcl, run 16 |
+| bit slices | 95% within 2 um of their sites after repair and clock tree | 100% (640 of 640) on the final database | 9af1512 | flow/check_slices.tcl, run 16 |
+| scan | 16 chains, full scan | 82 axi_clk flops on one chain, 582 on twelve core chains and 581 on three, the four flags among them; shift simulation passes | 9af1512 | checks/scan_shift.sh, flow/check_floorplan.tcl, run 16 |
+| insertion, skew | at most 350 ps, within 80 ps | 242.5 ps max and 38.3 ps skew at SS, 157.7 ps and 26.1 ps at FF, both modes | 9af1512 | checks/clock_tree.tcl, run 16 |
+| static IR drop | within 2% on VDD and VSS | 1.58% (9.98 mV) on VDD, 1.49% (9.40 mV) on VSS | 9af1512 | sign-off, run 16 |
+| logic power | at most 24.0 mW on the workload, `func` at SS, spares included | 23.39 mW (clock network 5.60, sequential 7.18, combinational 10.61); SRAMs 45.77 mW, estimate | 9af1512 | sign-off, run 16 |
+| routing, DRC, LVS | sign-off | pass: 0 router violations, opens or shorts; 0 DRC violations on the default draw and on further draws (runs/release-1.3.rst); 0 shapes missing from the GDS | 9af1512 | sign-off, run 16 |
+| function sign-off | bench, coverage, mutants | pass for `heq` and for `heq_eco1` (the patched sources) | 9af1512 | sign-off, run 16 |
+| ECO 1 | SIGNOFF PASS of `heq_eco1` with `--release`, no base cell moved | 135 cells added, 0 removed, moved or resized, 1,195 nets rerouted; frozen and equiv pass; SIGNOFF PASS with `--release`, 30 passed | 9af1512 | sign-off, run 16 |
 
 ## Open items
 
-- ECO 1 is not closed. Its routed databases miss setup by 163.4 ps (attempt 1) and 155.2 ps
-  (attempt 3), and a second arrangement by about 123 ps on estimates, because the flags' set term comes from the end of the
-  combiner's carry chain, the clear from the AXI decode at the other side of the die, and the
-  spare flops that a free-running leaf and a scan pair on a shorter chain allow lie away from both.
-  `heq_eco1` therefore has no SIGNOFF PASS: on attempt 1's routed database its frozen, equiv,
-  routing, placement, clocks and structure checks passed (0 cells added, removed or moved, 113 nets
-  rerouted) and slack and electrical failed. Attempt 3's routed database was not signed off. `make signoff`
-  fails at its ECO step (runs/release-1.2.rst).
+- ECO 1 in metal only (release 1.2) stays missed: its routed databases missed setup by 163.4 ps
+  (attempt 1) and 155.2 ps (attempt 3), because the flags' set term came from the end of the
+  combiner's carry chain, the clear from the AXI decode at the other side of the die, and the spare
+  flops that a free-running leaf and a scan pair on a shorter chain allowed lay away from both
+  (runs/release-1.2.rst). Release 1.3 makes ECO 1 in all layers instead.
+- ECO 1 in all layers took three attempts in run 16: the first left router markers among the flag
+  logic's cells, the second routed clean but missed setup by 5.7 ps (SIGNOFF FAIL on slack and the
+  setup goal, everything else passing), and the third passed (runs/release-1.3.rst).
+- The ECO's route takes again every net whose global route runs on M1 to M3 over a new cell (983
+  nets in run 16), so a change in the lower layers moves more wires than the nets it touches.
+  Sign-off counts 1,195 nets rerouted.
 - With two taps the combiner cannot clamp, so the flags of ECO 1 never set in this block: the
   top-level bench can only check that they read 0, and the set and clear logic is tested on the
   combiner and the register block alone (eco/flags_tb.sv). Mutants in that logic could only be
   caught by that bench, which sign-off's mutants check does not run.
-- ECO 1's route rewrote the wire of one spare tie net (`spare_10_low`) that it had not been asked
-  to route; the stage lists such wires instead of stopping. The cause was not traced.
+- The router of the metal-only change added one M3 patch to the kept wire of a spare tie net
+  (`spare_10_low`) beside three rerouted nets, with no marker there with or without it; the rule
+  behind it is not known (runs/eco-route-method.rst). The route now lists such changes and tells a
+  patch from a moved wire; run 16's full-layer route changed no other wire.
 - 37 of the 59 spare clusters have their flop within 15 um of a free-running `core_clk` register,
   and only the seven shorter core chains can take a used spare flop without breaking the balance
   of the chains, which is what left ECO 1's flops far from its logic.
-- The cell count, 63,761 after routing without the spares, is 28% over the size estimate of about
+- The cell count, 63,896 after routing without the spares (63,761 of the base), is 28% over the size estimate of about
   50,000 even at TAPS = 2, the smallest that the plan accepts (doc/plan.rst, Size).
 - The clock network keeps its SLVT cells. With every SLVT cell at LVT, the estimate on trial 6's
   database put the clock group 1.25 mW lower, but the tree would be slower and its balance is not
   known; that was not tried (runs/recovery-1.1.rst).
-- CI took 1,438 s (24.0 min) at commit 3cef8eb on cores 8 to 14 shared with other jobs, against the aim of 20
-  minutes; placement alone is about 1,550 s of the flow's path and was not shortened.
+- CI took 1,275 s (21.3 min) at commit 9af1512 with the flow on cores 8 to 11 (4 threads) and the
+  function runs on 12 to 14, against the aim of 20 minutes. The flow's path is synthesis (about 1
+  minute), floorplan to slices (1.5 minutes), placement (17 minutes) and the checks and the early
+  sign-off (2 minutes); the function sign-off of the base (12 minutes, mutants the longest at 12)
+  and of ECO 1 with its unit and clamp benches (4 minutes) run beside it. Placement was not
+  shortened.
 - The flow's scan restitch repeats a net walk of the clock tree stage and a centre proc of the
-  placement stitch, which the `duplicates` tool lists. They are left as released.
-- The drc check draws 59 of the die's 294 windows a run. Run 15 was judged on the default draw
-  only; release 1.1's 32 draws on run 14's GDS covered 240 windows with no violation, and the
-  other 54 were never drawn (runs/release-1.1.rst).
+  placement stitch, which the `duplicates` tool lists. They are left as released. Release 1.3 adds
+  three such pairs: ECO 1's synthesis repeats the base's ABC constraint lines, its cells stage and
+  its route share the loop that reads a net's estimated wire load, and eco/clamp_check.sh repeats
+  the tool check of eco/flags_unit.sh. Sharing the first two would change flow/common.tcl or
+  flow/scan_ports.tcl, which are inputs of the base's stages and would rebuild them.
+- The drc check draws 59 of the die's 294 windows a run. The base of run 16 was judged on the
+  default draw only; release 1.1's 32 draws on run 14's GDS covered 240 windows with no violation,
+  and the other 54 were never drawn (runs/release-1.1.rst). ECO 1's 135 new cells lie in 26 tiles. The default draw of
+  run 16 and seeds 1 to 3 drew 18 of them with no violation, and further seeds were still running
+  when this was written (runs/release-1.3.rst).
 - The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
   derate, and no layout. Hold and setup through them, their power (45.77 mW of 69.13 mW) and the IR
   drop that rests on that power are estimates (doc/integration.rst).
+- IR drop on VSS reads 1.4922% on both the base and ECO 1, which is the 1.49% of the target at
+  two decimals and over it at four.
 - Known limits of the function, from the specification and its tests:
   - The fixed harmonic map corrects the second harmonic of tones in the upper half of each band
     only (model/tone_tests.py measures the uncovered case).
@@ -218,7 +276,7 @@ names (default 8-14), and the checks run beside the early sign-off. Stages can b
 `pdn`, `scan`, `slices`, `place`, then `cts`, `route`, `eco`, `vt-swap`, `finish` and `views` from
 flow/backend.mk. Each stage keeps its database under build/heq/ and reruns only when the content
 of its inputs changes. `CPUS=` and `THREADS=` set the cores (default 0-7 and 8 threads).
-`make picture` and `make picture-final` renew runs/place.png and runs/final.png from the placed
+`make picture`, `make picture-final` and `make picture-eco1` renew runs/place.png, runs/final.png and runs/final-eco1.png (ECO 1 with its new cells circled) from the placed
 and the routed layout.
 
 `make signoff` builds every stage to GDS and the hand-off views with their read-back, runs
@@ -229,12 +287,23 @@ so clock slew is judged by the command's clocks check alone), a scan shift throu
 (checks/scan_shift.sh), a four-state start-up simulation in Icarus (checks/xprop.sh), the SLVT share
 (checks/vt_share.tcl), the bit-slice placement (flow/check_slices.tcl) and the floorplan targets
 (flow/check_floorplan.tcl), all on the final database. It then builds ECO 1 on the base's final
-database (`make eco1`: the patched copy, flow/eco1_rewire.tcl, flow/eco1_route.tcl and the finish
-stage, in build/heq_eco1/) and runs `make signoff-eco1`: the views, `signoff run
-signoff/heq_eco1.toml --record` and the same own checks on the ECO's database.
-Run 15 ran `make signoff CPUS=0-7 THREADS=8` from an empty build folder at commit 1b30edc from
-11:10 to 13:39 UTC and `--release` until about 14:03; `make eco1` at commit 6e5286b then took
-17 minutes in the same folder, 16 of them in the ECO's route.
+database (`make eco1`, in build/heq_eco1/): the patched copy of the sources and its synthesis, the
+new logic of eco/heq_eco1_band.v and eco/heq_eco1_flags.v mapped by flow/eco1_synth.tcl, its
+cells placed and legalized among the locked base cells by flow/eco1_cells.tcl, the route of the
+nets it adds or touches by flow/eco1_route.tcl and the finish stage. `make signoff-eco1` then
+writes the ECO's views, runs `signoff run signoff/heq_eco1.toml --record` and the same own checks
+on the ECO's database. `make eco1-clamp` compares the band term of the new logic with the
+combiner's rounded clamp over every 19-bit difference (eco/clamp_check.sh), and shows the bench
+fail on a wrong constant; `make eco1-function` runs it with the flags' unit bench and the function
+sign-off of `heq_eco1`.
+Each release is rebuilt from its commit on a clean checkout with an empty build folder:
+release 1.3 from 9af1512 (run 16's code; later commits change only the records, the documents and the picture target) with `make signoff CPUS=0-7 THREADS=8` (the base and ECO 1) and
+`signoff run signoff/heq_eco1.toml --release`; release 1.2's base from 1b30edc with `make signoff`
+and `signoff run signoff/heq.toml --release`, and its metal-only ECO attempts with `make eco1` on
+that base at 6e5286b or 502b255; release 1.1 from c231e98 and release 1.0 from 4c43d32, each with
+`make signoff` and `--release` of `heq`. Run 16 ran `make build/heq/final.gds views` at 11a19d1 from
+19:35 to 21:01 UTC, then, after the pulls listed in runs/release-1.3.rst, `make signoff` at 9af1512
+from 23:40 to 01:04 UTC on cores 0 to 7.
 A rebuild can differ from a release run in the detailed placement's mirroring of a cell
 (runs/release-1.0.rst, runs/release-1.1.rst).
 `runs/drc_windows.py` places the windows that several drc runs with `--seed` drew on the die's grid,
