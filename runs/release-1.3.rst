@@ -218,6 +218,43 @@ G3: the route of attempt 3 changed no wire of a net it did not route (``other wi
 the 983 nets over the new cells were routed on purpose and are counted with the rerouted nets.
 
 
+drc windows over the new cells
+==============================
+
+The 135 new cells lie in 26 of the die's 294 tiles. Besides the default draw of the recorded and
+the ``--release`` run (the same 59 windows), seeds 1 to 11 were drawn on ECO 1's GDS with
+``signoff run signoff/heq_eco1.toml --only drc --seed N -j 1``, each with its own ``--out``, from
+00:32 to 01:37 UTC, and ``runs/drc_windows.py --rst --cells`` mapped them against the cells'
+boxes (runs/eco_cells_list.tcl). Every draw passed, and seed 8 was the one that reached the tile
+with most new cells::
+
+   222 of the 294 windows were drawn and 72 never were. 135 new cells lie in 26 of the tiles, and the runs drew 26 of these and missed 0. The drc check passed in every run.
+
+.. table:: DRC draws on ECO 1's GDS (run 16)
+
+   ==================  =======  ==========  ======  ====  ==============
+   draw                windows  not before  in all  drc   new-cell tiles
+   ==================  =======  ==========  ======  ====  ==============
+   default (record)    59       59          59      pass  10
+   default (release)   59       0           59      pass  10
+   seed1               59       45          104     pass  13
+   seed2               59       38          142     pass  16
+   seed3               59       19          161     pass  18
+   seed4               59       15          176     pass  19
+   seed5               59       11          187     pass  21
+   seed6               59       11          198     pass  23
+   seed7               59       5           203     pass  24
+   seed8               59       9           212     pass  26
+   seed9               59       5           217     pass  26
+   seed10              59       3           220     pass  26
+   seed11              59       2           222     pass  26
+   ==================  =======  ==========  ======  ====  ==============
+
+Seeds 12 to 18 had been started as well and were stopped unfinished once the new cells' tiles were
+all drawn. runs/drc_eco_draws.sh runs such draws three at a time until that happens; in run 16 the
+draws were started by hand on more cores, and the script's own loop was stopped after its first
+round.
+
 What failed or went unchecked
 =============================
 
@@ -236,11 +273,3 @@ What failed or went unchecked
 - The flags still cannot set at the ports with two taps, so the top-level bench checks that they
   read 0 and eco/flags_tb.sv tests their logic on the RTL of the combiner and the register block.
   No simulation runs the ECO's netlist through a clamp; equiv proves it equal to the patched RTL.
-- drc windows over the new cells (finding H5): the 135 new cells lie in 26 of the 294 tiles.
-  The default draw (the recorded run and the ``--release`` run drew the same windows) and seeds 1
-  to 3 (``signoff run signoff/heq_eco1.toml --only drc --seed N -j 1``, each with its own
-  ``--out``) drew 161 windows with no violation, 18 of the 26 tiles among them; tiles (5, 7),
-  (15, 7), (5, 8), (15, 8), (18, 8), (17, 9), (17, 10) and (5, 13) were not drawn yet. Seeds 4 to
-  18 were still running when this was written (runs/drc_eco_draws.sh and runs/drc_windows.py
-  ``--cells``).
-

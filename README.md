@@ -244,9 +244,9 @@ database. The base's own figures are in Release 1.3 above.
   flow/scan_ports.tcl, which are inputs of the base's stages and would rebuild them.
 - The drc check draws 59 of the die's 294 windows a run. The base of run 16 was judged on the
   default draw only; release 1.1's 32 draws on run 14's GDS covered 240 windows with no violation,
-  and the other 54 were never drawn (runs/release-1.1.rst). ECO 1's 135 new cells lie in 26 tiles. The default draw of
-  run 16 and seeds 1 to 3 drew 18 of them with no violation, and further seeds were still running
-  when this was written (runs/release-1.3.rst).
+  and the other 54 were never drawn (runs/release-1.1.rst). On ECO 1's GDS the default draw and seeds 1 to 11 drew 222
+  windows with no violation, among them all 26 tiles that hold the 135 new cells; 72 windows,
+  none over a new cell, were never drawn (runs/release-1.3.rst).
 - The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
   derate, and no layout. Hold and setup through them, their power (45.77 mW of 69.13 mW) and the IR
   drop that rests on that power are estimates (doc/integration.rst).
