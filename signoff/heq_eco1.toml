@@ -62,7 +62,7 @@ workload = "test=workload"
 [frozen]
 start = "build/heq/final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "ECO 1 adds its cells in free sites, whose fillers are removed and filled again after the route, and routes only the nets it adds or touches"
+reason = "ECO 1 adds its cells in free sites, whose fillers are removed and filled again after the route; its route routes the nets it adds or touches and routes again every untouched net whose global route on M1 to M3 runs over a new cell (1,195 nets rerouted in run 16), and keeps every other wire"
 
 [[goal]]
 figure = "cells_moved"
