@@ -1,7 +1,9 @@
 # Pintlehook-HEQ implementation flow
 
+# LEVEL=heq_sg2 builds speed grade 2 from its own sources, constraints and settings.
 DESIGN := heq
-BUILD := build/$(DESIGN)
+LEVEL ?= heq
+BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 LIB_CACHE := build/lib
@@ -17,8 +19,11 @@ export BUILD_DIR := $(BUILD)
 export LIB_CACHE
 export THREADS
 
-RTL := $(sort $(wildcard rtl/*.v))
-SDC := constraints/heq_func.sdc constraints/heq_shift.sdc
+RTL_DIR := $(if $(filter heq,$(LEVEL)),rtl,$(BUILD)/src/rtl)
+RTL := $(sort $(wildcard $(RTL_DIR)/*.v))
+SDC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
+LEVEL_SETTINGS := $(filter-out flow/heq.tcl,flow/$(LEVEL).tcl)
+export LEVEL RTL_DIR
 
 # Libraries unpacked from the platform
 ZIPPED := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
@@ -51,17 +56,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.sha: $(RTL) flow/synth.tcl flow/common.tcl FORCE
+$(BUILD)/synth.sha: $(RTL) flow/synth.tcl flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/floorplan.sha: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/common.tcl FORCE
+$(BUILD)/floorplan.sha: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/pdn.sha: $(BUILD)/floorplan.odb flow/pdn.tcl flow/common.tcl FORCE
+$(BUILD)/pdn.sha: $(BUILD)/floorplan.odb flow/pdn.tcl flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/scan.sha: $(BUILD)/pdn.odb flow/scan_swap.tcl flow/common.tcl FORCE
+$(BUILD)/scan.sha: $(BUILD)/pdn.odb flow/scan_swap.tcl flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/slices.sha: $(BUILD)/scan.odb flow/slice_place.tcl flow/common.tcl FORCE
+$(BUILD)/slices.sha: $(BUILD)/scan.odb flow/slice_place.tcl flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/place.sha: $(BUILD)/slices.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/place.sha: $(BUILD)/slices.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC) $(LEVEL_SETTINGS) FORCE
 	$(stamp)
 
 # Stages

@@ -97,7 +97,7 @@ foreach corner [dict keys $corners] {
 # Only where the constraints limit the clock path slew. Every pin of the trees counts:
 # buffers, clock gates and the register and SRAM clock pins.
 set limit {}
-set channel [open constraints/heq_$mode.sdc]
+set channel [open [mode_sdc $mode]]
 foreach line [split [read $channel] \n] {
     if {[regexp {^\s*set_max_transition\s.*-clock_path\s+([0-9.]+)} $line -> value]} { set limit $value }
 }
@@ -149,7 +149,7 @@ if {$limit ne ""} {
             $corner [llength $tree_pins] [lindex $worst 1] [lindex $worst 0] $limit]
     }
 } else {
-    note "$mode: no clock path slew limit in constraints/heq_$mode.sdc"
+    note "$mode: no clock path slew limit in [mode_sdc $mode]"
 }
 
 close $report

@@ -19,17 +19,17 @@ finish: $(BUILD)/final.gds
 views: $(VIEWS) $(BUILD)/views_readback.ok
 
 # Content stamps
-$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/spare_cells.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl flow/spare_cells.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/vt_swap.sha: $(BUILD)/eco.odb flow/vt_swap.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) FORCE
+$(BUILD)/vt_swap.sha: $(BUILD)/eco.odb flow/vt_swap.tcl flow/scan_ports.tcl flow/common.tcl $(SDC) $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/final.sha: $(BUILD)/eco.odb $(BUILD)/vt_swap.txt flow/finish.tcl flow/common.tcl FORCE
+$(BUILD)/final.sha: $(BUILD)/eco.odb $(BUILD)/vt_swap.txt flow/finish.tcl flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/views_readback.sha: $(VIEWS) flow/check_views.tcl flow/check_views_gds.py flow/common.tcl FORCE
+$(BUILD)/views_readback.sha: $(VIEWS) flow/check_views.tcl flow/check_views_gds.py flow/common.tcl $(LEVEL_SETTINGS) FORCE
 	$(stamp)
 
 # Stages

@@ -6,6 +6,12 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set lib_cache [expr {[info exists ::env(LIB_CACHE)] ? $::env(LIB_CACHE) : "build/lib"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# Level
+# A speed grade runs these scripts on its own sources and constraints, and its own
+# settings in flow/LEVEL.tcl override the ones below.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "heq"}]
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+
 # Cell libraries
 # LVT comes first: it gives the flops, clock gates and tie cells.
 set vt_flavours {LVT RVT SLVT}
@@ -55,6 +61,9 @@ set synth_dont_use [concat $dont_use_cells {SDF* ICG* DFFHQNx2_* DFFHQNx3_*}]
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# ABC's delay target, 700 ps at the 889 ps period
+set synth_delay 700
 
 # Floorplan targets
 set core_utilization 0.48
@@ -133,14 +142,16 @@ proc extract_corners {spef} {
     file delete $spef
 }
 
+proc mode_sdc {mode} { return constraints/${::level}_$mode.sdc }
+
 # Constraints of one mode; a name in the SDC that matches nothing stops the stage.
 proc read_mode_sdc {mode} {
     utl::teeStringBegin
-    read_sdc constraints/heq_$mode.sdc
+    read_sdc [mode_sdc $mode]
     set messages [utl::teeStringEnd]
     set unmatched [regexp -all -inline -line {^.*(?:not found|no .* matched|matches nothing).*$} $messages]
     if {[llength $unmatched]} {
-        error "constraints/heq_$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+        error "[mode_sdc $mode] names objects that do not exist:\n[join $unmatched \n]"
     }
 }
 
@@ -175,3 +186,5 @@ proc clock_port {flop} {
 
 proc microns {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
+
+if {$level ne "heq"} { source flow/$level.tcl }

@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set rows [expr {2 * round(sqrt($core_area / $core_aspect) / $row_height / 2)}]
+
+# A level whose outline was fixed at its RTL freeze gives its row count instead.
+if {[info exists fixed_core_rows]} { set rows $fixed_core_rows }
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
 

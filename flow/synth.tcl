@@ -11,7 +11,7 @@ foreach lib [concat [liberty_files SS] [macro_liberty_files]] {
 }
 
 # Design
-foreach file [lsort [glob rtl/*.v]] {
+foreach file [lsort [glob $rtl_dir/*.v]] {
     read_verilog -sv $file
 }
 hierarchy -check -top $design
@@ -38,7 +38,7 @@ opt -purge
 setundef -zero
 
 # Logic, mapped for delay
-# ABC chooses among all three flavours for a 700 ps target. It takes SLVT only on the
+# ABC chooses among all three flavours for the delay target. It takes SLVT only on the
 # critical paths, about a tenth of the cells, well under the 28% that is allowed.
 set liberty_args {}
 foreach lib [liberty_files SS] { lappend liberty_args -liberty $lib }
@@ -47,7 +47,7 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell [lindex $buffer_cell 0]"
 puts $channel "set_load 3.898"
 close $channel
-abc -D 700 -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+abc -D $synth_delay -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Ties and feed-throughs

@@ -26,7 +26,7 @@ if {[dict exists $corners $view]} {
     # The model is written from the functional constraints without set_driving_cell,
     # which write_timing_model would count into every arc. The source latency is left
     # to the top.
-    set channel [open constraints/heq_func.sdc]
+    set channel [open [mode_sdc func]]
     set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $channel] ""]
     close $channel
     set model_sdc $build_dir/func_undriven.sdc
