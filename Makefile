@@ -141,6 +141,7 @@ early-signoff: $(BUILD)/place.odb
 include flow/backend.mk
 include checks/checks.mk
 include flow/eco1.mk
+include flow/sg2.mk
 
 # Full sign-off from a clean checkout: every stage of the base to GDS and the views, the
 # signoff command, which records its figures in runs/signoff.csv, then our own checks, and
