@@ -30,7 +30,7 @@ ZIPPED := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(foreac
 	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz))))
 LIBS := $(patsubst %.gz,$(LIB_CACHE)/%,$(notdir $(ZIPPED)))
 
-.PHONY: all synth floorplan pdn scan slices place image picture picture-final check ci test signoff clean FORCE
+.PHONY: all synth floorplan pdn scan slices place image picture picture-final check ci test final-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place image
@@ -114,8 +114,8 @@ check: $(BUILD)/$(CHECK_STAGE).odb
 ci: check image
 
 # The test command of CI
-# The model tests and the function sign-offs of the base and of ECO 1 read only the
-# sources, so they run beside the flow, and the checks and the early sign-off of the placed
+# The model tests and the function sign-offs of the base, of ECO 1 and of speed grade 2 read
+# only the sources, so they run beside the flow, and the checks and the early sign-off of the placed
 # database run side by side. The model and the function sign-offs are kept off the flow's
 # cores, because the placer's result has changed when another job shared its cores.
 # FUNCTION_CPUS= lifts that pinning.
@@ -126,7 +126,7 @@ FUNCTION_PIN := $(if $(FUNCTION_CPUS),taskset -c $(FUNCTION_CPUS))
 
 test:
 	$(MAKE) --jobs=8 --keep-going --output-sync=target --no-print-directory \
-		model-tests function-signoff eco1-function ci early-signoff
+		model-tests function-signoff eco1-function sg2-function sg2-early ci early-signoff
 
 model-tests:
 	$(FUNCTION_PIN) python3 model/tone_tests.py
@@ -143,22 +143,29 @@ include checks/checks.mk
 include flow/eco1.mk
 include flow/sg2.mk
 
-# Full sign-off from a clean checkout: every stage of the base to GDS and the views, the
-# signoff command, which records its figures in runs/signoff.csv, then our own checks, and
-# the same for ECO 1 on the base's final database. The clock, scan, SLVT, slice and
-# floorplan checks read the final databases, and the four-state simulation the RTL and
-# the synthesized netlists. Every check runs even when one before it fails, and the
-# target fails if any did.
-signoff: $(BUILD)/final.gds views
+# Our own checks on a level's final database: the clock, scan, SLVT, slice and floorplan
+# checks, and the four-state simulation of the RTL and the synthesized netlist. Every check
+# runs even when one before it fails.
+final-checks: $(BUILD)/final.odb $(BUILD)/synth.v
 	status=0; \
-	$(PIN) signoff run signoff/$(DESIGN).toml --record || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_vt.log checks/vt_share.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_slices_final.log flow/check_slices.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Full sign-off from a clean checkout: every stage of the base to GDS and the views, the
+# signoff command, which records its figures in runs/signoff.csv, then our own checks, the
+# same for ECO 1 on the base's final database, and the same for speed grade 2. The target
+# fails if any level or check did.
+signoff: $(BUILD)/final.gds views
+	status=0; \
+	$(PIN) signoff run signoff/$(DESIGN).toml --record || status=1; \
+	$(MAKE) final-checks || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-sg2 || status=1; \
 	exit $$status
 
 clean:

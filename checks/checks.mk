@@ -13,4 +13,4 @@ check-scan: $(BUILD)/$(SCAN_STAGE).odb checks/scan_shift.sh checks/scan_shift.tc
 		$(LOGS)/check_scan.log
 
 check-xprop: $(BUILD)/synth.v $(RTL) checks/xprop.sh checks/xprop_tb.v $(SIMULATION)
-	$(PIN) checks/xprop.sh rtl $(BUILD)/synth.v $(BUILD)/checks/xprop $(LOGS)/check_xprop.log
+	$(PIN) checks/xprop.sh $(RTL_DIR) $(BUILD)/synth.v $(BUILD)/checks/xprop $(LOGS)/check_xprop.log

@@ -9,7 +9,9 @@ second reading of the plan found five more cases (S1 to S5). Each of them held f
 stood and is settled in the specification. A review of the signed-off design before release found
 five more (L1 to L5). The plan's sections for later releases were reviewed in the same way, which
 gave E1 to E5 for release 1.2 (spare cells and ECO 1 in metal only) and H1 to H5 for release 1.3
-(ECO 1 in all layers). G1 to G3 come from the review of release 1.2 as it landed.
+(ECO 1 in all layers). G1 to G3 come from the review of release 1.2 as it landed, J1 to J7 from
+the review of the release 1.4 plan (speed grade 2 at 1.25 GHz) and I1 to I3 from the review of
+release 1.3 as it landed.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
@@ -391,3 +393,105 @@ from an empty build folder).
        router's rules adds such a patch is not known. flow/eco1_route.tcl now lists these
        changes and tells a change of patches alone from a moved wire.
      - runs/eco-route-method.rst, the route's list of changed wires
+
+.. list-table:: Findings of the release 1.4 plan review (speed grade 2 at 1.25 GHz)
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J1
+     - The locked testbench reads ID at start-up and expects version 1, while the grade carries
+       ECO 1's version 2, so every bench run fails on the grade's sources. A design file made from
+       the locked one by substitution would also keep ``core_clk`` at 0.889 ns, and the power check
+       runs the workload at the constraints' period.
+     - serious
+     - The grade runs release 1.3's bench (the locked bench with the bench part of eco/eco1.patch),
+       on build/heq_sg2/design.json, which make writes with 0.800 and 1.600 ns and the grade's
+       constraints.
+     - ``make sg2-function`` (lock, design, bench) in CI
+   * - J2
+     - A stage in the LMS engine, the tap store port, the AXI side or the reset path would move a
+       cycle that the bench pins (TAP_CMD write in cycle 2, register write on edge 1, the pass due
+       at count 16,383, transfers up to the fourth core edge of a reset, ``chan_strobe`` low from
+       the third reset cycle, a 16-bin pass within 9,000 cycles).
+     - serious
+     - No stage was needed (runs/sg2-trial.rst), so no pinned cycle moves and the grade's RTL is
+       release 1.3's.
+     - the bench's periodic, writeback, reset and LMS runs on the grade's sources
+   * - J3
+     - A stage between the combiner's difference and ``corrected`` would make ECO 1's set term,
+       taken from the difference register and ANDed with ``output_valid``, raise a flag one frame
+       early.
+     - serious
+     - rtl/, eco/eco1.patch and the bench stay as released. The grade has no stage, so its set term
+       is ECO 1's. The flags' unit bench and the clamp check run on the grade's combiner and
+       register block, and each fails on a faulty copy of the set term.
+     - ``make sg2-unit`` and ``make sg2-clamp``, ``equiv`` of ``heq_sg2``
+   * - J4
+     - The plan kept the base's die, which holds the base's netlist at 48.10% with about 105 um2 to
+       spare, while a combiner stage needs about 70 um2.
+     - serious
+     - The grade takes its outline by the rule from its own frozen netlist. Synthesized for 630 ps,
+       the netlist is 39 um2 smaller than the base's and needs no stage, so the rule gives the
+       base's core of 490 rows by 198.45 um (47.95%) and the base's die of 27,998 um2.
+       flow/heq_sg2.tcl fixes the rows.
+     - flow/check_floorplan.tcl on the grade's database
+   * - J5
+     - The 2.0 mW power margin must also absorb a smaller Vt recovery at 89 ps less slack.
+     - minor
+     - The target stays 28.0 mW, and the release record gives logic power by group.
+     - the power breakdown of the grade's first full pass
+   * - J6
+     - The flow hard-coded the base's constraint files and synthesis target, so passing the level's
+       in changes inputs of base stages.
+     - minor
+     - flow/common.tcl takes the level, its constraints and its settings file. Every stage of the
+       base reran on the changed scripts, and its final DEF must equal run 16's by checksum.
+     - run 17, which rebuilt both released levels from an empty folder
+   * - J7
+     - CI was at 21.3 minutes, and the grade's mutants would add about 12.
+     - minor
+     - CI runs the grade's lock, design and bench and the flags' unit bench, with no second flow.
+       The grade's coverage and mutants run in ``make signoff``.
+     - CI's time in the release record
+
+.. list-table:: Findings on release 1.3 as landed
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I1
+     - The reason of heq_eco1's ``[frozen]`` table said that ECO 1 routes only the nets it adds or
+       touches, while its route also routes again the 983 untouched nets whose global route runs
+       over a new cell.
+     - low
+     - The reason now says so, with the 1,195 nets that sign-off counts as rerouted.
+     - signoff/heq_eco1.toml
+   * - I2
+     - Release 1.3's record was a chain of make calls in one clone, so the hand-off had not been
+       rebuilt by one ``make signoff`` from an empty folder.
+     - medium
+     - Run 17 rebuilt it that way on a fresh clone (runs/release-1.3.rst).
+     - run 17
+   * - I3
+     - ECO 1's route read -13.1 ps of hold before the route, on lumped estimates, and the path was
+       not traced.
+     - low
+     - Traced (runs/release-1.3.rst, Hold before ECO 1's route). The path is ``capture_data[162]``
+       into capture buffer 2's ``wd_in[50]`` with the SRAM's 50 ps hold. The estimate gave 0 fF
+       to all 983 nets over the new cells, which still held their base wires when the global route
+       ran, so they were read with no wire and no load. Three are on the path, the core clock's
+       root net among them. The route gave them wires. The reading before the route cannot be
+       trusted for those nets, and runs/eco1_hold_before.tcl reads it with every rerouted net
+       estimated (+9.7 ps of hold).
+     - a copy of the ECO route stage without its detailed route on run 16's database, and
+       runs/eco1_hold_before.tcl
+

@@ -37,6 +37,23 @@ output delays count from the mean clock arrival at the registers.
    =================  ====  =====  ============  ==========================================================
 
 
+Speed grade 2 is the same block at 1.25 GHz (``core_clk`` 800 ps, ``axi_clk`` 1,600 ps). Its
+ports, pin order, registers, cycles and latency are those of ECO 1's version 2 (ID version 2 with
+the saturation flags), and only the budgets scale with the period:
+
+.. table:: Budgets of speed grade 2
+
+   ==============================  ==========================================
+   port                            budget
+   ==============================  ==========================================
+   ``core_rst_n``, ``axi_rst_n``   at most 800 ps to the synchronizer
+   ``adc_data``, ``adc_valid``     input delay 280 ps
+   ``agc_gain``                    input delay 400 ps
+   ``chan_data``, ``chan_strobe``  output delay 320 ps
+   ``s_axi_*``                     800 ps in and out
+   ``scan_*``                      as above, the shift clock stays at 200 MHz
+   ==============================  ==========================================
+
 The AXI4-Lite group is ``s_axi_awaddr[11:0]``, ``awvalid``, ``awready``, ``wdata[31:0]``,
 ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``, ``bready``, ``araddr[11:0]``,
 ``arvalid``, ``arready``, ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid`` and ``rready``. ``scan_en``

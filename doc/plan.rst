@@ -280,33 +280,35 @@ frames are in flight in alternate stages.
 
 .. table:: Latency budget
 
-   +---------------------+------------------------------------------------+---------+-------+
-   | unit                | work                                           | planned | built |
-   +=====================+================================================+=========+=======+
-   | ``heq_adc_capture`` | input registers, frame assembly                | 3       | 10    |
-   +---------------------+------------------------------------------------+---------+       |
-   | ``heq_pfb``         | 8 branches x 8 taps, constant adder trees      | 4       |       |
-   +---------------------+------------------------------------------------+---------+       |
-   | ``heq_dft``         | 8-point odd-stacked transform, round           | 4       |       |
-   +---------------------+------------------------------------------------+---------+-------+
-   | ``heq_basis``       | x^2 and x abs(x)^2, round and saturate         | 5       | 13    |
-   +---------------------+------------------------------------------------+---------+       |
-   | ``heq_branch_fir``  | TAPS-tap complex FIR, then the cubic slot      | 4 + 1   |       |
-   +---------------------+------------------------------------------------+---------+       |
-   | ``heq_combiner``    | transport register, map and subtract, round    | 3       |       |
-   |                     | and saturate                                   |         |       |
-   +---------------------+------------------------------------------------+---------+       |
-   | ``heq_output``      | ``chan_data``, ``chan_strobe``                 | 1       |       |
-   +---------------------+------------------------------------------------+---------+-------+
-   | total               |                                                | 25      | 23    |
-   +---------------------+------------------------------------------------+---------+-------+
+   +---------------------+------------------------------------------------+---------+-------+---------+
+   | unit                | work                                           | planned | built | grade 2 |
+   +=====================+================================================+=========+=======+=========+
+   | ``heq_adc_capture`` | input registers, frame assembly                | 3       | 10    | 10      |
+   +---------------------+------------------------------------------------+---------+       |         |
+   | ``heq_pfb``         | 8 branches x 8 taps, constant adder trees      | 4       |       |         |
+   +---------------------+------------------------------------------------+---------+       |         |
+   | ``heq_dft``         | 8-point odd-stacked transform, round           | 4       |       |         |
+   +---------------------+------------------------------------------------+---------+-------+---------+
+   | ``heq_basis``       | x^2 and x abs(x)^2, round and saturate         | 5       | 13    | 13      |
+   +---------------------+------------------------------------------------+---------+       |         |
+   | ``heq_branch_fir``  | TAPS-tap complex FIR, then the cubic slot      | 4 + 1   |       |         |
+   +---------------------+------------------------------------------------+---------+       |         |
+   | ``heq_combiner``    | transport register, map and subtract, round    | 3       |       |         |
+   |                     | and saturate                                   |         |       |         |
+   +---------------------+------------------------------------------------+---------+       |         |
+   | ``heq_output``      | ``chan_data``, ``chan_strobe``                 | 1       |       |         |
+   +---------------------+------------------------------------------------+---------+-------+---------+
+   | total               |                                                | 25      | 23    | 23      |
+   +---------------------+------------------------------------------------+---------+-------+---------+
 
 Latency is counted from the cycle in which a frame's first beat is on ``adc_data`` with ``adc_valid``
 high to the cycle in which ``chan_strobe`` presents that frame, with the two beats back to back. The
 bound is 28 because the echo canceller downstream expects it. As built, the PFB takes three stages
 instead of four, the front end up to the band bus takes 10 cycles and the band slice 13. The
 workload run of the top-level testbench measures 23 cycles, which leaves five cycles for timing
-fixes found later. In the gaps run every frame came out 22 cycles after its second beat, whatever the
+fixes found later. Speed grade 2 (1.25 GHz) has the same stages, since its trial placement at
+800 ps met setup without one (`Release 1.4: speed grade 2`_), and its workload run also measures
+23 cycles. In the gaps run every frame came out 22 cycles after its second beat, whatever the
 gaps before it, so a gap between the two beats adds its length and nothing else changes the delay.
 
 Throughput is four samples per core cycle, sustained, with no stall, and the workload run measures
@@ -860,6 +862,44 @@ room: with the touched nets alone the router's last markers stood among the flag
 flow/eco1_route.tcl reads timing again after the route. The hand-off count is
 the base's cells plus the ECO's against 64,000, which leaves the ECO 239 cells with its buffers
 (goal ``placed_cells`` at most 64,944 with the spares).
+
+Release 1.4: speed grade 2
+--------------------------
+
+A derivative chip pairs the block with a 5.0 GS/s capture converter, so it needs ``heq`` at
+1.25 GHz. Speed grade 2 is that block as a level of its own, ``heq_sg2``: release 1.3's function,
+ports and pin order at ``core_clk`` 800 ps and ``axi_clk`` 1,600 ps, in the same kit and corners,
+with four samples per cycle. The uncertainty stays at 27 ps for setup and 8 ps for hold, with 5%
+OCV, and the port budgets keep their share of the period (constraints/heq_sg2_func.sdc). The shift
+mode is the base's. The targets are the base's except for 28.0 mW of logic power, which is release
+1.3's 23.39 mW scaled by the frequency with 2.0 mW for faster cells and a smaller Vt recovery, and
+68,000 cells after routing without the spares.
+
+The grade's sources are made by make in build/heq_sg2/src: rtl/ and tb/ with eco/eco1.patch, and
+a patch of the grade's own for any pipeline stage that its timing needs. rtl/, eco/eco1.patch and
+the testbench stay as released, so ``heq`` and ``heq_eco1`` build as before. The same flow scripts
+build the grade with ``LEVEL=heq_sg2``, which selects the build folder, the sources, the
+constraints and flow/heq_sg2.tcl, whose settings override flow/common.tcl (ABC's target of 630 ps
+and the fixed outline). A stage rebuilds for the base only when one of its own inputs changes.
+
+The trial placement at 800 ps (runs/sg2-trial.rst) decided the stages. Release 1.3's sources,
+synthesized for 630 ps, met setup after placement at SS with +2.5 ps, with scan flops, clock gates,
+OCV and uncertainty, against +5.1 ps for the base at 889 ps. No class missed by more than 5% of
+the period, so no unit gets a stage. The grade's RTL is frozen at commit cdd94be as release 1.3's
+RTL with no patch of its own, its latency stays 23 cycles, and every cycle that the bench pins is
+where it was. A change to the grade's RTL from here on needs a reason from a report, a review
+finding or a failing test.
+
+The outline follows the specification's rule from the frozen netlist. Its 8,376.6 um2 of cells and
+4,213.4 um2 of SRAMs need 26,229 um2 of core at 48%, which the floorplan script rounds to 490 rows
+by 198.45 um (47.95%), the base's core. The die is therefore the base's, 204.93 x 136.62 um or
+27,998 um2, with the base's macro arrangement, pin sides and pin order. flow/heq_sg2.tcl fixes the
+490 rows from the freeze on.
+
+The grade is judged by release 1.3's testbench, the bench part of eco/eco1.patch included, on its
+own design file with the grade's periods, so that the power check runs the workload at 800 ps.
+Since the top level cannot make the combiner clamp, the flags' unit testbench and the clamp check
+run on the grade's combiner and register block too.
 
 Timing budgets
 --------------

@@ -1,13 +1,22 @@
 #!/usr/bin/env bash
 # Clamp comparison of eco/heq_eco1_band.v against the combiner's rounded clamp, over every
-# 19-bit difference, and the same bench with a wrong constant, which must fail
+# 19-bit difference, and the same bench with a wrong constant, which must fail. Given an RTL
+# folder, the set term of its combiner instead, and faulty copies of it, which must fail.
 set -euo pipefail
 
-if [[ $# -ne 1 ]]; then
-    echo "usage: eco/clamp_check.sh LOG" >&2
+if [[ $# -lt 1 || $# -gt 2 ]]; then
+    echo "usage: eco/clamp_check.sh LOG [RTL_FOLDER]" >&2
     exit 2
 fi
 log=$(realpath -m "$1")
+rtl=""
+if [[ $# -eq 2 ]]; then
+    if [[ ! -d $2 ]]; then
+        echo "clamp_check: no RTL folder $2" >&2
+        exit 1
+    fi
+    rtl=$(realpath "$2")
+fi
 cd "$(dirname "$0")/.."
 
 for tool in iverilog vvp; do
@@ -22,15 +31,99 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 exec > >(tee "$log") 2>&1
 
-iverilog -g2012 -o "$work/right" eco/clamp_check.sv eco/heq_eco1_band.v
-vvp -n "$work/right"
+# ECO 1's band term
+if [[ -z $rtl ]]; then
+    iverilog -g2012 -o "$work/right" eco/clamp_check.sv eco/heq_eco1_band.v
+    vvp -n "$work/right"
 
-# One step off at the top: the bench must report the difference 131,063.
-iverilog -g2012 -P clamp_check.HIGH=131063 -o "$work/wrong" eco/clamp_check.sv eco/heq_eco1_band.v
-if vvp -n "$work/wrong" > "$work/wrong.log" 2>&1; then
-    cat "$work/wrong.log"
-    echo "clamp_check: FAIL, the bench passed a wrong constant"
+    # One step off at the top: the bench must report the difference 131,063.
+    iverilog -g2012 -P clamp_check.HIGH=131063 -o "$work/wrong" eco/clamp_check.sv eco/heq_eco1_band.v
+    if vvp -n "$work/wrong" > "$work/wrong.log" 2>&1; then
+        cat "$work/wrong.log"
+        echo "clamp_check: FAIL, the bench passed a wrong constant"
+        exit 1
+    fi
+    grep -m 1 "mismatch" "$work/wrong.log"
+    echo "clamp_check: a wrong constant fails, as it must"
+    exit 0
+fi
+
+# Combiner of the RTL folder
+source checks/sim_common.sh
+
+# Status 0 when the bench passes, 1 when it reports a mismatch, 2 when it cannot run
+combiner_bench() {
+    local name=$1
+    local folder=$2
+    if ! compile "$work/$name.vvp" -s combiner_clamp_check eco/combiner_clamp_check.sv \
+            "$folder/heq_combiner.v" "$folder/heq_frame_delay.v" "$folder/heq_clock_gate.v" "${cell_models[@]}"; then
+        echo "clamp_check: the bench did not compile on $folder"
+        return 2
+    fi
+    vvp -n "$work/$name.vvp" > "$work/$name.out" 2>&1 || true
+    if grep -q '^mismatch' "$work/$name.out"; then
+        return 1
+    fi
+    if grep -q '^combiner_clamp_check: PASS' "$work/$name.out"; then
+        return 0
+    fi
+    return 2
+}
+
+echo "clamp_check on $rtl"
+status=0
+combiner_bench right "$rtl" || status=$?
+cat "$work/right.out"
+if [[ $status -ne 0 ]]; then
+    echo "clamp_check: FAIL"
     exit 1
 fi
-grep -m 1 "mismatch" "$work/wrong.log"
-echo "clamp_check: a wrong constant fails, as it must"
+
+# A copy of the folder whose combiner has exactly one line changed by the sed, on which the
+# bench must report a mismatch that matches the pattern
+faulty_copy() {
+    local name=$1
+    local expression=$2
+    local pattern=$3
+    local changed
+    local status=0
+    cp -r "$rtl" "$work/$name"
+    sed -i -e "$expression" "$work/$name/heq_combiner.v"
+    changed=$(diff "$rtl/heq_combiner.v" "$work/$name/heq_combiner.v" | grep -c '^>' || true)
+    echo "fault $name:"
+    diff "$rtl/heq_combiner.v" "$work/$name/heq_combiner.v" | grep '^[<>]' || true
+    if [[ $changed -ne 1 ]]; then
+        echo "clamp_check: FAIL, the $name fault changed $changed lines of heq_combiner.v instead of one"
+        exit 1
+    fi
+    combiner_bench "$name" "$work/$name" || status=$?
+    case $status in
+        0)
+            cat "$work/$name.out"
+            echo "clamp_check: FAIL, the bench passed the $name fault"
+            exit 1
+            ;;
+        1)
+            if ! grep -m 3 "^mismatch: .*$pattern" "$work/$name.out"; then
+                grep -m 3 '^mismatch' "$work/$name.out"
+                echo "clamp_check: FAIL, the $name fault failed, but not on its own term"
+                exit 1
+            fi
+            echo "clamp_check: the $name fault fails, as it must"
+            ;;
+        *)
+            cat "$work/$name.out"
+            echo "clamp_check: FAIL, the bench did not run on the $name fault"
+            exit 1
+            ;;
+    esac
+}
+
+# Rounded 8,192 left unclamped, and the clamp of a held difference let through while the valid is
+# low. The second also shows X until the first frame reaches the difference register, so its
+# pattern asks for a set bit.
+faulty_copy high_bound "s/clamped = (value > 15'sd8191)/clamped = (value > 15'sd8192)/" \
+    "clamp 1, corrected_clamped 0"
+faulty_copy valid_left_out "s/assign corrected_clamped = band_clamped & {4{output_valid}};/assign corrected_clamped = band_clamped;/" \
+    "corrected_clamped [01x]*1[01x]* with corrected_valid low"
+echo "clamp_check: PASS"

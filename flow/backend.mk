@@ -33,14 +33,17 @@ $(BUILD)/views_readback.sha: $(VIEWS) flow/check_views.tcl flow/check_views_gds.
 	$(stamp)
 
 # Stages
+# A detailed route takes about 23 GB, so the levels' routes take turns through one lock.
+ROUTE_LOCK := build/route.lock
+
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
 $(BUILD)/route.odb: $(BUILD)/route.sha
-	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+	flock $(ROUTE_LOCK) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+	flock $(ROUTE_LOCK) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 $(BUILD)/vt_swap.txt: $(BUILD)/vt_swap.sha
 	$(OPENROAD) -log $(LOGS)/vt_swap.log flow/vt_swap.tcl

@@ -68,7 +68,7 @@ $(ECO)/cells.odb: $(ECO)/cells.sha
 	BASE_DIR=$(BUILD) $(ECO_OPENROAD) -log $(ECO_LOGS)/cells.log flow/eco1_cells.tcl
 
 $(ECO)/eco.odb: $(ECO)/eco.sha
-	BASE_DIR=$(BUILD) $(ECO_OPENROAD) -log $(ECO_LOGS)/route.log flow/eco1_route.tcl
+	BASE_DIR=$(BUILD) BUILD_DIR=$(ECO) flock $(ROUTE_LOCK) $(OPENROAD) -log $(ECO_LOGS)/route.log flow/eco1_route.tcl
 
 # The base's flavours stand, so the finish stage gets an empty swap list.
 $(ECO)/vt_swap.txt:

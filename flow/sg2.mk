@@ -9,8 +9,8 @@ SG2_MAKE := $(MAKE) --no-print-directory LEVEL=heq_sg2
 # needed none (runs/sg2-trial.rst), so the grade's RTL is release 1.3's and there is no patch.
 SG2_PATCH := $(wildcard sg2/heq_sg2.patch)
 
-.PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-unit sg2-function sg2-mutants \
-	sg2-checks signoff-sg2
+.PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-unit sg2-clamp sg2-function sg2-early sg2-mutants \
+	signoff-sg2
 
 # Sources
 # rtl/ and tb/ with ECO 1's patch and then the grade's, and a design file at the grade's periods
@@ -58,14 +58,34 @@ sg2-views: $(SG2)/design.json
 # The grade is judged by release 1.3's bench on its own design file. The top level cannot
 # make the combiner clamp, so the flags' unit bench runs on the grade's combiner and
 # register block too.
-sg2-unit: $(SG2)/design.json eco/flags_tb.sv eco/flags_unit.sh
-	$(FUNCTION_PIN) eco/flags_unit.sh $(SG2_SRC)/rtl $(SG2_LOGS)/flags_unit.log
+# sg2/set_term_faults.sh runs the unit bench on the grade's sources and then on faulty copies
+# of the set term, each of which must fail, and the clamp check does the same for the clamp
+# over every difference that the combiner can form.
+sg2-unit: $(SG2)/design.json eco/flags_tb.sv eco/flags_unit.sh sg2/set_term_faults.sh
+	$(FUNCTION_PIN) sg2/set_term_faults.sh $(SG2_SRC)/rtl $(SG2_LOGS)/set_term_faults.log
 
-sg2-function: $(SG2)/design.json sg2-unit
+sg2-clamp: $(SG2)/design.json eco/clamp_check.sh eco/combiner_clamp_check.sv
+	$(FUNCTION_PIN) eco/clamp_check.sh $(SG2_LOGS)/clamp_check.log $(SG2_SRC)/rtl
+
+sg2-function: $(SG2)/design.json sg2-unit sg2-clamp
 	$(FUNCTION_PIN) signoff run signoff/heq_sg2.toml --only lock,design,bench --out build/signoff/sg2_function
+
+# The grade's constraints against its limits, on its synthesized netlist, since CI places
+# only the base. Synthesis runs on the function cores to keep it off the base's placement.
+sg2-early: $(SG2)/design.json
+	$(SG2_MAKE) CPUS=$(FUNCTION_CPUS) $(SG2)/synth.v
+	$(FUNCTION_PIN) signoff run signoff/heq_sg2.toml --early $(SG2)/synth.v
 
 # Coverage and mutants on the grade's sources take about 12 minutes, which CI has no room
 # for, so they run in make signoff.
 sg2-mutants: $(SG2)/design.json
 	$(FUNCTION_PIN) signoff run signoff/heq_sg2.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/sg2_mutants
+
+# Sign-off of the grade and our own checks on its database
+signoff-sg2: $(SG2)/design.json
+	$(SG2_MAKE) $(SG2)/final.gds views
+	status=0; \
+	$(PIN) signoff run signoff/heq_sg2.toml --record || status=1; \
+	$(SG2_MAKE) final-checks || status=1; \
+	exit $$status

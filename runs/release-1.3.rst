@@ -255,6 +255,58 @@ all drawn. runs/drc_eco_draws.sh runs such draws three at a time until that happ
 draws were started by hand on more cores, and the script's own loop was stopped after its first
 round.
 
+Hold before ECO 1's route
+=========================
+
+flow/eco1_route.tcl reads timing before its route with the rerouted nets' wires taken off and
+their global-route capacitance lumped on each net. That reading gave +21.7 ps of setup and
+-13.1 ps of hold, while the routed database gave +15.5 and +9.9 ps. We ran a copy of the stage on
+run 16's database before the route (build/heq_eco1/cells.odb), with the detailed route left out
+and the reading's worst hold paths and lumped loads written out:
+
+.. code-block:: text
+
+   -    set stopped [catch {detailed_route {*}$route_arguments} message]
+   +    set route_log [utl::teeStringEnd]
+   +    set stopped 0
+   +    set message {}
+   +    break
+   +set before [violations]
+   +report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded ...
+   +(and each lumped load written to before_caps.txt)
+
+It read +21.7 and -13.1 ps as the stage had, so the route plays no part. The worst hold path is a
+capture word into a capture buffer:
+
+.. code-block:: text
+
+   Startpoint: capture_data[162]_reg (core_clk)
+   Endpoint: u_adapt.u_buffers.g_buffer[2].u_buffer.u_ram (core_clk)
+        119.97 ^ capture_data[162]_reg/CLK  (via u_combiner.u_gate_output.u_icg_copy24)
+        158.81 ^ capture_data[162]_reg/QN
+        165.66 v _055754_/Y (INVx2_ASAP7_75t_R)
+        179.31 v wire7075/Y (BUFx6f_ASAP7_75t_R)
+        186.40 v u_adapt.u_buffers.g_buffer[2].u_buffer.u_ram/wd_in[50]
+        147.57 ^ u_ram/clk, +8.00 uncertainty, -6.05 pessimism, +50.00 hold (fakeram_256x64)
+        -13.13   slack (VIOLATED)
+
+All 983 untouched nets that the route lays again over the new cells got 0 fF from the estimate.
+The global route runs while those nets still hold their base wires, so it leaves them without a
+route of its own, and the estimate then finds no wire for them. In the reading they had neither a
+wire nor a load. Three of them are on this path: the capture word's net ``capture_data[162]``
+between the inverter and the repeater, the launch register's gated clock
+``u_combiner.clk_output_copy24`` and the core clock's root net ``clknet_0_core_clk``. The launch
+clock and the data both arrived early, and the SRAM's 50 ps hold requirement failed by 13 ps. The
+route gave these nets real wires, which is why the path closed at +9.9 ps.
+
+The reading before the route is therefore not to be trusted for the nets routed again over the new
+cells. runs/eco1_hold_before.tcl makes it as it should be made, with every rerouted net's wire taken
+off before the global route, so that each gets an estimate. On the same database (``STAGE=cells``)
+it reads +1.8 ps of setup and +9.7 ps of hold, and on the routed database with each net's routed
+capacitance lumped +21.7 and +9.7 ps. A later ECO should take its reading before the route that
+way, in the ECO stage itself. flow/eco1_route.tcl is not changed here, because it is an input of
+release 1.3's signed-off database.
+
 What failed or went unchecked
 =============================
 
@@ -263,8 +315,8 @@ What failed or went unchecked
 - The route of attempt 3 takes again the 983 untouched nets whose global route runs over a new cell,
   so sign-off counts 1,195 nets rerouted, not only the 312 that the change touched. Their wires are
   new, and every other wire is the base's.
-- The flow's reading before the route showed -13.1 ps of hold on lumped estimates. The path was not
-  traced; after the route the worst hold was +9.9 ps.
+- The flow's reading before the route showed -13.1 ps of hold on lumped estimates. The path is
+  traced below (`Hold before ECO 1's route`_); after the route the worst hold was +9.9 ps.
 - The release run was not one ``make signoff`` from an empty folder to the end: the base was built
   at 11a19d1 by ``make build/heq/final.gds views``, the clone was then pulled to each ECO commit, and
   the ECO steps of the first two ``make signoff``/``make signoff-eco1`` runs were stopped or failed
