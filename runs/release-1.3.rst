@@ -255,6 +255,57 @@ all drawn. runs/drc_eco_draws.sh runs such draws three at a time until that happ
 draws were started by hand on more cores, and the script's own loop was stopped after its first
 round.
 
+Run 17: release 1.3 from an empty folder
+=======================================
+
+Run 17 rebuilt release 1.3 as a user would. It began on a fresh clone of commit 54dd469, which holds
+the lock with speed grade 2's limits, heq_eco1's corrected ``[frozen]`` reason and the flow's level
+settings (flow/common.tcl, flow/synth.tcl and flow/floorplan.tcl changed, with every value for
+``heq`` as before), with an empty build folder (/var/cache/heq/rel17-build) and an empty HOME, on
+cores 0 to 7. One ``make signoff CPUS=0-7 THREADS=8`` ran from 02:25 to 05:24 UTC and ended with status 0.
+Since the level settings changed inputs of every base stage, each stage ran on the new scripts.
+
+Both final DEFs equal run 16's by checksum:
+
+.. table::
+
+   =========  ==================================  ==================================
+   level      run 16                              run 17
+   =========  ==================================  ==================================
+   heq        ``0c4697e1ade611197143e0ea13491b0e``  ``0c4697e1ade611197143e0ea13491b0e``
+   heq_eco1   ``76119e0f3c2eef3eddd7bd9bb94d0773``  ``76119e0f3c2eef3eddd7bd9bb94d0773``
+   =========  ==================================  ==================================
+
+The stages printed run 16's lines, for example the base's ECO stage and ECO 1's route::
+
+   eco: before -7.658651521374178 ps setup, 2.201863700173863 ps hold, 3 slew and 0 capacitance violations
+   setup                        21.7       15.5 ps
+   hold                        -13.1        9.9 ps
+   nets routed again            1295
+   wires kept                  63243
+   router violations               0
+
+and the sign-off and our own checks gave::
+
+   SIGNOFF PASS heq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   scan shift: PASS, 16 chains over 838 cycles
+   SLVT cells 5448 of 64705 (8.4%) on final.odb
+   check_floorplan: final.odb passed (8805 scan flops on 16 chains, 59 spare flops on none)
+   SIGNOFF PASS heq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   scan shift: PASS, 16 chains over 838 cycles
+   SLVT cells 5479 of 64840 (8.5%) on final.odb
+   check_floorplan: final.odb passed (8809 scan flops on 16 chains, 59 spare flops on none)
+
+The record that ``--record`` wrote into runs/signoff.csv equals the committed one from run 16 in
+every figure of both levels, so every figure of the README's release 1.3 table stands as run 16
+gave it, and none differs. The base took 94 minutes to its views (02:25 to 03:59) and its sign-off with our own checks
+28 minutes. ECO 1 took 28 minutes to its views (04:27 to 04:55) and its sign-off with our own
+checks 30 minutes. The clock tree
+check passed in both modes on both levels, and xprop on the RTL and the netlists.
+``signoff run signoff/heq_eco1.toml --release`` then ran in the same clone from 05:25 to 05:49 UTC
+and gave ``SIGNOFF PASS heq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with
+``frozen`` among the passes.
+
 Hold before ECO 1's route
 =========================
 
@@ -317,7 +368,7 @@ What failed or went unchecked
   new, and every other wire is the base's.
 - The flow's reading before the route showed -13.1 ps of hold on lumped estimates. The path is
   traced below (`Hold before ECO 1's route`_); after the route the worst hold was +9.9 ps.
-- The release run was not one ``make signoff`` from an empty folder to the end: the base was built
+- Run 16 was not one ``make signoff`` from an empty folder to the end (run 17 then was): the base was built
   at 11a19d1 by ``make build/heq/final.gds views``, the clone was then pulled to each ECO commit, and
   the ECO steps of the first two ``make signoff``/``make signoff-eco1`` runs were stopped or failed
   as recorded above. The final ``make signoff`` at 9af1512 rebuilt no base stage, since none of
