@@ -443,8 +443,10 @@ from an empty build folder).
    * - J5
      - The 2.0 mW power margin must also absorb a smaller Vt recovery at 89 ps less slack.
      - minor
-     - The target stays 28.0 mW, and the release record gives logic power by group.
-     - the power breakdown of the grade's first full pass
+     - The target stays 28.0 mW. The grade's first full pass read 27.20 mW (clock 6.00, sequential
+       8.65, combinational 12.56), 1.21 mW over release 1.3 scaled by the frequency, with 10,847
+       cells swapped by the Vt recovery.
+     - the power breakdown in runs/sg2-first-pass.rst
    * - J6
      - The flow hard-coded the base's constraint files and synthesis target, so passing the level's
        in changes inputs of base stages.
@@ -455,9 +457,10 @@ from an empty build folder).
    * - J7
      - CI was at 21.3 minutes, and the grade's mutants would add about 12.
      - minor
-     - CI runs the grade's lock, design and bench and the flags' unit bench, with no second flow.
-       The grade's coverage and mutants run in ``make signoff``.
-     - CI's time in the release record
+     - CI runs the grade's lock, design and bench, the flags' unit bench, the clamp check and the
+       early run on the grade's synthesized netlist, with no second flow. The grade's coverage and
+       mutants run in ``make signoff``. CI took 1,290 s at commit 4c14a9b.
+     - CI's time in the README
 
 .. list-table:: Findings on release 1.3 as landed
    :header-rows: 1

@@ -901,6 +901,13 @@ own design file with the grade's periods, so that the power check runs the workl
 Since the top level cannot make the combiner clamp, the flags' unit testbench and the clamp check
 run on the grade's combiner and register block too.
 
+The grade's first full pass (runs/sg2-first-pass.rst) went through the base's stages unchanged and
+ended at +12.1 ps of setup at SS and +10.9 ps of hold at FF in sign-off, with 63,968 cells without
+the spares, 15.6% SLVT, 27.20 mW of logic power and 1.65% of IR drop, so no path calls for an RTL
+change. Its spares are the base's clusters. Spare flops with room on a chain beside the combiner,
+the output registers and the register block, as release 1.3 showed they are needed, change the
+clock tree stage's scripts and so come with a rebuild of both released levels.
+
 Timing budgets
 --------------
 

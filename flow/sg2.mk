@@ -9,7 +9,7 @@ SG2_MAKE := $(MAKE) --no-print-directory LEVEL=heq_sg2
 # needed none (runs/sg2-trial.rst), so the grade's RTL is release 1.3's and there is no patch.
 SG2_PATCH := $(wildcard sg2/heq_sg2.patch)
 
-.PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-unit sg2-clamp sg2-function sg2-early sg2-mutants \
+.PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-pictures sg2-unit sg2-clamp sg2-function sg2-early sg2-mutants \
 	signoff-sg2
 
 # Sources
@@ -53,6 +53,13 @@ sg2: $(SG2)/design.json
 
 sg2-views: $(SG2)/design.json
 	$(SG2_MAKE) views
+
+# The grade's placed layout (the trial's, which every placement since has repeated) and its routed
+# layout, at 800 pixels wide
+sg2-pictures: $(SG2)/design.json
+	$(SG2_MAKE) $(SG2)/reports/place.png $(SG2)/reports/final.png
+	convert $(SG2)/reports/place.png -resize 800x -colors 64 runs/sg2-trial.png
+	convert $(SG2)/reports/final.png -resize 800x -colors 64 runs/sg2-final.png
 
 # Function
 # The grade is judged by release 1.3's bench on its own design file. The top level cannot

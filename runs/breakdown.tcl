@@ -153,7 +153,9 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set kind ""
 
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master -> physical]} {
+    if {[regexp {^spare_\d+_} $name]} {
+        set kind spare
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master -> physical]} {
         set kind physical_[string tolower $physical]
     } elseif {[[$inst getMaster] isBlock]} {
         set kind sram
@@ -224,7 +226,7 @@ foreach entry $kinds {
 close $table
 
 # Summary
-# Physical-only cells and the SRAMs stand below the standard-cell total.
+# The spares, physical-only cells and the SRAMs stand below the standard-cell total.
 set order {
     flop clock_gate
     tree_builder tree_balance tree_sram tree_pin tree_wire tree_other
@@ -234,7 +236,7 @@ foreach prefix $repair_prefixes { lappend order repair_$prefix }
 lappend order port_buffer tie synthesis_buffer synthesis_inverter
 set units [lsort -stride 2 -index 1 -integer -decreasing [dict filter $count key logic/*]]
 lappend order {*}[dict keys $units]
-set apart {sram physical_tapcell physical_filler physical_decap}
+set apart {spare sram physical_tapcell physical_filler physical_decap}
 
 set summary [open $out_dir/summary.tsv w]
 puts $summary "kind\tcells\tarea_um2"

@@ -29,6 +29,7 @@ The record of each run is the file named in the last column.
    16    2026-12-26  2       ECO 1      +15.5    0        +9.9       0         0    9,661     64,840  release-1.3.rst
    17    2026-12-26  2       ECO 1      +15.5    0        +9.9       0         0    9,661     64,840  release-1.3.rst
    18    2026-12-26  2       placement  +2.5     0        -9.1       n/a       n/a  9,098     61,142  sg2-trial.rst
+   19    2026-12-26  2       Vt swap    +12.1    0        +10.9      0         0    9,617     63,968  sg2-first-pass.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing (the router's own
@@ -45,7 +46,9 @@ run 12's databases, are in recovery-1.1.rst. Run 15 is release 1.2's base with i
 (counted in its cells), and run 16 rebuilt that base byte for byte and added ECO 1 in all layers
 on it; its row gives ECO 1's database, which holds the base's cells and the ECO's. Run 17 rebuilt
 both levels of release 1.3 with one ``make signoff`` from an empty build folder and matched run 16's
-final DEFs byte for byte. Run 18 is speed grade 2's trial placement at 800 ps (``heq_sg2``).
+final DEFs byte for byte. Run 18 is speed grade 2's trial placement at 800 ps (``heq_sg2``), and run 19 the grade's first
+full pass to GDS with 4 threads, whose slack is sign-off's at 800 ps and whose cells leave the
+spares out.
 
 Mutant draws with other seeds, and the bench checks that their survivors led to, are in
 mutant-draws.rst.

@@ -15,20 +15,67 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 the ports and registers, and [doc/design_review.rst](doc/design_review.rst) keeps the review findings
 and the tests that cover them. Runs are recorded in [runs/](runs/runs.rst).
 
-**Status: release 1.3, base and ECO 1 signed off.** Release 1.3 hands off ECO 1 (level `heq_eco1`), the
-sticky saturation flags and ID version 2, made in all layers on release 1.2's base (level `heq`).
-Its figures come from run 16 (runs/release-1.3.rst), made on a fresh clone with an empty build
-folder on cores 0 to 7. The base was rebuilt byte for byte equal to run 15's, and `make signoff`
-at commit 9af1512 signed off the base with the record and our own checks, built ECO 1 on the
-base's final database, wrote its views and read them back, and signed it off with the record and
-the same own checks. `make signoff` ended with status 0 (`SIGNOFF PASS heq: 28
-passed`, `SIGNOFF PASS heq_eco1: 29 passed`, every own check passing on both final databases),
-and `signoff run signoff/heq_eco1.toml --release` then judged ECO 1's database: `SIGNOFF PASS
-heq_eco1: 30 passed`, with `frozen` among the passes (no base cell moved, removed or resized).
-Every level is signed off. The RTL is frozen at commit 933982d (doc/plan.rst, RTL
-freeze), and ECO 1's function is eco/eco1.patch on it. The outline fixed at the freeze, a die of
-27,997.5 um2, is a goal of the specification's limits. Nothing stands in signoff/pending.
+**Status: release 1.3, base and ECO 1 signed off; speed grade 2 in progress.** Release 1.3 hands
+off ECO 1 (level `heq_eco1`), the sticky saturation flags and ID version 2, made in all layers on
+release 1.2's base (level `heq`). Its figures come from run 16 (runs/release-1.3.rst). Run 17 then
+rebuilt both levels as a user would, with one `make signoff CPUS=0-7 THREADS=8` on a fresh clone of
+commit 54dd469 with an empty build folder and an empty HOME: both final DEFs equal run 16's by
+checksum, `make signoff` ended with status 0 (`SIGNOFF PASS heq: 28 passed`, `SIGNOFF PASS
+heq_eco1: 29 passed`, every own check passing on both final databases), and `signoff run
+signoff/heq_eco1.toml --release` gave `SIGNOFF PASS heq_eco1: 30 passed`, with `frozen` among the
+passes. Both released levels are signed off. The RTL is frozen at commit 933982d (doc/plan.rst,
+RTL freeze), and ECO 1's function is eco/eco1.patch on it. The outline fixed at the freeze, a die
+of 27,997.5 um2, is a goal of the specification's limits.
 
+Speed grade 2 (level `heq_sg2`) is the block at 1.25 GHz. Its trial placement needed no pipeline
+stage, its RTL is frozen as release 1.3's, its outline is the base's, and its first full pass to
+GDS (run 19) gave `SIGNOFF PASS heq_sg2: 28 passed` in a development build. It is not released
+yet: the release needs one `make signoff` from an empty folder for all three levels and
+`--release` from a fresh clone. signoff/pending holds one `tool:` row, for the grade's early run.
+
+### Speed grade 2 (in progress)
+
+Speed grade 2 runs `core_clk` at 800 ps and `axi_clk` at 1,600 ps (doc/plan.rst, Release 1.4:
+speed grade 2). make builds its sources in build/heq_sg2/src from rtl/ and tb/ with
+eco/eco1.patch, and its design file at the grade's periods, and the base's scripts build it with
+`LEVEL=heq_sg2` (flow/sg2.mk, flow/heq_sg2.tcl, constraints/heq_sg2_func.sdc and
+constraints/heq_sg2_shift.sdc). The trial placement at 800 ps (run 18, runs/sg2-trial.rst) met
+setup at SS with +2.5 ps, so no unit gets a pipeline stage: the grade's RTL is release 1.3's,
+frozen at commit cdd94be, its latency stays 23 cycles, and its outline is the base's (490 rows by
+198.45 um of core at 47.95%, a die of 204.93 x 136.62 um or 27,998 um2).
+
+On the grade's sources release 1.3's bench passes every run (4.00 samples per cycle, 23 cycles),
+with line and branch coverage of 98.9% and both mutant bars at 100% (30 of 30 and 20 of 20
+caught). The flags' unit bench and the clamp check pass on the grade's combiner and register
+block, and fail on faulty copies of its set term (sg2/set_term_faults.sh, eco/clamp_check.sh with
+the grade's RTL folder).
+
+Run 19 took the grade through the whole flow once (runs/sg2-first-pass.rst, with its routed
+layout in runs/sg2-final.png), in the development
+build folder with 4 threads, and `signoff run signoff/heq_sg2.toml` passed 28 checks on its final
+database and failed only the record, since runs/signoff.csv had no row for the grade yet. The run
+with `--record` then gave `SIGNOFF PASS heq_sg2: 28 passed` with the same figures, and its rows
+are in runs/signoff.csv.
+
+| figure | run 19, speed grade 2 | target of release 1.4 |
+|---|---|---|
+| worst setup slack, `func`, SS / TT / FF | +12.1 / +209.1 / +247.5 ps (800 ps, 27 ps uncertainty, 5% OCV) | at least 0 at SS |
+| worst hold slack, both modes, SS / TT / FF | +28.2 / +17.6 / +10.9 ps | at least 0 |
+| insertion at SS, core_clk and axi_clk; skew at SS and FF | 202.0-242.5 and 223.2-237.4 ps; 40.5, 30.3 ps | at most 350 ps; within 80 ps |
+| latency; throughput | 23 cycles; 4.00 samples per cycle | at most 28; 4.00 |
+| scan | 82 + 12 x 582 + 3 x 581 flops, shift simulation passes | 16 chains |
+| SLVT share | 15.6% (10,109 of 64,912) | at most 28% |
+| static IR drop, VDD / VSS | 1.646% / 1.550% | within 2% |
+| logic power on the workload, `func` at SS | 27.20 mW (clock 6.00, sequential 8.65, combinational 12.56); SRAMs 47.46 mW, estimate | at most 28.0 mW |
+| cells after routing, spares left out | 63,968 (944 spares) | at most 68,000 |
+| bit slices within 2 um | 640 of 640 | 95% |
+| die | 204.93 x 136.62 um (27,998 um2), 47.95% at the floorplan | 1.5:1 at 48%, fixed at the grade's freeze |
+| sign-off | SIGNOFF PASS, 28 passed, with `--record` (development build) | SIGNOFF PASS with `--release` from a fresh clone |
+
+The closure that follows must rebuild all three levels with one `make signoff` from an empty
+folder and sign off the grade with `--release` from a fresh clone. It must also run the levels
+side by side and give the grade spare flops with room on a chain beside the combiner, the output
+registers and the register block.
 ### Release 1.3
 
 Release 1.3 hands off ECO 1, the sticky saturation flags of STATUS bits 27:24 with their clear by
@@ -60,8 +107,10 @@ every other net (doc/plan.rst, Release 1.3: ECO 1 in all layers; runs/release-1.
 The ECO's 135 cells are 4 SDFHx1 flag flops (LVT), 21 BUFx2 tap buffers, the BUFx4 of
 `output_valid`, 4 HB1xp67 hold cells and 105 gates, 31 of them SLVT (runs/release-1.3.rst lists
 them by master). Before the route, on extracted wires with the rerouted nets as lumped global-route
-estimates, the flow read +21.7 ps setup and -13.1 ps hold (that hold path was not traced); after
-the route it read +15.5 and +9.9 ps, and sign-off gave the same. The worst path after the change runs from the
+estimates, the flow read +21.7 ps setup and -13.1 ps hold; after the route it read +15.5 and
++9.9 ps, and sign-off gave the same. The -13.1 ps path runs from a capture word into capture
+buffer 2, and it failed only because the 983 nets over the new cells were read with neither wire
+nor load (runs/release-1.3.rst, Hold before ECO 1's route). The worst path after the change runs from the
 difference register `u_combiner.difference[133]_reg` to `capture_data[222]_reg` (+15.5 ps), one of
 the registers whose tap was buffered.
 
@@ -179,7 +228,8 @@ doc/integration.rst is the guide for placing the block in the chip.
 ## Targets and results
 
 Figures come from the run named in the last column, made on the commit in the column before it.
-Run 16 is the release run of release 1.3, and the design handed off is ECO 1's database. "Sign-off"
+Run 16 is the release run of release 1.3, which run 17 rebuilt from an empty folder to the same
+final DEFs and figures, and the design handed off is ECO 1's database. "Sign-off"
 is `signoff run signoff/heq_eco1.toml` on that database, and our own checks ran on the same
 database. The base's own figures are in Release 1.3 above.
 
@@ -230,18 +280,29 @@ database. The base's own figures are in Release 1.3 above.
 - The clock network keeps its SLVT cells. With every SLVT cell at LVT, the estimate on trial 6's
   database put the clock group 1.25 mW lower, but the tree would be slower and its balance is not
   known; that was not tried (runs/recovery-1.1.rst).
-- CI took 1,275 s (21.3 min) at commit 9af1512 with the flow on cores 8 to 11 (4 threads) and the
-  function runs on 12 to 14, against the aim of 20 minutes. The flow's path is synthesis (about 1
-  minute), floorplan to slices (1.5 minutes), placement (17 minutes) and the checks and the early
-  sign-off (2 minutes); the function sign-off of the base (12 minutes, mutants the longest at 12)
-  and of ECO 1 with its unit and clamp benches (4 minutes) run beside it. Placement was not
-  shortened.
+- CI took 1,290 s (21.5 min) at commit 4c14a9b, with the flow on cores 0 to 7 (8 threads) and the
+  function runs on 12 to 14, against the aim of 20 minutes. The flow's path is synthesis, the
+  floorplan to the slices and placement (about 17 minutes), then the checks and the early
+  sign-off. The function sign-off of the base (mutants the longest), ECO 1's function and speed
+  grade 2's function, clamp check and early run (about 6 minutes in all) run beside it. Placement
+  was not shortened. The grade's coverage and mutants (7 minutes) run in `make signoff`, not in CI.
+- The early run on speed grade 2's synthesized netlist fails the false path to `scan_out` for
+  matching no path, while `signoff help early` says that with unstitched chains it does not judge
+  whether exceptions match a path. signoff/pending lists it as a `tool:` row. The same exception
+  matches its paths in the base's early run on the placed database, and the grade's full run on
+  its routed database passes the exceptions check.
+- Speed grade 2 is not signed off as a release: run 19 is one development build with 4 threads,
+  and the release needs one `make signoff` from an empty folder for all three levels and
+  `--release` from a fresh clone. Its spares are the base's, so a used spare flop can still only
+  join one of the seven shorter chains. Its setup and hold margins (+12.1 and +10.9 ps) are thin.
 - The flow's scan restitch repeats a net walk of the clock tree stage and a centre proc of the
   placement stitch, which the `duplicates` tool lists. They are left as released. Release 1.3 adds
   three such pairs: ECO 1's synthesis repeats the base's ABC constraint lines, its cells stage and
   its route share the loop that reads a net's estimated wire load, and eco/clamp_check.sh repeats
   the tool check of eco/flags_unit.sh. Sharing the first two would change flow/common.tcl or
-  flow/scan_ports.tcl, which are inputs of the base's stages and would rebuild them.
+  flow/scan_ports.tcl, which are inputs of the base's stages and would rebuild them. Speed grade 2
+  keeps constraints of its own, copies of the base's with the budgets scaled, and the combiner's
+  clamp bench instantiates the combiner as the flags' unit bench does.
 - The drc check draws 59 of the die's 294 windows a run. The base of run 16 was judged on the
   default draw only; release 1.1's 32 draws on run 14's GDS covered 240 windows with no violation,
   and the other 54 were never drawn (runs/release-1.1.rst). On ECO 1's GDS the default draw and seeds 1 to 11 drew 222
@@ -270,8 +331,13 @@ It runs the model's tone tests, `signoff run signoff/heq.toml --only lock,design
 ECO 1's function (`make eco1-function`: eco/eco1.patch applied to a copy of rtl/ and tb/ under
 build/heq_eco1/src, the flags' unit bench and `signoff run signoff/heq_eco1.toml --only
 lock,design,bench`), the flow through placement with our floorplan, scan and slice checks (`make
-ci`), and `signoff run --early` on the placed database. The model tests and both function
-sign-offs read only the sources, so they run beside the flow on the cores that `FUNCTION_CPUS`
+ci`), and `signoff run --early` on the placed database. It also runs speed grade 2's function
+(`make sg2-function`: its sources under build/heq_sg2/src, `signoff run signoff/heq_sg2.toml --only
+lock,design,bench`, the flags' unit bench on the grade's sources and on faulty copies of its set
+term, and the clamp check on its combiner) and `signoff run --early` on the grade's synthesized
+netlist (`make sg2-early`), since CI places only the base. The grade's coverage and mutants take
+about 12 minutes, which CI has no room for, so they run in `make signoff` (and alone with `make
+sg2-mutants`). The model tests and the function sign-offs read only the sources, so they run beside the flow on the cores that `FUNCTION_CPUS`
 names (default 8-14), and the checks run beside the early sign-off. Stages can be run alone: `make synth`, `floorplan`,
 `pdn`, `scan`, `slices`, `place`, then `cts`, `route`, `eco`, `vt-swap`, `finish` and `views` from
 flow/backend.mk. Each stage keeps its database under build/heq/ and reruns only when the content
@@ -292,13 +358,18 @@ new logic of eco/heq_eco1_band.v and eco/heq_eco1_flags.v mapped by flow/eco1_sy
 cells placed and legalized among the locked base cells by flow/eco1_cells.tcl, the route of the
 nets it adds or touches by flow/eco1_route.tcl and the finish stage. `make signoff-eco1` then
 writes the ECO's views, runs `signoff run signoff/heq_eco1.toml --record` and the same own checks
-on the ECO's database. `make eco1-clamp` compares the band term of the new logic with the
+on the ECO's database. `make signoff-sg2` last builds speed grade 2 with the same stages under
+build/heq_sg2/ (`make sg2-cts`, `make sg2` to its GDS and `make sg2-views`), runs `signoff run
+signoff/heq_sg2.toml --record` and the same own checks on its database (`make final-checks
+LEVEL=heq_sg2`). The detailed routes of the levels take turns through a lock (build/route.lock),
+since each takes about 23 GB. `make eco1-clamp` compares the band term of the new logic with the
 combiner's rounded clamp over every 19-bit difference (eco/clamp_check.sh), and shows the bench
 fail on a wrong constant; `make eco1-function` runs it with the flags' unit bench and the function
 sign-off of `heq_eco1`.
 Each release is rebuilt from its commit on a clean checkout with an empty build folder:
-release 1.3 from 9af1512 (run 16's code; later commits change only the records, the documents and the picture target) with `make signoff CPUS=0-7 THREADS=8` (the base and ECO 1) and
-`signoff run signoff/heq_eco1.toml --release`; release 1.2's base from 1b30edc with `make signoff`
+release 1.3 from 54dd469 (run 17, which gave run 16's final DEFs byte for byte) or from 9af1512
+(run 16's code) with `make signoff CPUS=0-7 THREADS=8` (the base and ECO 1) and `signoff run
+signoff/heq_eco1.toml --release`; release 1.2's base from 1b30edc with `make signoff`
 and `signoff run signoff/heq.toml --release`, and its metal-only ECO attempts with `make eco1` on
 that base at 6e5286b or 502b255; release 1.1 from c231e98 and release 1.0 from 4c43d32, each with
 `make signoff` and `--release` of `heq`. Run 16 ran `make build/heq/final.gds views` at 11a19d1 from
