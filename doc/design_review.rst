@@ -180,8 +180,9 @@ from an empty build folder).
        11. At edge 12 the AXI side sees no response and a core in reset and answers SLVERR, while the
        SRAM holds the new word. One core cycle later the case passes.
      - medium
-     - The response registers are reset two core cycles after the request logic, and the AXI side
-       looks at the response before the core reset.
+     - The response register is reset one core cycle after the access paths and the register
+       block (core_reset delayed by 8 and 7 cycles), and the AXI side looks at the response before
+       that reset.
      - ``test=reset_core`` in both of its runs (core reset in every core cycle of a transfer, with
        ``axi_clk`` rising on even and on odd core cycles)
 

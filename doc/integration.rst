@@ -476,9 +476,6 @@ Known limits of the function
        only (*Design review*, finding R4).
      - The harmonic of a tone in the lower half of a band stays, and an image appears in the
        neighbouring band.
-   * - A TAP_CMD or CAP_CMD is accepted in the first four core edges of a core reset.
-     - It is answered SLVERR with no effect, and software repeats it. Register accesses in that
-       window are performed.
    * - The capture keeps ``out[13:2]`` by truncation.
      - A constant error of about 1.5 LSB, seen only by a bin list entry at bin 0.
    * - A gain change loads a new bank.

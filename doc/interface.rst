@@ -97,13 +97,15 @@ The slave runs on ``axi_clk`` and handles one transaction at a time.
 * A write waits until both ``awvalid`` and ``wvalid`` are high. ``awready`` and ``wready`` are then
   asserted together for one cycle.
 * A read is accepted by asserting ``arready`` for one cycle.
-* If a write (AW and W) and a read are both waiting while the slave is idle, the write goes first.
+* At each ``axi_clk`` edge at which the slave can accept, it takes a write if ``awvalid`` and
+  ``wvalid`` are both high, and otherwise a read if ``arvalid`` is high.
 * The number of cycles from valid to ready is not fixed.
 * ``bvalid`` or ``rvalid`` rises after the core side has performed the access and stays high until
   ``bready`` or ``rready``. A new transaction is accepted only after that response has been taken.
 * ``wstrb`` is ignored, so a write always writes all 32 bits. Address bits [1:0] are ignored.
-* ``awready``, ``wready`` and ``arready`` stay low while ``axi_rst_n`` is in effect and while the AXI
-  side sees the core in reset. ``bvalid`` and ``rvalid`` stay low during an AXI reset.
+* ``awready``, ``wready`` and ``arready`` stay low while ``axi_rst_n`` is in effect, and from when
+  the AXI side sees a core reset until every delayed copy of it has ended (see `Clock crossing`_).
+  ``bvalid`` and ``rvalid`` stay low during an AXI reset.
 
 .. table:: Responses
 
@@ -156,37 +158,44 @@ All registers are in the core domain, so only a core reset clears them.
 
 .. table:: STATUS
 
-   =====  ===========  ====================================================
+   =====  ===========  =========================================================================
    bits   field        meaning
-   =====  ===========  ====================================================
-   0      bank_valid   a bank is held in the tap registers and committed
+   =====  ===========  =========================================================================
+   0      bank_valid   a bank is held in the tap registers and committed; 0 from the cycle after
+                       a load begins, and from the end of a write-back, until the commit that
+                       follows
    1      frozen       freeze is requested and no pass is running
    2      pass_active  an LMS pass is running, until its commit or discard
    3      stale        the held bank was written over AXI since its load
    4      load_active  a bank load is pending or running
-   12:8   held_gain    gain of the bank held in the tap registers
+   12:8   held_gain    gain of the last bank load begun; the tap registers hold and use that bank
+                       when bank_valid is 1
    20:16  agc_reg      ``agc_gain`` as registered
    27:24  sat          version 2: bit 24 + b is the saturation flag of band b
-   =====  ===========  ====================================================
+   =====  ===========  =========================================================================
 
-STATUS has no reset value of its own. Right after a core reset it shows bank_valid 0 and
-load_active 1, because the bank of the current gain is loaded at once. Once that bank g is committed
-it reads bank_valid 1 and held_gain and agc_reg equal to g, with every other bit 0, sat included.
+STATUS has no reset value of its own. After a core reset the bank of the current gain is loaded at
+once, so STATUS shows bank_valid 0, and load_active 1 until that load completes. Once that bank g is
+committed it reads bank_valid 1 and held_gain and agc_reg equal to g, with every other bit 0, sat
+included.
 
 CTRL
    lms_enable starts the pass timer. Counted from the handshake of the CTRL write that sets it (see
    Clock crossing), lms_enable is 1 from cycle 1, which is count 0 of the timer in the plan. Passes
    then fall due in cycles 16,384, 32,768 and so on, and a pass due in cycle D that can start begins
    on edge D + 1. A CTRL write that leaves lms_enable at 1 does not restart the timer. freeze asks
-   for freeze, which takes effect when no pass is running. step is the LMS step exponent s (0 to
-   15), latched when a pass starts.
+   for freeze, which takes effect when no pass is running. STATUS.frozen is 1 in cycle c when freeze
+   was 1 in cycle c - 1 and no pass runs in cycle c, so a freeze performed on edge D - 1 or earlier
+   stops a pass due in cycle D, and one performed on edge D does not. step is the LMS step exponent
+   s (0 to 15), latched when a pass starts.
 
 COMMAND
    Each bit is a one-cycle pulse. reload loads the bank of the current gain again. pass asks for an
-   LMS pass, which starts only under the conditions given in the plan and is otherwise skipped.
-   With both bits set the reload is taken and the pass is skipped, because a pass never starts while
-   a load is pending. In version 2, bit 2 + b clears the saturation flag of band b (bit 5 clears
-   sat[3]). The clear bits act alone or together and do not affect reload and pass.
+   LMS pass, which starts only under the conditions given in the plan and is otherwise skipped. A
+   pass asked for by COMMAND.pass that can start begins on edge 2 of the handshake. With both bits
+   set the reload is taken and the pass is skipped, because a pass never starts while a load is
+   pending. In version 2, bit 2 + b clears the saturation flag of band b (bit 5 clears sat[3]). The
+   clear bits act alone or together and do not affect reload and pass.
 
 PASS_COUNT
    Both counters wrap. A skipped pass is not counted anywhere.
@@ -194,17 +203,22 @@ PASS_COUNT
 TAP_CMD
    write stores TAP_DATA0..3 into the tap store word TAP_ADDR. read copies that word into
    TAP_DATA0..3. With both bits set only the write is done. The response comes after the store
-   access, which waits for a running load or write-back. With the port free, a write is performed
-   in cycle 2 counted from the TAP_CMD handshake, and the store word changes on edge 3.
+   access, which waits while an LMS write-back or a bank load is running. A load that would begin or
+   restart gives way to it (see `Tap store`_), so the access waits at most for one running write-back
+   and the rest of one bank load, whatever ``agc_gain`` does. With the port free, a write is
+   performed in cycle 2 counted from the TAP_CMD handshake, and the store word changes on edge 3.
+   With the port free, a read is done in cycle 4 counted from the handshake.
 
 CAP_CMD
    read copies word CAP_ADDR.index of the capture buffer of band CAP_ADDR.band into CAP_DATA0 and
    CAP_DATA1. It is allowed only while STATUS.frozen is 1 and is answered SLVERR with no effect
-   otherwise.
+   otherwise. A read is done in cycle 4 counted from the handshake.
 
 BIN0..15
-   The LMS bin list. Entry i is used only when its valid bit is set, in the order of i, and its
-   register is read as the entry begins.
+   The LMS bin list. Entry i is used only when its valid bit is set, in the order of i. The first
+   listed entry begins on the edge that starts the cycle in which ``chan_strobe`` presents the last
+   captured frame, and each further listed entry 512 cycles after the one before. An entry's BIN
+   register, and the valid bits that choose it, are read two cycles before it begins.
 
 The layout of a tap store word and of a capture word is given in the plan. As an example, software
 writes new taps for gain 5 into the active bank and makes them take effect like this:
@@ -258,7 +272,7 @@ raises its response with the error flag and read data. The AXI side sees the res
 request and presents the AXI response, and the core drops its response when the request falls. A new
 request is raised only while the response is low. Each side holds the handshake idle while the other
 side's synchronized reset is active, and the AXI side looks at the response before it looks at the
-core reset.
+reset of the core's response register.
 
 Counts of core cycles start at an edge that a testbench can see at the ports, usually the ``axi_clk``
 edge on which a handshake completes. That edge is edge 0, the ``core_clk`` rising edges after it are
@@ -274,15 +288,37 @@ samples ``core_rst_n`` low. core_reset rises on edge 2. The AXI side stops raisi
 when it sees core_reset, but they are registered, so a handshake can still complete on edge 4 at the
 latest. These are two edges of synchronizer and up to two of the registered ready. With ``axi_clk``
 rising on edges 2 and 4 the last handshake is on edge 4, and with ``axi_clk`` rising on edges 1 and 3
-it is on edge 3. No handshake completes after edge 4 until edge 5 after ``core_rst_n`` rises,
-counted the same way.
+it is on edge 3.
 
-The core's request logic is reset by core_reset delayed by three cycles, so it performs every
-transfer accepted up to edge 4. The response registers are reset two cycles after the request logic,
-so the AXI side still sees the last response. The tap store and capture buffer logic is reset by
-core_reset itself and does nothing in reset, so a TAP_CMD or CAP_CMD access that reaches it from
-edge 2 on is never reported done. The AXI side then finds no response and the core in reset, and
-answers SLVERR.
+The core performs every transfer accepted up to edge 4 as it would without a reset, so the logic
+behind these transfers stays out of reset until they are done. It is reset by copies of core_reset
+delayed by a fixed number of cycles, each as long as core_reset itself, while the data path takes
+core_reset directly. The table gives the first edge at which each copy acts.
+
+.. table:: Delayed core resets
+
+   =====  ================  ==========================================================================
+   delay  first reset edge  logic
+   =====  ================  ==========================================================================
+   2      5                 the bank loader, the LMS engine and the tap registers, which are the
+                            sources of STATUS and PASS_COUNT
+   7      10                tap store requests, capture buffer reads and the register block's own
+                            registers (CTRL, TAP_ADDR, TAP_DATA0..3, CAP_ADDR, CAP_DATA0..1, BIN0..15)
+   8      11                the register block's response register
+   =====  ================  ==========================================================================
+
+While core_reset is high and the first of these copies has not yet acted (cycles 2 to 4), no bank
+load, LMS pass or write-back begins, and one already running goes on. The saturation flags are
+cleared by core_reset itself (see `Saturation flags`_). A CAP_CMD accepted on edge 4 therefore
+still finds STATUS.frozen as before the reset. The last
+transfer that can be accepted, with its handshake on edge 4, is done by cycle 8 (a TAP_CMD or CAP_CMD
+read) and answered before the response register clears on edge 11.
+
+The AXI side keeps its ready outputs low from the edge at which it sees core_reset until it sees
+every delayed copy ended, so no handshake completes after edge 4 until edge 13 after
+``core_rst_n`` rises, counted the same way. It ends a request with SLVERR only when it sees the
+response register in reset and no response has come, which happens only to a request that the core
+never started.
 
 .. table:: Outcome of a transfer
 
@@ -290,13 +326,14 @@ answers SLVERR.
    case                                                             outcome
    ===============================================================  ==============================================
    no reset                                                         performed once, OKAY or SLVERR as above
-   ``core_rst_n`` falls after a register access is accepted, or     performed and answered as without a reset, and
-   the access is accepted on edges 1 to 4 after the fall            a register it wrote is then cleared
-   ``core_rst_n`` falls after a TAP_CMD or CAP_CMD access is        OKAY if the store or buffer access was done
-   accepted                                                         before core_reset rose, otherwise SLVERR with
-                                                                    no effect
-   a TAP_CMD or CAP_CMD access is accepted on edges 1 to 4 after    SLVERR with no effect
-   ``core_rst_n`` falls
+   ``core_rst_n`` falls after a transfer is accepted, or the        performed and answered as without a reset. A
+   transfer is accepted on edges 1 to 4 after the fall              register it wrote is then cleared, a tap store
+                                                                    word it wrote is kept, and a read returns each
+                                                                    field either as before the reset or as the
+                                                                    reset leaves it, which is free
+   as above, but the request waits behind a TAP_CMD or CAP_CMD      performed and answered as without a reset if
+   access left by an AXI reset                                      the core starts it before core_reset rises,
+                                                                    otherwise SLVERR with no effect
    ``axi_rst_n`` asserts after the transfer is accepted             no response, and whether the core performed it
                                                                     is free
    both resets assert after the transfer is accepted                no response, and whether the core performed it
@@ -305,13 +342,12 @@ answers SLVERR.
 
 For example, with ``axi_clk`` rising on edges 2 and 4, a CTRL write whose handshake completes on
 edge 4 is performed on edge 5 and answered OKAY, and CTRL reads 0 once the reset has ended. A TAP_CMD
-write accepted on the same edge is answered SLVERR, and the tap store keeps its old word.
+write accepted on the same edge is performed in cycle 6 and answered OKAY, and the tap store, which
+no reset clears, still holds the new word after the reset.
 
-A request that has to wait, behind a TAP_CMD or CAP_CMD access left by an AXI reset or for the end of
-a core reset, is performed only while core_reset is low, and is otherwise answered SLVERR with no
-effect. No reset of either side makes the core perform a transfer that was not issued, or perform
-one twice. The first transfer after a reset is accepted as soon as the AXI side is out of reset and
-sees the core out of reset, and it is performed normally.
+No reset of either side makes the core perform a transfer that was not issued, or perform one twice.
+The first transfer after a reset is accepted as soon as the AXI side is out of reset and sees the
+core and every delayed copy of its reset out of reset, and it is performed normally.
 
 With no wait on the core side, a register access takes two core cycles from request to response,
 and back-to-back transfers take four ``axi_clk`` cycles each.
@@ -325,7 +361,8 @@ free. "Before write-back" means that a pass is in its capture or projection phas
 Tap store
 ---------
 
-The store port serves the LMS write-back once started first, then the bank load, then AXI.
+The store port serves the LMS write-back once started first, then a running bank load, then AXI.
+A load that would begin or restart while an AXI access waits gives the port to it first.
 
 .. table:: Tap store
 
@@ -336,7 +373,12 @@ The store port serves the LMS write-back once started first, then the bank load,
                                                             goes ahead
    bank load and a write-back in progress                   the write-back writes all eight words and commits, then the
                                                             load runs, about 10 cycles later than it would have
-   AXI access and a load                                    the AXI access waits until the load completes
+   AXI access and a running load                            the AXI access waits until the load completes
+   AXI access and a load that would begin                   the AXI access takes the port, and the load begins in the
+                                                            next cycle
+   AXI access and a load that would restart                 the load stops, the AXI access takes the port in that cycle,
+                                                            and the load begins again in the next cycle, from its first
+                                                            word and for the gain then current
    AXI access and a write-back                              the AXI access waits until the write-back has committed
    AXI write to the held bank, no pass running              performed, stale set, no pass starts until a load completes
    AXI write to the held bank during a pass, before         the pass is discarded, the write is performed, stale set
@@ -347,9 +389,9 @@ The store port serves the LMS write-back once started first, then the bank load,
    AXI read of any word during a pass                       performed when the port is free, no effect on the pass
    =======================================================  =============================================================
 
-A write to the gain of a load that is pending or running also sets stale. A write that waited for
-the load lands after it, and stale stays set. A write performed before the load reads that word is
-picked up by the load, which then clears stale.
+A write to the gain of a load that is running also sets stale. A write that waited for the load
+lands after it, and stale stays set. A write performed before the load reads that word is picked up
+by the load, which then clears stale.
 
 Tap registers
 -------------
@@ -444,7 +486,9 @@ Resets against transfers and work in progress
    core reset during a pass, before write-back      the pass is abandoned, nothing is written, counters clear
    core reset during a write-back                   each word of the bank is either as before the pass or as
                                                     written back, which words is free
-   core reset while a TAP_CMD waits for the store   SLVERR with no effect, unless the access was performed
+   core reset while a TAP_CMD waits for the store   the store access is made by cycle 5 after the fall, once
+                                                    the loader and the LMS engine are in reset, and answered
+                                                    OKAY
    core reset just after a COMMAND write            OKAY, and the reset clears the load or pass that the write
                                                     started
    AXI reset during a load, a pass or a write-back  no effect on them

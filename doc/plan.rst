@@ -126,15 +126,19 @@ and finds 63.8 dB at worst. A tone near a band edge shows in the bands on both s
 Basis generators
 ----------------
 
-Each band has its own generator. It works on the top 10 bits of the band sample, taken by truncation,
-and rounds and saturates both terms to 8-bit I/Q::
+Each band has its own generator. It rounds the band sample to 10 bits and saturates it, then rounds
+and saturates both terms to 8-bit I/Q::
 
-   u = band_I >>> 4                 w = band_Q >>> 4
+   u = sat10(rnd(band_I, 4))        w = sat10(rnd(band_Q, 4))
    sq_I = u*u - w*w                 sq_Q = 2*u*w
    square = (sym8(rnd(sq_I, 9)), sym8(rnd(sq_Q, 9)))
    p  = u*u + w*w                   (unsigned, at most 2^19)
    pm = rnd(p, 9)                   (unsigned, at most 1024)
    cube = (sym8(rnd(u*pm, 8)), sym8(rnd(w*pm, 8)))
+
+Since the band samples stay within 7,612, u and w stay within 476 and the saturation to 10 bits
+never acts. For example the band 1 sample (I, Q) = (-2097, 234) gives (u, w) = (-131, 15), a
+square of (33, -8) and a cube of (-17, 2).
 
 Both terms clip at 127 once the magnitude of (u, w) reaches about 256, that is a band sample of
 about 4,090. For example u = w = 181 gives sq_Q = 65,522 and a square of (0, 127). A single tone
@@ -240,9 +244,9 @@ Formats and requantization
 
 Requantization rounds to nearest with ties away from zero, then saturates. Where a result cannot
 leave its width, as in the PFB branches, the transform and the FIRs, there is no saturation logic,
-so in the band path only the basis terms and the combiner saturate. Three places take plain top
-bits by truncation instead: the 10 bits that feed the basis generators, the 8 bits of each tap that
-feed the multipliers, and the 12 output bits kept in the capture buffer.
+so in the band path only the basis generators and the combiner saturate. Two places take plain top
+bits by truncation instead: the 8 bits of each tap that feed the multipliers and the 12 output bits
+kept in the capture buffer.
 
 .. table:: Rounding points
 
@@ -251,7 +255,7 @@ feed the multipliers, and the 12 output bits kept in the capture buffer.
    ====================  =========================================
    PFB branch            rnd(v, 8)
    transform             rnd(X, 15)
-   basis input           band >>> 4 (truncation)
+   basis input           sat10(rnd(band, 4))
    square                sym8(rnd(sq, 9))
    power                 rnd(p, 9)
    cube                  sym8(rnd(u * pm, 8))
@@ -328,7 +332,8 @@ what loads and LMS updates write. The committed set holds only the top 8 bits an
 Both are cleared by a core reset. A commit copies the top 8 bits of all wide taps into the committed
 set at once. It is timed by the FIR stage's own frame boundary (``commit_allowed``), never between
 the square slot and the cubic slot of one frame, so an output frame always uses one tap set entirely,
-old or new.
+old or new. It falls in the first cycle that is not a frame's square slot, so with no frames flowing
+it follows the load at once.
 
 Bank loader
 ~~~~~~~~~~~
@@ -341,8 +346,12 @@ bank sits in the wide set, with a valid bit held_valid, and a flag stale (see be
 * If agc_reg changes during a load, the load restarts for the new gain. Nothing is committed until
   all eight words of a gain equal to the current agc_reg have been read. A reload command during a
   load also restarts it.
-* When a load completes, held_gain takes its gain, held_valid is set, stale is cleared and a commit
-  is requested.
+* A load that would begin while a register access waits for the store port waits one cycle for
+  it. A load that would restart stops instead, the access takes the port in that cycle, and the load
+  begins again in the next, from the first word and for the gain then current. Words of the stopped
+  load still in flight are dropped, as on a restart.
+* When a load begins, held_gain takes its gain and held_valid is cleared. When it completes,
+  held_valid is set, stale is cleared and a commit is requested.
 * A load, from the moment it is due, discards a running LMS pass that has not started its
   write-back. If the write-back has started, the load waits until its eight words are written and
   committed. This delays a bank switch by about 10 cycles at most.
@@ -352,12 +361,18 @@ a core reset, whatever the gain. Until the commit of a new bank the data path ke
 taps it has, so a few frames after a gain change are corrected with the previous gain's taps.
 
 The tap store port serves, in this order of priority, the LMS write-back once started, the bank
-load, and AXI accesses (register TAP_CMD). An AXI write to the held bank, meaning a gain field equal
-to held_gain while held_valid is set, or equal to the gain being loaded, sets stale. If a pass is
-running and has not started its write-back, it is discarded. An AXI write that meets a write-back in
-progress waits and is performed after it, and then sets stale. While stale is set no pass starts.
-Stale clears when a load completes (a reload command or a gain change). In practice software loads
-new taps into the active bank, then issues a reload.
+load, and AXI accesses (register TAP_CMD). An AXI access is refused the port only while a
+write-back or a load is running, and a load that would begin waits for it. A gain index that
+changes faster than a load completes would restart the load for ever, which is why a load that
+would restart stops for a waiting access. An access therefore waits at most for one
+running write-back and the rest of one bank load, whatever ``agc_gain`` does.
+
+An AXI write to the held bank, meaning a gain field equal to held_gain while held_valid is set, or
+equal to the gain being loaded, sets stale. If a pass is running and has not started its
+write-back, it is discarded. An AXI write that meets a write-back in progress waits and is
+performed after it, and then sets stale. While stale is set no pass starts. Stale clears when a
+load completes (a reload command or a gain change). In practice software loads new taps into the
+active bank, then issues a reload.
 
 Capture buffers
 ---------------
@@ -405,8 +420,9 @@ Phases
 ~~~~~~
 
 1. Capture. The next 256 frames that reach the capture point (the combiner output) are written to
-   words 0 to 255 of all four buffers at once. Gaps in the input just wait. At full rate this takes
-   512 cycles.
+   words 0 to 255 of all four buffers at once. The first frame captured is the first that
+   ``chan_strobe`` presents after the cycle in which the pass begins, from cycle D + 2 for a pass
+   that begins on edge D + 1. Gaps in the input just wait. At full rate this takes 512 cycles.
 
 2. Projection and update. For each bin-list entry i = 0 to 15 with its valid bit set, in order, the
    entry names a branch br and a bin m (0 to 255) of a 256-point DFT. The source band is b = br >> 1,
@@ -492,10 +508,19 @@ delay of 889 ps to their synchronizers. Each goes through a two-flop synchronize
 its own domain and then acts as a synchronous reset, core_reset and axi_reset. No flop has an
 asynchronous reset, because the ASAP7 scan flop has none. Each side sees the other side's synchronized
 reset as an ordinary synchronous signal. The AXI side stops accepting as soon as it sees
-core_reset, which can take one ``axi_clk`` cycle, so the crossing's request logic uses core_reset
-delayed by three core cycles and performs every register access the AXI side accepted, and its
-response registers use a further two cycles of delay so that the last response is seen. Both clocks
-must run during reset, and SRAM contents are not cleared by either reset.
+core_reset, which can take one ``axi_clk`` cycle, and its ready outputs are registered, so it can
+still accept a transfer on the fourth core edge after the pin falls. The core performs each such
+transfer as it would without a reset. For that, ``heq_reset_delay`` makes delayed copies of
+core_reset, and the logic behind the transfers leaves operation in three steps. The bank loader,
+the LMS engine and the tap registers go first, a few cycles late, so that STATUS, PASS_COUNT and the
+frozen test of CAP_CMD still read their state from before the reset, and until then no load, pass or
+write-back begins. The
+tap store and capture buffer access paths and the register block follow once the last accepted
+access is done, and the register block's response register once the AXI side has taken the last
+answer. The AXI side accepts nothing more until every copy has ended, and it ends a request with
+SLVERR only once the response register is in reset. The delays and the edges at the ports are in
+the interface specification (Clock crossing). Both clocks must run during reset, and SRAM contents
+are not cleared by either reset.
 
 .. table:: What each reset clears
 
@@ -523,26 +548,29 @@ released first.
    ``chan_data``                                  may change from the first cycle,      as usual
                                                   undefined until the first strobe
    ``agc_gain``                                   its bank is loaded after reset        as usual
-   ``s_axi_awready``, ``wready``, ``arready``     0 while seen in the AXI domain        0
+   ``s_axi_awready``, ``wready``, ``arready``     0 from when the AXI side sees it      0
+                                                  until its delayed copies end
    ``s_axi_bvalid``, ``rvalid``                   a pending transfer is answered        0
    =============================================  ====================================  ====================
 
 The minimum lengths follow from what each reset must clear.
 
-``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. The last transfer that the AXI
-side can accept is performed on the fifth core edge after the pin falls and answered on the next
-``axi_clk`` edge, at most the sixth, so core_reset must still be seen there: two cycles of
-synchronizer and four more core cycles, with two cycles of margin. The pipeline itself needs no extra time, because
-all of its valid bits clear at once. The wide tap set is cleared through its own write bus and the
-committed set then copies it, which takes two cycles.
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, which covers two cycles of
+synchronizer and one handshake round trip of two ``axi_clk`` cycles, with two cycles of margin. Each
+delayed copy of core_reset is as long as core_reset, so the logic that leaves operation later gets a
+reset of the same length, and the AXI side sees the response register's reset on at least one of
+its edges. The pipeline itself needs no extra time, because all of its valid bits clear at once.
+The wide tap set is cleared through its own write bus and the committed set then copies it, which
+takes two cycles.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 core cycles). That covers two
 ``axi_clk`` cycles of synchronizer and one round trip of two ``axi_clk`` cycles, in which the core
 side sees axi_reset and drops any response it holds.
 
 core_reset ends at the second or third rising ``core_clk`` edge after ``core_rst_n`` rises,
-depending on where the release falls against the synchronizer. The first valid beat taken after
-that is beat 0 of a frame.
+depending on where the release falls against the synchronizer, and its delayed copies end
+correspondingly later. The bank of the current gain starts to load when the loader's copy ends. The
+first valid beat taken after core_reset ends is beat 0 of a frame.
 
 Modes and scan
 --------------
@@ -822,7 +850,9 @@ rounding adds 8 to a non-negative d and 7 to a negative one before the shift by 
 d = 131,064 rounds to 8,192 and is clamped, while 131,063 rounds to 8,191. Each band's clamp is
 therefore four comparisons with constants, a few gate levels from a register, ANDed with
 ``output_valid``. eco/heq_eco1_flags.v holds the four flags, their clear by COMMAND[5:2] and by a
-core reset, the STATUS read bits and ID bit 4. eco/clamp_check.sh compares the band
+core reset, the STATUS read bits and ID bit 4. In both modules an input whose name ends in ``_n``
+is the inverse of the base net it names (a flop's QN or an inverse decode), and ``reset_n`` is the
+inverse of core_reset, which clears the flags ahead of a set. eco/clamp_check.sh compares the band
 term with the combiner's rounded clamp over every 19-bit difference, and then runs the same bench
 with the upper constant at 131,063, which must fail.
 

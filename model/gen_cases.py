@@ -65,6 +65,12 @@ BLOCK_TONES = [(182, 600, 0.3), (147, 350, 1.1), (712, 350, 2.0), (950, 550, 0.7
 # Residual checks of the LMS run: (band, bin, required drop over the passes)
 RESIDUAL_CHECKS = [(1, 108, 4.0), (0, 148, 4.0)]
 
+# Random full-scale block for the basis input check, from its own generator so that the other vectors
+# stay as they are. The bench reads BASIS_WORDS capture words of each band.
+BASIS_SEED = 20250930
+BASIS_WORDS = 48
+BASIS_MIN_CHANGED = 40
+
 
 def distort(value, second, third):
     bent = value + second * value * value / 2048.0 + third * value * value * value / (2048.0 * 2048.0)
@@ -122,6 +128,16 @@ def block_frames(wide, samples):
 
 def steady_capture(wide, samples):
     return model.capture_words(block_frames(wide, samples)[256:512])
+
+
+def truncated_basis(band_sample, conjugate):
+    """Basis terms with the band value truncated to 10 bits instead of rounded."""
+    u = band_sample[0] >> 4
+    w = band_sample[1] >> 4
+    square_q = model.sym8(model.rnd(2 * u * w, 9))
+    magnitude = model.rnd(u * u + w * w, 9)
+    return ((model.sym8(model.rnd(u * u - w * w, 9)), -square_q if conjugate else square_q),
+            (model.sym8(model.rnd(u * magnitude, 8)), model.sym8(model.rnd(w * magnitude, 8))))
 
 
 def bin_register(entry):
@@ -226,6 +242,21 @@ def main():
     frames = run_from_reset(sets[SET_W], samples)
     write_hex("workload_out.hex", [model.chan_word(f.out) for f in frames], 28, HEADER)
 
+    # Basis check: random block under zero taps, so the capture holds the bands and their basis terms.
+    # Enough of the words read must change if the band value were truncated.
+    basis_rng = random.Random(BASIS_SEED)
+    basis_block = [basis_rng.randint(-2048, 2047) for _ in range(BLOCK_SAMPLES)]
+    frames = block_frames(sets[SET_ZERO], basis_block)
+    changed = sum(1 for frame in frames[256:256 + BASIS_WORDS] for band in range(model.BANDS)
+                  if truncated_basis(frame.band[band], model.CONJUGATE_SQUARE[band]) !=
+                  (tuple(frame.square[band]), tuple(frame.cube[band])))
+    assert changed >= BASIS_MIN_CHANGED, changed
+    beats = [model.adc_beat(basis_block[start:start + 4]) for start in range(0, BLOCK_SAMPLES, 4)]
+    write_hex("basis_in.hex", beats, 12, HEADER)
+    write_hex("basis_out.hex", [model.chan_word(f.out) for f in frames], 28, HEADER)
+    write_hex("basis_capture.hex", [word for band in model.capture_words(frames[256:512]) for word in band], 16,
+              HEADER)
+
     # Sizes and steps that the bench checks against its own constants
     write_hex("config.hex", [model.TAPS, WORKLOAD_FRAMES, SET_COUNT, CAPTURE_COUNT, STEP_WRITEBACK, STEP_LMS,
                              REPLACED_BRANCH, LMS_PASSES], 8, HEADER)
@@ -234,6 +265,8 @@ def main():
           (model.TAPS, SET_COUNT, CAPTURE_COUNT, WORKLOAD_FRAMES))
     for column, (band, m, _) in enumerate(RESIDUAL_CHECKS):
         print("residual band %d bin %d: %s" % (band, m, " ".join("%.2f" % row[column] for row in residuals)))
+    print("basis check: %d of the first %d capture words of the bands change under truncation" %
+          (changed, BASIS_WORDS * model.BANDS))
 
 
 if __name__ == "__main__":

@@ -102,8 +102,8 @@ def signed(value, bits):
 
 def basis(band_sample, conjugate=False):
     """(square, cube) of one band sample, each an (I, Q) pair of 8-bit values."""
-    u = band_sample[0] >> 4
-    w = band_sample[1] >> 4
+    u = sat(rnd(band_sample[0], 4), 10)
+    w = sat(rnd(band_sample[1], 4), 10)
     square_i = sym8(rnd(u * u - w * w, 9))
     square_q = sym8(rnd(2 * u * w, 9))
     if conjugate:

@@ -99,8 +99,8 @@ def vector_model(samples, committed, taps):
     band_i = clamp(round_away(w @ np.array(model.CT)[m], 15), -8192, 8191)
     band_q = clamp(round_away(-(w @ np.array(model.ST)[m]), 15), -8192, 8191)
 
-    u = band_i >> 4
-    v_q = band_q >> 4
+    u = clamp(round_away(band_i, 4), -512, 511)
+    v_q = clamp(round_away(band_q, 4), -512, 511)
     square_i = clamp(round_away(u * u - v_q * v_q, 9), -127, 127)
     square_q = clamp(round_away(2 * u * v_q, 9), -127, 127)
     square_q[:, 2:] = -square_q[:, 2:]

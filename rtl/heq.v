@@ -69,6 +69,22 @@ module heq #(
         .data_out (axi_reset)
     );
 
+    wire adapt_reset;
+    wire access_reset;
+    wire response_reset;
+    wire start_hold;
+    wire slave_hold;
+
+    heq_reset_delay u_reset_delay (
+        .clk            (core_clk),
+        .reset          (core_reset),
+        .adapt_reset    (adapt_reset),
+        .access_reset   (access_reset),
+        .response_reset (response_reset),
+        .start_hold     (start_hold),
+        .slave_hold     (slave_hold)
+    );
+
     // analysis bank
     wire         frame_valid;
     wire [95:0]  frame_samples;
@@ -160,6 +176,7 @@ module heq #(
     // combiner and output
     wire         corrected_valid;
     wire [111:0] corrected_data;
+    wire [3:0]   corrected_clamped;
     wire         capture_valid;
     wire [223:0] capture_data;
 
@@ -178,6 +195,7 @@ module heq #(
         .fir_cube         (fir_cube),
         .corrected_valid  (corrected_valid),
         .corrected_data   (corrected_data),
+        .corrected_clamped (corrected_clamped),
         .capture_valid    (capture_valid),
         .capture_data     (capture_data)
     );
@@ -223,7 +241,9 @@ module heq #(
         .TAPS (TAPS)
     ) u_adapt (
         .clk               (core_clk),
-        .reset             (core_reset),
+        .reset             (adapt_reset),
+        .access_reset      (access_reset),
+        .quiet             (core_reset),
         .scan_en           (scan_en),
         .agc_gain          (agc_gain),
         .commit_allowed    (&commit_allowed_band),
@@ -271,6 +291,9 @@ module heq #(
     ) u_regs (
         .clk               (core_clk),
         .reset             (core_reset),
+        .access_reset      (access_reset),
+        .response_reset    (response_reset),
+        .start_hold        (start_hold),
         .scan_en           (scan_en),
         .axi_reset         (axi_reset),
         .request           (request),
@@ -304,37 +327,39 @@ module heq #(
         .held_gain         (held_gain),
         .agc_reg           (agc_reg),
         .pass_count        (pass_count),
-        .discard_count     (discard_count)
+        .discard_count     (discard_count),
+        .corrected_clamped (corrected_clamped)
     );
 
     heq_axi_slave u_axi_slave (
-        .clk             (axi_clk),
-        .reset           (axi_reset),
-        .scan_en         (scan_en),
-        .core_reset      (core_reset),
-        .s_axi_awaddr    (s_axi_awaddr[11:2]),
-        .s_axi_awvalid   (s_axi_awvalid),
-        .s_axi_awready   (s_axi_awready),
-        .s_axi_wdata     (s_axi_wdata),
-        .s_axi_wvalid    (s_axi_wvalid),
-        .s_axi_wready    (s_axi_wready),
-        .s_axi_bresp     (s_axi_bresp),
-        .s_axi_bvalid    (s_axi_bvalid),
-        .s_axi_bready    (s_axi_bready),
-        .s_axi_araddr    (s_axi_araddr[11:2]),
-        .s_axi_arvalid   (s_axi_arvalid),
-        .s_axi_arready   (s_axi_arready),
-        .s_axi_rdata     (s_axi_rdata),
-        .s_axi_rresp     (s_axi_rresp),
-        .s_axi_rvalid    (s_axi_rvalid),
-        .s_axi_rready    (s_axi_rready),
-        .request         (request),
-        .request_write   (request_write),
-        .request_address (request_address),
-        .request_data    (request_data),
-        .response        (response),
-        .response_error  (response_error),
-        .response_data   (response_data)
+        .clk                 (axi_clk),
+        .reset               (axi_reset),
+        .scan_en             (scan_en),
+        .core_hold           (slave_hold),
+        .core_response_reset (response_reset),
+        .s_axi_awaddr        (s_axi_awaddr[11:2]),
+        .s_axi_awvalid       (s_axi_awvalid),
+        .s_axi_awready       (s_axi_awready),
+        .s_axi_wdata         (s_axi_wdata),
+        .s_axi_wvalid        (s_axi_wvalid),
+        .s_axi_wready        (s_axi_wready),
+        .s_axi_bresp         (s_axi_bresp),
+        .s_axi_bvalid        (s_axi_bvalid),
+        .s_axi_bready        (s_axi_bready),
+        .s_axi_araddr        (s_axi_araddr[11:2]),
+        .s_axi_arvalid       (s_axi_arvalid),
+        .s_axi_arready       (s_axi_arready),
+        .s_axi_rdata         (s_axi_rdata),
+        .s_axi_rresp         (s_axi_rresp),
+        .s_axi_rvalid        (s_axi_rvalid),
+        .s_axi_rready        (s_axi_rready),
+        .request             (request),
+        .request_write       (request_write),
+        .request_address     (request_address),
+        .request_data        (request_data),
+        .response            (response),
+        .response_error      (response_error),
+        .response_data       (response_data)
     );
 
 endmodule

@@ -1,9 +1,13 @@
-// Tap registers, bank loader, tap store, capture buffers and LMS engine
+// Tap registers, bank loader, tap store, capture buffers and LMS engine. The register accesses to
+// the tap store and the capture buffers leave reset later than the rest (access_reset), so that
+// one accepted just before a core reset is still done.
 module heq_adapt #(
     parameter TAPS = 3
 ) (
     input  wire                 clk,
     input  wire                 reset,
+    input  wire                 access_reset,
+    input  wire                 quiet,
     input  wire                 scan_en,
     input  wire [4:0]           agc_gain,
     input  wire                 commit_allowed,
@@ -43,6 +47,7 @@ module heq_adapt #(
     wire               load_wanted;
     wire               load_running;
     wire               load_begin;
+    wire               load_stop;
     wire               load_read;
     wire [7:0]         load_address;
     wire               load_write;
@@ -71,12 +76,14 @@ module heq_adapt #(
     heq_bank_loader u_loader (
         .clk              (clk),
         .reset            (reset),
+        .quiet            (quiet),
         .agc_gain         (agc_gain),
         .reload_command   (reload_command),
         .commit_allowed   (commit_allowed),
         .writeback_active (writeback_active),
         .writeback_done   (writeback_done),
         .store_held_write (store_held_write),
+        .request_waiting  (store_request_pending),
         .agc_reg          (agc_reg),
         .held_gain        (held_gain),
         .held_valid       (held_valid),
@@ -87,6 +94,7 @@ module heq_adapt #(
         .load_active      (load_active),
         .load_running     (load_running),
         .load_begin       (load_begin),
+        .load_stop        (load_stop),
         .load_read        (load_read),
         .load_address     (load_address),
         .load_write       (load_write),
@@ -97,14 +105,14 @@ module heq_adapt #(
         .TAPS (TAPS)
     ) u_store_port (
         .clk               (clk),
-        .reset             (reset),
+        .reset             (access_reset),
         .scan_en           (scan_en),
-        .writeback_write   (writeback_active),
+        .writeback_write   (writeback_active & ~reset),
         .writeback_address (writeback_address),
         .writeback_data    (branch_word),
         .load_read         (load_read),
         .load_address      (load_address),
-        .request_blocked   (writeback_active | load_wanted),
+        .request_blocked   (writeback_active | load_running & ~load_stop),
         .held_gain         (held_gain),
         .tap_request       (tap_request),
         .tap_write         (tap_write),
@@ -137,7 +145,7 @@ module heq_adapt #(
 
     heq_capture_buffers u_buffers (
         .clk               (clk),
-        .reset             (reset),
+        .reset             (access_reset),
         .scan_en           (scan_en),
         .pass_running      (pass_active),
         .capture_write     (capture_write),
@@ -161,6 +169,7 @@ module heq_adapt #(
     ) u_lms (
         .clk                   (clk),
         .reset                 (reset),
+        .quiet                 (quiet),
         .scan_en               (scan_en),
         .lms_enable            (lms_enable),
         .freeze                (freeze),

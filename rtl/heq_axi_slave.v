@@ -1,12 +1,14 @@
 // AXI4-Lite slave on axi_clk and the AXI half of the register crossing. We take one transfer at a
 // time with registered ready (a write with both AW and W waiting goes ahead of a read), then hold
 // a level request towards the core side until its response comes back, and present that on B or R.
-// While the core is in reset and has not answered, the transfer ends with SLVERR and no effect.
+// Once the core's response register is in reset and has not answered, the transfer ends with SLVERR
+// and no effect.
 module heq_axi_slave (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
-    input  wire         core_reset,
+    input  wire         core_hold,
+    input  wire         core_response_reset,
 
     // AXI4-Lite
     input  wire [11:2]  s_axi_awaddr,
@@ -45,10 +47,10 @@ module heq_axi_slave (
 
     // accept
     // Ready is registered to meet the port budget, so a core reset that starts inside the ready cycle
-    // cannot hold the transfer back. The core side keeps performing requests for three cycles into
-    // its reset to take such a transfer.
+    // cannot hold the transfer back. core_hold covers the core reset and the delayed resets behind
+    // it, and the core side performs every transfer accepted before it rises.
     wire idle = ~(write_ready | read_ready | request | write_response | read_response);
-    wire accept_allowed = idle & ~core_reset & ~response;
+    wire accept_allowed = idle & ~core_hold & ~response;
     wire write_waiting = s_axi_awvalid & s_axi_wvalid;
     wire write_accept = write_ready & write_waiting;
     wire read_accept = read_ready & s_axi_arvalid;
@@ -64,10 +66,9 @@ module heq_axi_slave (
     end
 
     // request to the core side
-    // The response is looked at before the core reset. The core keeps its response registers for
-    // five cycles into its reset, so an access it performed just before the reset or in those first
-    // three cycles still answers OKAY.
-    wire response_taken = request & (response | core_reset);
+    // The response is looked at before the reset of the core's response register, which comes after
+    // the last answer that the core can give to an accepted transfer.
+    wire response_taken = request & (response | core_response_reset);
 
     always @(posedge clk) begin
         if (reset) begin

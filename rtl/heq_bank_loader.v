@@ -2,16 +2,19 @@
 // A load reads the eight branch words of bank agc_reg, one per cycle, and restarts from the first
 // word if the gain or a reload command arrives meanwhile, so only a whole bank of the latest gain
 // is ever committed. It waits for a running LMS write-back and its commit, and otherwise takes
-// the store port ahead of register accesses.
+// the store port ahead of register accesses, but a register access that is waiting when a load
+// would begin or restart goes first.
 module heq_bank_loader (
     input  wire       clk,
     input  wire       reset,
+    input  wire       quiet,
     input  wire [4:0] agc_gain,
     input  wire       reload_command,
     input  wire       commit_allowed,
     input  wire       writeback_active,
     input  wire       writeback_done,
     input  wire       store_held_write,
+    input  wire       request_waiting,
     output reg  [4:0] agc_reg,
     output reg  [4:0] held_gain,
     output reg        held_valid,
@@ -22,6 +25,7 @@ module heq_bank_loader (
     output wire       load_active,
     output reg        load_running,
     output wire       load_begin,
+    output wire       load_stop,
     output wire       load_read,
     output wire [7:0] load_address,
     output wire       load_write,
@@ -44,19 +48,26 @@ module heq_bank_loader (
     wire writeback_blocking = writeback_active | commit_pending & commit_from_writeback;
     assign load_active = ~held_valid | gain_changed | reload_pending;
     assign load_wanted = load_active | reload_command;
-    wire load_start = ~reset & ~load_running & load_wanted & ~writeback_blocking;
-    wire load_restart = ~reset & load_running & (gain_changed | reload_command);
+    // A gain that changes every few cycles would restart the load for ever and hold a waiting
+    // register access off the port. So a waiting access goes ahead of a load that would begin,
+    // and a load that would restart stops instead: the access takes the port in that cycle, and
+    // the load starts again from idle in the next. In the first cycles of a core reset (quiet)
+    // no load begins.
+    wire load_start = ~reset & ~quiet & ~load_running & load_wanted & ~writeback_blocking & ~request_waiting;
+    wire load_superseded = ~reset & load_running & (gain_changed | reload_command);
+    wire load_restart = load_superseded & ~request_waiting & ~quiet;
     assign load_begin = load_start | load_restart;
+    assign load_stop = load_superseded & (request_waiting | quiet);
 
     // read issue, first word in the start cycle
-    assign load_read = load_begin | load_running & ~read_count[3];
+    assign load_read = load_begin | load_running & ~load_stop & ~read_count[3];
     wire [2:0] issue_branch = load_begin ? 3'd0 : read_count[2:0];
     wire [4:0] issue_gain = load_begin ? agc_reg : held_gain;
     assign load_address = {issue_gain, issue_branch};
 
     // The store read register holds a word two cycles after its read. Words of a superseded
     // gain are dropped so that completion always refers to the gain now held.
-    assign load_write = data_ready & ~load_restart;
+    assign load_write = data_ready & ~load_superseded;
     wire load_done = load_write & (load_branch == 3'd7);
 
     always @(posedge clk) begin
@@ -65,7 +76,7 @@ module heq_bank_loader (
             data_ready <= 1'b0;
         end else begin
             read_issued <= load_read;
-            data_ready <= read_issued & ~load_restart;
+            data_ready <= read_issued & ~load_superseded;
         end
         read_branch <= issue_branch;
         load_branch <= read_branch;
@@ -82,6 +93,8 @@ module heq_bank_loader (
             held_valid <= 1'b0;
             load_running <= 1'b1;
             read_count <= 4'd1;
+        end else if (load_stop) begin
+            load_running <= 1'b0;
         end else if (load_done) begin
             held_valid <= 1'b1;
             load_running <= 1'b0;

@@ -1,4 +1,4 @@
-// Basis generator of one band. We take the top ten bits of I and Q as u + jw and build the square
+// Basis generator of one band. We round I and Q to ten bits as u + jw and build the square
 // (u + jw)^2 and the cube (u + jw)|u + jw|^2, each rounded half away from zero and clamped to +-127 so
 // that a conjugate stays exact. Every product is split at bit 5 of one operand and its two halves are
 // added in the next stage, so no stage holds a whole 10-bit multiplier. Bands whose square aliases
@@ -83,9 +83,21 @@ module heq_basis #(
         .gated_clk (clk_output)
     );
 
-    // Half products of the top bits
+    // Input rounding
+    // The multipliers take the truncated top bits, and the rounding adds 0 or 1 to each. Its share
+    // of every product goes in as a correction term in the next stage, since an increment ahead of
+    // the multipliers would lengthen their stage. A 1 that would carry 511 out of range is dropped,
+    // which is the saturation.
     wire signed [9:0] band_u = band_data[27:18];
     wire signed [9:0] band_w = band_data[13:4];
+    wire round_u = band_data[17] & (band_data[27] ? |band_data[16:14] : ~&band_data[26:18]);
+    wire round_w = band_data[3] & (band_data[13] ? |band_data[2:0] : ~&band_data[12:4]);
+    wire signed [10:0] correction_u = round_u ? {band_u, 1'b1} : 11'sd0;
+    wire signed [10:0] correction_w = round_w ? {band_w, 1'b1} : 11'sd0;
+    wire signed [10:0] correction_uw = (round_u ? {band_w[9], band_w} : 11'sd0) + (round_w ? {band_u[9], band_u} : 11'sd0) +
+                                       {10'd0, round_u & round_w};
+
+    // Half products of the truncated bits
     wire signed [4:0] band_u_high = band_data[27:23];
     wire signed [5:0] band_u_low = {1'b0, band_data[22:18]};
     wire signed [4:0] band_w_high = band_data[13:9];
@@ -99,10 +111,16 @@ module heq_basis #(
     reg signed [14:0] product_ww_low;
     reg signed [14:0] product_uw_high;
     reg signed [14:0] product_uw_low;
+    reg signed [10:0] product_correction_uu;
+    reg signed [10:0] product_correction_ww;
+    reg signed [10:0] product_correction_uw;
 
     always @(posedge clk_product) begin
-        product_u <= band_u;
-        product_w <= band_w;
+        product_u <= band_u + {9'd0, round_u};
+        product_w <= band_w + {9'd0, round_w};
+        product_correction_uu <= correction_u;
+        product_correction_ww <= correction_w;
+        product_correction_uw <= correction_uw;
         product_uu_high <= band_u * band_u_high;
         product_uu_low <= band_u * band_u_low;
         product_ww_high <= band_w * band_w_high;
@@ -113,11 +131,15 @@ module heq_basis #(
 
     // Square and power sums
     // The power needs bit 19 unsigned (it reaches 2^19), and only its rounded top bits are kept.
+    // With t the truncated value and r its rounding bit, (t + r)^2 = t^2 + r(2t + 1) and
+    // (t_u + r_u)(t_w + r_w) = t_u t_w + r_u t_w + r_w t_u + r_u r_w.
     wire signed [14:0] square_high = product_uu_high - product_ww_high;
     wire signed [15:0] power_high = product_uu_high + product_ww_high;
-    wire signed [19:0] square_i_full = (square_high <<< 5) + product_uu_low - product_ww_low;
-    wire signed [19:0] square_q_full = (product_uw_high <<< 5) + product_uw_low;
-    wire signed [19:0] power_biased = (power_high <<< 5) + product_uu_low + product_ww_low + 20'sd256;
+    wire signed [19:0] square_i_full = (square_high <<< 5) + product_uu_low - product_ww_low +
+                                       product_correction_uu - product_correction_ww;
+    wire signed [19:0] square_q_full = (product_uw_high <<< 5) + product_uw_low + product_correction_uw;
+    wire signed [19:0] power_biased = (power_high <<< 5) + product_uu_low + product_ww_low +
+                                      product_correction_uu + product_correction_ww + 20'sd256;
 
     reg signed [9:0]  sum_u;
     reg signed [9:0]  sum_w;

@@ -64,13 +64,14 @@ module heq_capture_buffers (
         end
     endgenerate
 
+    // The LMS engine leaves reset before our request logic, so the read flag has no reset of its
+    // own. In reset no read is issued, so it clears anyway.
     always @(posedge clk) begin
+        read_issued <= read_any;
         if (reset) begin
-            read_issued <= 1'b0;
             granted <= 1'b0;
             granted_late <= 1'b0;
         end else begin
-            read_issued <= read_any;
             granted <= grant;
             granted_late <= granted;
         end

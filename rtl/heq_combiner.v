@@ -2,6 +2,7 @@
 // ahead of the local cube branch, and both are then subtracted from the band sample of the same frame
 // (held in a frame delay), rounded and saturated to 14 bits. The basis terms are delayed alongside, so
 // the capture word of each band pairs the corrected output of a frame with that frame's own basis.
+// We also tell the register block which bands of each output frame were clamped.
 module heq_combiner (
     input  wire         clk,
     input  wire         reset,
@@ -17,6 +18,7 @@ module heq_combiner (
     input  wire [111:0] fir_cube,
     output wire         corrected_valid,
     output wire [111:0] corrected_data,
+    output wire [3:0]   corrected_clamped,
     output wire         capture_valid,
     output wire [223:0] capture_data
 );
@@ -31,6 +33,14 @@ module heq_combiner (
                 saturate = 14'h2000;
             else
                 saturate = value[13:0];
+        end
+    endfunction
+
+    // Clamp decision of saturate
+    function clamped;
+        input signed [14:0] value;
+        begin
+            clamped = (value > 15'sd8191) | (value < -15'sd8192);
         end
     endfunction
 
@@ -156,6 +166,7 @@ module heq_combiner (
 
     // Rounding and saturation
     wire [111:0] corrected_next;
+    wire [3:0]   band_clamped;
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : requantize
@@ -165,6 +176,7 @@ module heq_combiner (
             wire [18:0] biased_q = difference_q + 19'd7 + {18'd0, ~difference_q[18]};
 
             assign corrected_next[b*28 +: 28] = {saturate(biased_i[18:4]), saturate(biased_q[18:4])};
+            assign band_clamped[b] = clamped(biased_i[18:4]) | clamped(biased_q[18:4]);
         end
     endgenerate
 
@@ -178,6 +190,11 @@ module heq_combiner (
 
     assign corrected_valid = output_valid;
     assign corrected_data = corrected;
+
+    // Clamped bands of the output frame
+    // The clamp is taken from the difference register, which still holds the frame in the cycle of
+    // corrected_valid, so no register is added beside corrected for it.
+    assign corrected_clamped = band_clamped & {4{output_valid}};
 
     // Capture words
     // The valid is masked in the first cycle of reset, before the register has cleared.

@@ -8,6 +8,7 @@ module heq_lms #(
 ) (
     input  wire               clk,
     input  wire               reset,
+    input  wire               quiet,
     input  wire               scan_en,
     input  wire               lms_enable,
     input  wire               freeze,
@@ -69,10 +70,10 @@ module heq_lms #(
     wire projection_busy;
     wire update_busy;
 
-    wire pass_start = ~reset & (pass_due | pass_command) & ~pass_running & ~load_wanted & ~commit_pending &
+    wire pass_start = ~reset & ~quiet & (pass_due | pass_command) & ~pass_running & ~load_wanted & ~commit_pending &
                       ~stale & ~store_held_write & ~frozen;
     wire updates_done = projecting & ~issuing & ~projection_busy & ~update_busy;
-    wire writeback_start = updates_done & ~load_wanted & ~store_request_pending;
+    wire writeback_start = updates_done & ~quiet & ~load_wanted & ~store_request_pending;
     wire pass_end = writeback_active & (writeback_branch == 3'd7);
     wire discard = pass_running & ~writeback_active & (load_begin | store_held_write);
     wire flush = reset | discard;

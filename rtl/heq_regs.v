@@ -1,13 +1,17 @@
 // Register map on core_clk and the core half of the register crossing. Each request from the AXI
 // side is performed once, in one cycle for a register or through heq_adapt for a tap store or capture
-// buffer access, and answered by a level response that we drop when the request falls. Our own reset
-// trails core_reset by three cycles, so that every transfer the AXI side can still accept is
-// performed, and the response registers trail it by two more, so that the last answer is still seen.
+// buffer access, and answered by a level response that we drop when the request falls. Our registers
+// and the response register are reset by delayed copies of core_reset, so that every transfer the AXI
+// side can still accept is performed and its answer is still seen.
+// The sticky saturation flags of STATUS are kept here as well.
 module heq_regs #(
     parameter TAPS = 3
 ) (
     input  wire             clk,
     input  wire             reset,
+    input  wire             access_reset,
+    input  wire             response_reset,
+    input  wire             start_hold,
     input  wire             scan_en,
     input  wire             axi_reset,
 
@@ -51,41 +55,30 @@ module heq_regs #(
     input  wire [4:0]       held_gain,
     input  wire [4:0]       agc_reg,
     input  wire [15:0]      pass_count,
-    input  wire [15:0]      discard_count
+    input  wire [15:0]      discard_count,
+
+    // clamped bands of the output frame
+    input  wire [3:0]       corrected_clamped
 );
 
-    localparam [31:0] IDENTIFIER = 32'h48455110 + TAPS;
+    localparam [31:0] IDENTIFIER = 32'h48455120 + TAPS;
 
-    reg  [4:0]  reset_delay;
     reg         request_seen;
     reg         tap_busy;
     reg         capture_busy;
     reg         abandoned;
     reg  [63:0] capture_data;
+    reg  [3:0]  sat_flags;
     reg  [31:0] read_value;
     reg         mapped;
 
-    // delayed resets
-    // The AXI side stops raising ready when it sees core_reset, but ready is registered, so a handshake
-    // can still complete on core edges 1 to 4 after core_rst_n falls (2 and 4, or 1 and 3, by the phase
-    // of axi_clk). core_reset rises on edge 2, and request_reset three edges later, so each of these
-    // requests starts in its first cycle and is performed one edge after its handshake.
-    //
-    //   handshake on edge          1      2      3      4
-    //   performed on edge          2      3      4      5
-    //   register access            answered as without a reset
-    //   TAP_CMD or CAP_CMD access  SLVERR, no effect
-    //
-    // A register written there is cleared by request_reset right after. A tap store or capture access
-    // goes to heq_adapt, which is already in reset and never reports it done, so the AXI side finds no
-    // response and the core in reset.
+    // A handshake can still complete on edges 1 to 4 after core_rst_n falls (2 and 4, or 1 and 3, by
+    // the phase of axi_clk), so each of these requests starts in its first cycle and is performed one
+    // edge after its handshake, as without a reset. A tap store or capture access is done by cycle 8.
+    // A register written there is cleared by access_reset afterwards.
     always @(posedge clk) begin
-        reset_delay <= {reset_delay[3:0], reset};
         request_seen <= request;
     end
-
-    wire request_reset = reset_delay[2];
-    wire response_reset = reset_delay[4];
 
     // address decode
     wire [11:0] offset = {request_address, 2'b00};
@@ -94,16 +87,13 @@ module heq_regs #(
     wire [11:0] bin_entry = bin_list[12 * bin_index +: 12];
 
     // start of an access
-    // Nothing starts while the response registers are in reset or enter it next cycle, or an answer
-    // given there would be lost and the AXI side would wait for ever. While core_reset is high only a
-    // request in its first cycle may start. The AXI side raised it on its own edge, so the answer
-    // comes before its next look at core_reset. A request that had to wait (behind an abandoned access,
-    // or for the end of a reset) could be performed on an axi_clk edge at which the AXI side already
-    // takes it for SLVERR.
+    // While core_reset is high only a request in its first cycle may start, and none from cycle 5
+    // until the response register leaves reset, or an answer could be lost and the AXI side would
+    // wait for ever. A request that had to wait (behind an abandoned access) is left to the AXI side,
+    // which ends it with SLVERR once the response register is in reset.
     wire idle = ~(tap_busy | capture_busy);
     wire fresh = request & ~request_seen;
-    wire out_of_reset = ~(request_reset | reset_delay[3] | response_reset);
-    wire start = request & ~response & idle & out_of_reset & ~axi_reset & (fresh | ~reset);
+    wire start = request & ~response & idle & ~start_hold & ~axi_reset & (fresh | ~reset);
     wire start_write = start & request_write;
     wire tap_command = start_write & (offset == 12'h024);
     wire tap_access = tap_command & (request_data[0] | request_data[1]);
@@ -114,15 +104,14 @@ module heq_regs #(
     wire [15:0] bin_write = (start_write & bin_selected) ? (16'd1 << bin_index) : 16'd0;
 
     // completion through heq_adapt
-    // A store write must report tap_done in the cycle whose edge writes the SRAM, and never in the
-    // reset of heq_adapt (core_reset). A later done would be lost to a core reset that follows the
-    // write, which then answers SLVERR.
-    wire tap_finish = tap_busy & tap_done & ~reset;
-    wire capture_finish = capture_busy & capture_done & ~reset;
+    // A store write reports tap_done in the cycle whose edge writes the SRAM, and never while its
+    // request logic is in reset.
+    wire tap_finish = tap_busy & tap_done & ~access_reset;
+    wire capture_finish = capture_busy & capture_done & ~access_reset;
     wire abandon = abandoned | ~request | axi_reset;
 
     always @(posedge clk) begin
-        if (request_reset) begin
+        if (access_reset) begin
             tap_busy <= 1'b0;
             capture_busy <= 1'b0;
         end else begin
@@ -143,7 +132,7 @@ module heq_regs #(
     // An AXI reset during a store or capture access drops the request. The access still finishes
     // in heq_adapt, but its answer is withheld so that it cannot be taken for the next request.
     always @(posedge clk) begin
-        if (request_reset | start) begin
+        if (access_reset | start) begin
             abandoned <= 1'b0;
         end else if (~idle & (~request | axi_reset)) begin
             abandoned <= 1'b1;
@@ -152,7 +141,7 @@ module heq_regs #(
 
     // requests to heq_adapt
     always @(posedge clk) begin
-        if (request_reset) begin
+        if (access_reset) begin
             tap_request <= 1'b0;
             tap_write <= 1'b0;
             capture_request <= 1'b0;
@@ -165,6 +154,23 @@ module heq_regs #(
         end
     end
 
+    // saturation flags
+    // The flags are on the free-running clock, so a clear or a core reset acts while no frame flows,
+    // and a clamp in the cycle of a clear of its band wins, so that no clip is lost. A flag is set on
+    // the edge that raises chan_strobe for its frame. When the core reset masks that strobe, the flag
+    // stands for one cycle before the reset clears it, so STATUS reads the flags as 0 during reset.
+    wire       command_write = start_write & (offset == 12'h00C);
+    wire [3:0] sat_clear = {4{command_write}} & request_data[5:2];
+    wire [3:0] sat_status = sat_flags & ~{4{reset}};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sat_flags <= 4'd0;
+        end else begin
+            sat_flags <= corrected_clamped | (sat_flags & ~sat_clear);
+        end
+    end
+
     // read multiplexer
     always @* begin
         read_value = 32'd0;
@@ -172,7 +178,7 @@ module heq_regs #(
         case (offset)
             12'h000: read_value = IDENTIFIER;
             12'h004: read_value = {20'd0, lms_step, 6'd0, freeze, lms_enable};
-            12'h008: read_value = {11'd0, agc_reg, 3'd0, held_gain, 3'd0, load_active, stale, pass_active, frozen, bank_valid};
+            12'h008: read_value = {4'd0, sat_status, 3'd0, agc_reg, 3'd0, held_gain, 3'd0, load_active, stale, pass_active, frozen, bank_valid};
             12'h00C: read_value = 32'd0;
             12'h010: read_value = {discard_count, pass_count};
             12'h020: read_value = {24'd0, tap_address};
@@ -225,7 +231,7 @@ module heq_regs #(
 
     // control registers
     always @(posedge clk) begin
-        if (request_reset) begin
+        if (access_reset) begin
             lms_enable <= 1'b0;
             freeze <= 1'b0;
             lms_step <= 4'd0;
@@ -250,12 +256,12 @@ module heq_regs #(
 
     // commands
     always @(posedge clk) begin
-        if (request_reset) begin
+        if (access_reset) begin
             reload_command <= 1'b0;
             pass_command <= 1'b0;
         end else begin
-            reload_command <= start_write & (offset == 12'h00C) & request_data[0];
-            pass_command <= start_write & (offset == 12'h00C) & request_data[1];
+            reload_command <= command_write & request_data[0];
+            pass_command <= command_write & request_data[1];
         end
     end
 
@@ -271,7 +277,7 @@ module heq_regs #(
 
             heq_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (tap_data_write[word] | tap_data_load | request_reset),
+                .enable    (tap_data_write[word] | tap_data_load | access_reset),
                 .scan_en   (scan_en),
                 .gated_clk (clk_tap_data[word])
             );
@@ -279,7 +285,7 @@ module heq_regs #(
             reg [31:0] value;
 
             always @(posedge clk_tap_data[word]) begin
-                if (request_reset) begin
+                if (access_reset) begin
                     value <= 32'd0;
                 end else if (tap_data_load) begin
                     value <= tap_read_data[32 * word +: 32];
@@ -297,13 +303,13 @@ module heq_regs #(
 
     heq_clock_gate u_gate_capture_data (
         .clk       (clk),
-        .enable    (capture_finish | request_reset),
+        .enable    (capture_finish | access_reset),
         .scan_en   (scan_en),
         .gated_clk (clk_capture_data)
     );
 
     always @(posedge clk_capture_data) begin
-        if (request_reset) begin
+        if (access_reset) begin
             capture_data <= 64'd0;
         end else begin
             capture_data <= capture_read_data;
@@ -318,7 +324,7 @@ module heq_regs #(
         for (bin = 0; bin < 16; bin = bin + 1) begin : bin_entries
             heq_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (bin_write[bin] | request_reset),
+                .enable    (bin_write[bin] | access_reset),
                 .scan_en   (scan_en),
                 .gated_clk (clk_bin[bin])
             );
@@ -326,7 +332,7 @@ module heq_regs #(
             reg [11:0] entry;
 
             always @(posedge clk_bin[bin]) begin
-                if (request_reset) begin
+                if (access_reset) begin
                     entry <= 12'd0;
                 end else begin
                     entry <= {request_data[31], request_data[10:0]};

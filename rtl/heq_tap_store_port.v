@@ -28,7 +28,7 @@ module heq_tap_store_port #(
     reg read_issued;
 
     // Register accesses wait while the loader or the write-back owns the port, and none is
-    // performed in reset. TAP_ADDR and TAP_DATA are held by the register block until tap_done,
+    // performed in reset. The write-back comes in already masked by the reset of its own logic. TAP_ADDR and TAP_DATA are held by the register block until tap_done,
     // so only the direction is latched.
     wire grant = request_pending & ~request_blocked & ~reset;
     wire grant_write = grant & request_is_write;
@@ -48,8 +48,8 @@ module heq_tap_store_port #(
     end
 
     // port mux
-    wire         store_enable = writeback_write & ~reset | load_read | grant;
-    wire         store_write = writeback_write & ~reset | grant_write;
+    wire         store_enable = writeback_write | load_read | grant;
+    wire         store_write = writeback_write | grant_write;
     wire [7:0]   store_address = writeback_write ? writeback_address : load_read ? load_address : tap_address;
     wire [127:0] writeback_word;
     wire [127:0] store_write_data = writeback_write ? writeback_word : tap_write_data;
@@ -72,13 +72,14 @@ module heq_tap_store_port #(
         .read_data  (store_read_data)
     );
 
+    // The bank loader leaves reset before our request logic and reads through the same register,
+    // so the read flag has no reset of its own. In reset no read is issued, so it clears anyway.
     always @(posedge clk) begin
+        read_issued <= store_enable & ~store_write;
         if (reset) begin
-            read_issued <= 1'b0;
             read_granted <= 1'b0;
             read_granted_late <= 1'b0;
         end else begin
-            read_issued <= store_enable & ~store_write;
             read_granted <= grant & ~request_is_write;
             read_granted_late <= read_granted;
         end

@@ -28,11 +28,14 @@ module heq_tb;
     localparam logic [31:0] STATUS_LOAD_ACTIVE = 32'h10;
     localparam logic [31:0] STATUS_HELD_GAIN   = 32'h1F00;
     localparam logic [31:0] STATUS_AGC_REG     = 32'h1F_0000;
+    localparam logic [31:0] STATUS_SAT         = 32'h0F00_0000;
     localparam logic [31:0] COMMAND_RELOAD     = 32'h1;
     localparam logic [31:0] COMMAND_PASS       = 32'h2;
+    localparam logic [31:0] COMMAND_CLEAR_ALL  = 32'h3C;
+    localparam int          COMMAND_CLEAR_SHIFT = 2;
     localparam logic [31:0] TAP_CMD_WRITE      = 32'h1;
     localparam logic [31:0] TAP_CMD_READ       = 32'h2;
-    localparam logic [31:0] ID_BASE            = 32'h4845_5110;
+    localparam logic [31:0] ID_BASE            = 32'h4845_5120;
 
     // AXI responses, and the bench's own outcomes of a transfer
     localparam int OKAY      = 0;
@@ -68,10 +71,13 @@ module heq_tb;
     localparam int GAIN_LMS     = 12;
     localparam int GAIN_W       = 17;
     localparam int GAIN_SCRATCH = 20;
+    localparam int GAIN_ZERO    = 31;
+    localparam int GAIN_A_NEXT  = GAIN_A + 1;
 
     // Stream sources
     localparam int SOURCE_BLOCK    = 0;
     localparam int SOURCE_WORKLOAD = 1;
+    localparam int SOURCE_EXTREME  = 2;
 
     // Limits in core cycles
     localparam int LATENCY_LIMIT = 28;
@@ -96,9 +102,26 @@ module heq_tb;
     localparam int PASS_SKIPPED        = 0;
     localparam int PASS_DISCARDED      = 1;
 
+    // The combiner cannot clamp at TAPS 2. Band samples stay within 7,612 and each branch output within
+    // 4,064, so every corrected value stays within 8,120 and the saturation flags must read 0.
+    localparam int CLAMP_FREE_TAPS = 2;
+    localparam int CORRECTED_BOUND = 8120;
+    localparam int SAMPLE_HIGH     = 2047;
+    localparam int SAMPLE_LOW      = -2048;
+
     // Last core edge after core_rst_n falls on which an AXI handshake may complete: two edges of
     // synchronizer and two for the registered ready. The core performs what is accepted up to there.
-    localparam int LAST_ACCEPT_EDGE = 4;
+    // After core_rst_n rises the AXI side waits until the last delayed copy of core_reset has ended and
+    // its registered ready has risen, so FIRST_ACCEPT_EDGE is the first edge that may take a handshake.
+    localparam int LAST_ACCEPT_EDGE  = 4;
+    localparam int FIRST_ACCEPT_EDGE = 13;
+
+    // TAP_CMD read against agc_gain changing every TOGGLE_PERIOD cycles, so that no bank load ever
+    // completes. The limit on its answer, counted from its handshake, allows for the rest of one load and
+    // the crossing.
+    localparam int TOGGLE_PERIOD         = 6;
+    localparam int TOGGLE_HANDSHAKE      = 50;
+    localparam int TOGGLE_RESPONSE_LIMIT = 40;
 
     // Ports
     logic         core_clk = 1'b0;
@@ -183,6 +206,29 @@ module heq_tb;
     logic [47:0]  workload_in    [0:2*WORKLOAD_FRAMES-1];
     logic [111:0] workload_out   [0:WORKLOAD_FRAMES-1];
     int           taps = 0;
+
+    // Strongest frames of each band, I and Q, high and low, built by the bench
+    localparam int EXTREME_CASES  = 16;
+    localparam int EXTREME_FRAMES = 8 * EXTREME_CASES;
+
+    logic [47:0]  extreme_in     [0:2*EXTREME_FRAMES-1];
+    logic [111:0] extreme_out    [0:EXTREME_FRAMES-1];
+    logic [127:0] extreme_words  [0:8*EXTREME_CASES-1];
+    int           extreme_base = 0;
+
+    // Prototype filter and transform twiddles of the analysis bank, as listed in the plan
+    localparam int PROTOTYPE [0:63] = '{
+            0,   -2,   -5,   -9,  -13,  -15,  -13,   -6,    7,   26,   48,   69,   83,   84,   67,   28,
+          -33, -109, -191, -263, -307, -304, -238,  -98,  117,  399,  730, 1082, 1422, 1716, 1932, 2047,
+         2047, 1932, 1716, 1422, 1082,  730,  399,  117,  -98, -238, -304, -307, -263, -191, -109,  -33,
+           28,   67,   84,   83,   69,   48,   26,    7,   -6,  -13,  -15,  -13,   -9,   -5,   -2,    0};
+    localparam int COSINE [0:15] = '{2048, 1892, 1448, 784, 0, -784, -1448, -1892, -2048, -1892, -1448, -784,
+                                     0, 784, 1448, 1892};
+    localparam int SINE [0:15] = '{0, 784, 1448, 1892, 2048, 1892, 1448, 784, 0, -784, -1448, -1892, -2048,
+                                   -1892, -1448, -784};
+
+    // Band whose square lands in band d, from the harmonic map
+    localparam int SQUARE_SOURCE [0:3] = '{3, 0, 2, 1};
 
     // Stream control, written by the test thread
     int     stream_source = SOURCE_BLOCK;
@@ -295,6 +341,13 @@ module heq_tb;
             end
             return workload_in[2 * number + which];
         end
+        if (stream_source == SOURCE_EXTREME) begin
+            if (extreme_base + number >= EXTREME_FRAMES) begin
+                fail("strongest-frame stream overrun");
+                return '0;
+            end
+            return extreme_in[2 * (extreme_base + number) + which];
+        end
         return block_in[2 * (number % 256) + which];
     endfunction
 
@@ -380,6 +433,13 @@ module heq_tb;
             return;
         end
 
+        if (frame.source == SOURCE_EXTREME) begin
+            if (chan_data !== extreme_out[extreme_base + frame.number])
+                fail($sformatf("strongest frame %0d of block %0d: chan_data %h, expected %h", frame.number,
+                               extreme_base / 8, chan_data, extreme_out[extreme_base + frame.number]));
+            return;
+        end
+
         // Each frame must equal the model under one tap set of the sequence, and never an earlier one
         // than the previous frame used.
         block_outputs[frame.number % 256] = chan_data;
@@ -450,16 +510,18 @@ module heq_tb;
     end
 
     // Handshakes against the core reset. One may complete up to LAST_ACCEPT_EDGE core edges after
-    // core_rst_n falls, and none after that until as many edges after it rises. The check looks just
-    // before each axi_clk edge, once the master has driven its valid signals for that edge.
+    // core_rst_n falls, and none after that until FIRST_ACCEPT_EDGE edges after it rises. The check looks
+    // just before each axi_clk edge, once the master has driven its valid signals for that edge.
     always @(negedge core_clk) begin
         #0.2;
         if (monitor_on && axi_clk == 1'b0 &&
             ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) &&
             cycle + 1 > core_reset_cycle + LAST_ACCEPT_EDGE &&
-            (!core_rst_n || cycle + 1 <= core_release_cycle + LAST_ACCEPT_EDGE))
-            fail($sformatf("AXI handshake on core edge %0d after core_rst_n fell, with the request logic in reset",
-                           cycle + 1 - core_reset_cycle));
+            (!core_rst_n || cycle + 1 < core_release_cycle + FIRST_ACCEPT_EDGE))
+            fail(!core_rst_n ?
+                 $sformatf("AXI handshake on core edge %0d after core_rst_n fell", cycle + 1 - core_reset_cycle) :
+                 $sformatf("AXI handshake on core edge %0d after core_rst_n rose, before edge %0d",
+                           cycle + 1 - core_release_cycle, FIRST_ACCEPT_EDGE));
     end
 
     // AXI transfers. A transfer ends ABORTED when axi_rst_n is low, as the master is reset with the slave.
@@ -667,8 +729,15 @@ module heq_tb;
             fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
     endtask
 
+    function automatic void check_flags(input logic [31:0] status, input string what);
+        if ((status & STATUS_SAT) != 0)
+            fail($sformatf("%s: STATUS %08h shows saturation flags %b, where no input can clamp", what, status,
+                           status[27:24]));
+    endfunction
+
     task automatic read_status(output logic [31:0] status);
         read_ok(ADDR_STATUS, status);
+        check_flags(status, "STATUS");
     endtask
 
     task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
@@ -907,7 +976,11 @@ module heq_tb;
                     if (response == OKAY && data !== ID_BASE + 32'(taps))
                         fail($sformatf("ID reads %08h during traffic", data));
                 end
-                default: axi_read(ADDR_STATUS, data, response);
+                default: begin
+                    axi_read(ADDR_STATUS, data, response);
+                    if (response == OKAY)
+                        check_flags(data, "STATUS during traffic");
+                end
             endcase
             if (response == TIMED_OUT)
                 fail("background transfer timed out");
@@ -1087,6 +1160,72 @@ module heq_tb;
                 fail($sformatf("residual band %0d bin %0d did not fall by %0.1f", residual_checks[3 * c],
                                residual_checks[3 * c + 1], residual_checks[3 * c + 2] / 16.0));
         end
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+    // basis input: a random full-scale block under zero taps, so that the capture holds the bands and
+    // their basis terms; words 0 to BASIS_WORDS - 1 of every band against the model
+
+    localparam int BASIS_WORDS = 48;
+
+    logic [47:0]  basis_in      [0:511];
+    logic [111:0] basis_out     [0:511];
+    logic [63:0]  basis_capture [0:1023];
+
+    task automatic test_basis_input();
+        logic [63:0] word;
+        logic [63:0] expected;
+        int response;
+        int differ;
+
+        watchdog_cycles = cycle + 30000;
+        $readmemh("tests/cases/basis_in.hex", basis_in);
+        $readmemh("tests/cases/basis_out.hex", basis_out);
+        $readmemh("tests/cases/basis_capture.hex", basis_capture);
+
+        // The block and its outputs replace the periodic block and the outputs under SET_ZERO
+        for (int i = 0; i < 512; i++) begin
+            block_in[i] = basis_in[i];
+            block_out[512 * SET_ZERO + i] = basis_out[i];
+        end
+        start_up(GAIN_ZERO);
+        use_bank(GAIN_ZERO, SET_ZERO);
+        write_bins(BINS_NONE);
+
+        // First block for the history, the second one captured by a pass with no bin listed
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        start_pass();
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        finish_pass();
+        expect_pass_count(1, 0, "pass with no bin listed");
+
+        write_ok(ADDR_CTRL, CTRL_FREEZE);
+        wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze");
+        differ = 0;
+        for (int band = 0; band < 4; band++) begin
+            for (int index = 0; index < BASIS_WORDS; index++) begin
+                capture_read(band, index, word, response);
+                expected = basis_capture[256 * band + index];
+                if (response != OKAY)
+                    fail($sformatf("CAP_CMD of band %0d word %0d while frozen: response %0d", band, index, response));
+                else if (word[31:0] !== expected[31:0]) begin
+                    differ++;
+                    if (differ <= 8)
+                        fail($sformatf("capture band %0d word %0d: square and cube %h, model %h", band, index,
+                                       word[31:0], expected[31:0]));
+                end else if (word !== expected)
+                    fail($sformatf("capture band %0d word %0d reads %h, model %h", band, index, word, expected));
+            end
+        end
+        if (differ > 0)
+            fail($sformatf("%0d of %0d capture words differ from the model in their basis terms", differ,
+                           4 * BASIS_WORDS));
+        note($sformatf("%0d capture words of a random block read back, %0d with basis terms unlike the model",
+                       4 * BASIS_WORDS, differ));
+        write_ok(ADDR_CTRL, 0);
+        wait_status(STATUS_FROZEN, 0, 200, "freeze release");
     endtask
 
     // ------------------------------------------------------------------------------------------
@@ -1370,7 +1509,113 @@ module heq_tb;
     endtask
 
     // ------------------------------------------------------------------------------------------
-    // bank: commits at every phase of the stream (R6), gain A to B to A at every cycle of a load (R5)
+    // bank: commits at every phase of the stream (R6), gain A to B to A at every cycle of a load (R5),
+    // TAP_CMD while the gain changes faster than a load completes
+
+    // TAP_CMD read of a word outside banks A and A + 1 while agc_gain alternates between them every
+    // TOGGLE_PERIOD cycles from cycle 0, with a STATUS read queued behind it. Each change restarts the
+    // load, so none completes and the frames keep set A.
+    bit toggle_gain = 1'b0;
+
+    task automatic tap_read_under_gain_changes();
+        logic [127:0] word;
+        logic [127:0] read_back;
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [7:0] address;
+        longint lead;
+        longint first_change;
+        longint raise;
+        longint tap_accepted;
+        longint tap_answered;
+        longint status_accepted;
+        longint status_answered;
+        int tap_response;
+        int status_response;
+
+        load_bank(GAIN_A_NEXT, SET_B);
+        address = word_address(GAIN_SCRATCH, 2);
+        word = {$urandom, $urandom, $urandom, $urandom};
+        tap_store_write(address, word);
+        for (int i = 0; i < 4; i++)
+            write_ok(ADDR_TAP_DATA0 + 12'(4 * i), 0);
+        lead = accept_cycle - request_cycle;
+        wait_bank(GAIN_A);
+
+        // AWVALID rises just before an axi_clk edge, aimed at a handshake in cycle TOGGLE_HANDSHAKE
+        axi_step();
+        first_change = cycle + 2;
+        if ((first_change + TOGGLE_HANDSHAKE - lead) % 2 != cycle % 2)
+            first_change++;
+        raise = first_change + TOGGLE_HANDSHAKE - lead;
+        tap_accepted = -1;
+        tap_answered = -1;
+        status_accepted = -1;
+        status_answered = -1;
+        toggle_gain = 1'b1;
+        fork
+            begin
+                ticks(first_change - cycle);
+                while (toggle_gain) begin
+                    select_gain(agc_gain == GAIN_A ? GAIN_A_NEXT : GAIN_A);
+                    ticks(TOGGLE_PERIOD);
+                end
+            end
+            begin
+                ticks(raise - cycle);
+                fork
+                    begin
+                        axi_write(ADDR_TAP_CMD, TAP_CMD_READ, tap_response, 1'b1);
+                        if (tap_response == OKAY)
+                            tap_answered = response_cycle + 1;
+                    end
+                    begin
+                        // ARVALID rises before the TAP_CMD handshake edge, so the read queues behind it
+                        do axi_step(); while (!(s_axi_awvalid && s_axi_awready));
+                        tap_accepted = cycle + 1;
+                        axi_read(ADDR_STATUS, status, status_response, 1'b1);
+                        if (status_response == OKAY) begin
+                            status_accepted = accept_cycle;
+                            status_answered = cycle - 1;
+                        end
+                    end
+                join
+                toggle_gain = 1'b0;
+            end
+        join
+        select_gain(GAIN_A);
+
+        if (tap_accepted - first_change != TOGGLE_HANDSHAKE)
+            fail($sformatf("TAP_CMD under gain changes handshaken in cycle %0d of the changes, aimed at %0d",
+                           tap_accepted - first_change, TOGGLE_HANDSHAKE));
+        if (tap_response != OKAY || status_response != OKAY) begin
+            fail($sformatf("TAP_CMD read with agc_gain changing every %0d cycles: outcome %0d, STATUS read behind it: outcome %0d",
+                           TOGGLE_PERIOD, tap_response, status_response));
+        end else begin
+            note($sformatf("TAP_CMD read handshaken in cycle %0d of gain changes every %0d cycles, answered on edge %0d after its handshake; STATUS read behind it accepted on edge %0d and answered on edge %0d",
+                           tap_accepted - first_change, TOGGLE_PERIOD, tap_answered - tap_accepted,
+                           status_accepted - tap_accepted, status_answered - tap_accepted));
+            if (tap_answered - tap_accepted > TOGGLE_RESPONSE_LIMIT)
+                fail($sformatf("TAP_CMD read under gain changes answered %0d cycles after its handshake, limit %0d",
+                               tap_answered - tap_accepted, TOGGLE_RESPONSE_LIMIT));
+            if (status_accepted <= tap_answered || status_answered - tap_answered > TOGGLE_RESPONSE_LIMIT)
+                fail($sformatf("STATUS read behind the TAP_CMD accepted in cycle %0d and answered in cycle %0d, TAP_CMD answered in cycle %0d",
+                               status_accepted, status_answered, tap_answered));
+            check_flags(status, "STATUS behind the TAP_CMD");
+            if ((status & (STATUS_BANK_VALID | STATUS_LOAD_ACTIVE)) != STATUS_LOAD_ACTIVE ||
+                !(status[12:8] inside {GAIN_A, GAIN_A_NEXT}) || !(status[20:16] inside {GAIN_A, GAIN_A_NEXT}))
+                fail($sformatf("STATUS %08h while agc_gain changes every %0d cycles", status, TOGGLE_PERIOD));
+        end
+
+        for (int i = 0; i < 4; i++) begin
+            read_ok(ADDR_TAP_DATA0 + 12'(4 * i), data);
+            read_back[32 * i +: 32] = data;
+        end
+        if (read_back !== word)
+            fail($sformatf("TAP_DATA %h after a TAP_CMD read under gain changes, store word %h", read_back, word));
+        wait_bank(GAIN_A);
+        settle_sets();
+    endtask
 
     task automatic test_bank();
         int target;
@@ -1420,6 +1665,8 @@ module heq_tb;
                 fail($sformatf("A-B-A after %0d cycles: PASS_COUNT %0d/%0d", k, completed, discarded));
             check_bank(GAIN_A, SET_A, $sformatf("A-B-A after %0d cycles", k));
         end
+
+        tap_read_under_gain_changes();
         stream_stop();
         drain(2000);
     endtask
@@ -1695,9 +1942,10 @@ module heq_tb;
             for (int i = 0; i < 4; i++)
                 write_ok(ADDR_TAP_DATA0 + 12'(4 * i), value[32 * i +: 32]);
             write_ok(ADDR_TAP_ADDR, {24'h0, address});
-            // Either response is allowed, but OKAY only with the word stored and SLVERR only without.
-            // AWVALID rises one axi_clk cycle after the fork, so that core_rst_n can fall one cycle
-            // before it (j = -1) and the handshake lands on the last edge that can take it.
+            // Every write here is accepted by edge 4 after the fall, so it must be answered OKAY with
+            // the word stored, also when it waits for a load. AWVALID rises one axi_clk cycle after the
+            // fork, so that core_rst_n can fall one cycle before it (j = -1) and the handshake lands on
+            // the last edge that can take it.
             axi_step();
             fork
                 begin
@@ -1723,14 +1971,10 @@ module heq_tb;
             accepted = accept_cycle;
             wait_bank(agc_gain);
             tap_store_read(address, stored);
-            if (response == OKAY && stored !== value)
-                fail($sformatf("reset %0d cycles into a tap write (variant %0d): OKAY but the store holds %h, not %h",
-                               j, variant, stored, value));
-            else if (response == SLVERR && stored !== previous)
-                fail($sformatf("reset %0d cycles into a tap write (variant %0d): SLVERR but the store holds the new word %h, was %h (AWVALID from cycle %0d, core_rst_n low from %0d, BVALID taken in %0d)",
-                               j, variant, stored, previous, requested, reset_at, answered));
-            else if (response != OKAY && response != SLVERR)
-                fail($sformatf("reset %0d cycles into a tap write: outcome %0d", j, response));
+            if (response != OKAY || stored !== value)
+                fail($sformatf("reset %0d cycles into a tap write (variant %0d): outcome %0d, store holds %h, written %h, was %h (AWVALID from cycle %0d, accepted on core edge %0d after core_rst_n fell in cycle %0d, BVALID taken in %0d)",
+                               j, variant, response, stored, value, previous, requested, accepted - reset_at,
+                               reset_at, answered));
             outcomes = {outcomes, $sformatf(" %0d%s", accepted - reset_at, response == OKAY ? "O" : "S")};
             previous = stored;
         end
@@ -1781,8 +2025,8 @@ module heq_tb;
         note($sformatf("core reset in each cycle of a read, by ARREADY edge from the fall:%s", outcomes));
     endtask
 
-    // A CAP_CMD read while frozen, with the core reset falling in each cycle around it. One accepted on
-    // edges 1 to 4 after the fall must be answered SLVERR.
+    // A CAP_CMD read while frozen, with the core reset falling in each cycle around it. Each is accepted
+    // by edge 4 after the fall, so it is performed and answered OKAY.
     task automatic core_reset_in_capture(input int cycles);
         int response;
         string outcomes;
@@ -1803,20 +2047,117 @@ module heq_tb;
                     pulse_core_reset(CORE_RESET_MIN);
                 end
             join
-            if (response != OKAY && response != SLVERR)
-                fail($sformatf("reset %0d cycles into a CAP_CMD: outcome %0d", j, response));
-            else if (response == OKAY && accept_cycle > core_reset_cycle &&
-                     accept_cycle <= core_reset_cycle + LAST_ACCEPT_EDGE)
-                fail($sformatf("reset %0d cycles into a CAP_CMD: accepted on core edge %0d after the fall, answered OKAY",
-                               j, accept_cycle - core_reset_cycle));
+            if (response != OKAY)
+                fail($sformatf("reset %0d cycles into a CAP_CMD: accepted on core edge %0d after the fall, outcome %0d",
+                               j, accept_cycle - core_reset_cycle, response));
             outcomes = {outcomes, $sformatf(" %0d%s", accept_cycle - core_reset_cycle, response == OKAY ? "O" : "S")};
             wait_bank(agc_gain);
         end
         note($sformatf("core reset in each cycle of a CAP_CMD, by AWREADY edge from the fall:%s", outcomes));
     endtask
 
+    // TAP_CMD write, TAP_CMD read and CAP_CMD read with frozen 1, each raised in cycle F - 1 or F with
+    // core_rst_n falling in cycle F for 8 to 14 cycles, on both phases of axi_clk against F. Each is
+    // accepted on edge 2, 3 or 4 after the fall and must be performed and answered OKAY. The tap store
+    // keeps the word written, and the reset clears the registers set up for the command.
+    task automatic commands_into_core_reset();
+        logic [127:0] word;
+        logic [127:0] stored;
+        logic [31:0] status;
+        logic [31:0] command;
+        logic [11:0] target;
+        logic [7:0] address;
+        longint fall;
+        int response;
+        int length;
+        int accepted;
+        int hits [1:LAST_ACCEPT_EDGE];
+        string names [0:2];
+        string outcomes;
+
+        names = '{"TAP_CMD write", "TAP_CMD read", "CAP_CMD read"};
+        address = word_address(GAIN_SCRATCH, 4);
+        hits = '{default: 0};
+        outcomes = "";
+        length = CORE_RESET_MIN;
+        select_gain(GAIN_A);
+        wait_bank(GAIN_A);
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int early = 0; early < 2; early++) begin
+                for (int parity = 0; parity < 2; parity++) begin
+                    word = {$urandom, $urandom, $urandom, $urandom};
+                    if (kind < 2) begin
+                        for (int i = 0; i < 4; i++)
+                            write_ok(ADDR_TAP_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+                        write_ok(ADDR_TAP_ADDR, {24'h0, address});
+                        target = ADDR_TAP_CMD;
+                        command = kind == 0 ? TAP_CMD_WRITE : TAP_CMD_READ;
+                    end else begin
+                        write_ok(ADDR_CTRL, CTRL_FREEZE);
+                        wait_status(STATUS_FROZEN, STATUS_FROZEN, 200, "freeze before a CAP_CMD");
+                        write_ok(ADDR_CAP_ADDR, 32'($urandom_range(1023)));
+                        target = ADDR_CAP_CMD;
+                        command = 1;
+                    end
+
+                    // F + 1 is an axi_clk edge for parity 0 and F + 2 for parity 1
+                    axi_step();
+                    fall = cycle + 2 + parity;
+                    fork
+                        begin
+                            ticks(fall - early - cycle);
+                            axi_write(target, command, response, 1'b1);
+                        end
+                        begin
+                            ticks(fall - cycle);
+                            pulse_core_reset(length);
+                        end
+                    join
+                    accepted = int'(accept_cycle - core_reset_cycle);
+                    if (accepted < 1 || accepted > LAST_ACCEPT_EDGE)
+                        fail($sformatf("%s raised in cycle F - %0d accepted on core edge %0d after the fall", names[kind],
+                                       early, accepted));
+                    else
+                        hits[accepted]++;
+                    if (response != OKAY)
+                        fail($sformatf("%s accepted on core edge %0d after core_rst_n fell, reset of %0d cycles: outcome %0d",
+                                       names[kind], accepted, length, response));
+                    outcomes = {outcomes, $sformatf(" %0d%s", accepted, response == OKAY ? "O" : "S")};
+
+                    // After the reset
+                    wait_bank(GAIN_A);
+                    expect_read(ADDR_CTRL, 0, $sformatf("CTRL after a %s into core reset", names[kind]));
+                    expect_read(ADDR_TAP_ADDR, 0, $sformatf("TAP_ADDR after a %s into core reset", names[kind]));
+                    expect_read(ADDR_CAP_ADDR, 0, $sformatf("CAP_ADDR after a %s into core reset", names[kind]));
+                    for (int i = 0; i < 4; i++)
+                        expect_read(ADDR_TAP_DATA0 + 12'(4 * i), 0,
+                                    $sformatf("TAP_DATA%0d after a %s into core reset", i, names[kind]));
+                    expect_read(ADDR_CAP_DATA0, 0, $sformatf("CAP_DATA0 after a %s into core reset", names[kind]));
+                    expect_read(ADDR_CAP_DATA1, 0, $sformatf("CAP_DATA1 after a %s into core reset", names[kind]));
+                    read_status(status);
+                    if (status[1])
+                        fail($sformatf("STATUS %08h frozen after a core reset", status));
+                    if (kind == 0) begin
+                        tap_store_read(address, stored);
+                        if (stored !== word)
+                            fail($sformatf("TAP_CMD write accepted on core edge %0d after core_rst_n fell: store holds %h, written %h",
+                                           accepted, stored, word));
+                    end
+                    length = length == 14 ? CORE_RESET_MIN : length + 1;
+                end
+            end
+            note($sformatf("%s into core reset, by handshake edge from the fall:%s (O okay, S slverr)", names[kind],
+                           outcomes));
+            outcomes = "";
+        end
+        for (int e = 3; e <= LAST_ACCEPT_EDGE; e++)
+            if (hits[e] == 0)
+                fail($sformatf("no command accepted on core edge %0d after core_rst_n fell", e));
+    endtask
+
     task automatic test_reset_core();
         int response;
+        int first_edge;
         logic [31:0] data;
 
         watchdog_cycles = 120000;
@@ -1852,16 +2193,25 @@ module heq_tb;
         expect_read(ADDR_PASS_COUNT, 0, "PASS_COUNT after core reset");
         ticks(200);
 
-        // A write in the first axi_clk cycle after the pin rises waits for the core and completes
-        expect_change(SET_ZERO);
-        expect_change(SET_A);
-        pulse_core_reset(CORE_RESET_MIN);
-        axi_write(ADDR_BIN0 + 12'h8, 32'h0000_0456, response);
-        if (response != OKAY)
-            fail($sformatf("write right after core reset: response %0d", response));
-        expect_read(ADDR_BIN0 + 12'h8, 32'h0000_0456, "write right after core reset");
-        wait_bank(GAIN_A);
-        settle_sets();
+        // A write in the first axi_clk cycle after the pin rises waits for the core and completes on
+        // the first axi_clk edge from FIRST_ACCEPT_EDGE on, for a release on either phase of axi_clk
+        for (int shift = 0; shift < 2; shift++) begin
+            expect_change(SET_ZERO);
+            expect_change(SET_A);
+            axi_step();
+            ticks(shift);
+            pulse_core_reset(CORE_RESET_MIN);
+            axi_write(ADDR_BIN0 + 12'h8, 32'h0000_0456 + shift, response);
+            first_edge = FIRST_ACCEPT_EDGE + ((core_release_cycle + FIRST_ACCEPT_EDGE) % 2 != axi_phase);
+            if (response != OKAY || accept_cycle - core_release_cycle != first_edge)
+                fail($sformatf("write right after core reset: response %0d, accepted on core edge %0d after core_rst_n rose, expected edge %0d",
+                               response, accept_cycle - core_release_cycle, first_edge));
+            note($sformatf("first handshake after core_rst_n rose on core edge %0d",
+                           accept_cycle - core_release_cycle));
+            expect_read(ADDR_BIN0 + 12'h8, 32'h0000_0456 + shift, "write right after core reset");
+            wait_bank(GAIN_A);
+            settle_sets();
+        end
         stream_stop();
         drain(2000);
 
@@ -1871,17 +2221,19 @@ module heq_tb;
         core_reset_in_write(2, 40);
         core_reset_in_read(30);
         core_reset_in_capture(12);
+        commands_into_core_reset();
     endtask
 
     // ------------------------------------------------------------------------------------------
     // reset_axi: AXI reset alone keeps the stream and the core, and in each cycle of a transfer (R8)
 
-    // A TAP_CMD held behind bank loads that keep restarting, an AXI reset while it waits, and then a
-    // request that has to wait for the abandoned access. That request is performed normally and never
-    // answered by the late end of the abandoned access. `delay` moves the end of the loads, so that it
-    // starts on either core_clk phase. Behind a held read it is an unmapped read, answered SLVERR.
-    // Behind a held write it is a TAP_CMD read of the same word, which must return that word (old or
-    // new), never the last word that a bank load read.
+    // A TAP_CMD held behind a bank load that begins just before the access reaches the store port, and an
+    // AXI reset from the cycle after its handshake, so that the core sees the reset while the access
+    // waits. The access is abandoned, and the first request after the reset is performed normally and
+    // never answered by it. `delay` moves the load, so that the abandoned access ends on either core_clk
+    // phase. Behind a held read that request is an unmapped read, answered SLVERR. Behind a held write it
+    // is a TAP_CMD read of the same word while bank loads keep restarting, which must return that word
+    // (old or new), never a word that a load read.
     bit hold_loads = 1'b0;
 
     task automatic held_access_across_axi_reset(input int delay, input bit held_write);
@@ -1890,9 +2242,10 @@ module heq_tb;
         logic [127:0] read_back;
         logic [31:0] data;
         logic [7:0] address;
+        longint lead;
+        longint handshake;
         int held_response;
         int response;
-        longint released;
 
         address = word_address(GAIN_SCRATCH, 6);
         if (held_write) begin
@@ -1901,42 +2254,43 @@ module heq_tb;
                 value[32 * i +: 32] = $urandom | 32'h0008_0008;
             for (int i = 0; i < 4; i++)
                 write_ok(ADDR_TAP_DATA0 + 12'(4 * i), value[32 * i +: 32]);
-            write_ok(ADDR_TAP_ADDR, {24'h0, address});
         end
+        write_ok(ADDR_TAP_ADDR, {24'h0, address});
+        lead = accept_cycle - request_cycle;
 
-        hold_loads = 1'b1;
-        fork
-            while (hold_loads) begin
-                ticks(3);
-                select_gain(agc_gain == GAIN_A ? GAIN_B : GAIN_A);
-            end
-        join_none
-        ticks(12);
+        axi_step();
+        handshake = cycle + lead;
         fork
             axi_write(ADDR_TAP_CMD, held_write ? TAP_CMD_WRITE : TAP_CMD_READ, held_response, 1'b1);
             begin
-                ticks(30);
+                ticks(handshake - delay - cycle);
+                select_gain(GAIN_B);
+            end
+            begin
+                ticks(handshake - cycle);
                 pulse_axi_reset(AXI_RESET_MIN);
             end
         join
+        if (accept_cycle != handshake)
+            fail($sformatf("held TAP_CMD accepted in cycle %0d, aimed at %0d", accept_cycle, handshake));
         if (held_response != ABORTED)
-            fail($sformatf("TAP_CMD held by bank loads across an AXI reset: outcome %0d", held_response));
+            fail($sformatf("TAP_CMD held by a bank load across an AXI reset: outcome %0d", held_response));
 
         wait (axi_rst_n);
-        released = -1;
+        hold_loads = 1'b1;
         fork
-            if (held_write)
-                axi_write(ADDR_TAP_CMD, TAP_CMD_READ, response, 1'b1);
-            else
-                axi_read(12'h050, data, response, 1'b1);
             begin
-                ticks(60 + delay);
+                if (held_write)
+                    axi_write(ADDR_TAP_CMD, TAP_CMD_READ, response, 1'b1);
+                else
+                    axi_read(12'h050, data, response, 1'b1);
                 hold_loads = 1'b0;
-                released = cycle;
+            end
+            for (int i = 0; i < 20 && hold_loads; i++) begin
+                select_gain(agc_gain == GAIN_A ? GAIN_B : GAIN_A);
+                ticks(3);
             end
         join
-        if (released < 0 || cycle < released)
-            fail("the request after the AXI reset did not wait for the held TAP_CMD");
         if (!held_write && response != SLVERR)
             fail($sformatf("unmapped read behind an abandoned TAP_CMD (delay %0d): outcome %0d, data %08h", delay,
                            response, data));
@@ -2360,6 +2714,252 @@ module heq_tb;
     endtask
 
     // ------------------------------------------------------------------------------------------
+    // saturation: the flags of ECO 1 and their clear bits, with the strongest frames of every band
+
+    // Round to nearest, ties away from zero
+    function automatic longint round_shift(input longint value, input int shift);
+        return (value + (longint'(1) <<< (shift - 1)) - (value < 0 ? 1 : 0)) >>> shift;
+    endfunction
+
+    function automatic longint sym8(input longint value);
+        return value > 127 ? 127 : (value < -127 ? -127 : value);
+    endfunction
+
+    function automatic longint sat10(input longint value);
+        return value > 511 ? 511 : (value < -512 ? -512 : value);
+    endfunction
+
+    // Band samples of frame n of block c, streamed from a core reset: I of band k in bands[2k], Q in
+    // bands[2k+1]
+    task automatic block_bands(input int c, input int n, output longint bands [0:7]);
+        longint branch [0:7];
+        longint sum;
+        logic [47:0] beat;
+        int m;
+
+        for (int r = 0; r < 8; r++) begin
+            sum = 0;
+            for (int p = 0; p <= n; p++) begin
+                beat = extreme_in[2 * (8 * c + n - p) + r / 4];
+                sum += (p % 2 == 0 ? 1 : -1) * PROTOTYPE[8 * p + 7 - r] * longint'($signed(beat[12 * (r % 4) +: 12]));
+            end
+            branch[r] = round_shift(sum, 8);
+        end
+        for (int k = 0; k < 4; k++) begin
+            bands[2 * k] = 0;
+            bands[2 * k + 1] = 0;
+            for (int r = 0; r < 8; r++) begin
+                m = ((2 * k + 1) * r) % 16;
+                bands[2 * k] += branch[r] * COSINE[m];
+                bands[2 * k + 1] -= branch[r] * SINE[m];
+            end
+            bands[2 * k] = round_shift(bands[2 * k], 15);
+            bands[2 * k + 1] = round_shift(bands[2 * k + 1], 15);
+        end
+    endtask
+
+    // Square (z[0], z[1]) and cube (z[2], z[3]) of band k, the square conjugated for bands 2 and 3
+    task automatic basis_terms(input longint band_i, input longint band_q, input int k, output longint z [0:3]);
+        longint u;
+        longint w;
+        longint power;
+
+        u = sat10(round_shift(band_i, 4));
+        w = sat10(round_shift(band_q, 4));
+        z[0] = sym8(round_shift(u * u - w * w, 9));
+        z[1] = sym8(round_shift(2 * u * w, 9));
+        if (k >= 2)
+            z[1] = -z[1];
+        power = round_shift(u * u + w * w, 9);
+        z[2] = sym8(round_shift(u * power, 8));
+        z[3] = sym8(round_shift(w * power, 8));
+    endtask
+
+    // 8-bit tap that drives its product with `term` furthest against `direction`
+    function automatic longint opposing_tap(input longint term, input int direction);
+        return term * direction > 0 ? -128 : 127;
+    endfunction
+
+    // Block c of eight frames ends on the frame that drives band c / 4 furthest, in I for c / 2 even and
+    // in Q otherwise, upwards for c even. Each sample takes the sign of its weight in that band value
+    // (polyphase sign, prototype coefficient and twiddle), and the two branches that land in the band get
+    // the taps that subtract most from it in the last two frames. Every other tap is zero, so the other
+    // bands present their band samples.
+    task automatic build_extreme_stream();
+        longint bands [0:7];
+        longint frame_bands [0:7][0:7];
+        longint z [0:3];
+        longint terms [0:7][0:3];
+        longint committed [0:1][0:1][0:1];
+        longint acc_i;
+        longint acc_q;
+        longint correction_i;
+        longint correction_q;
+        logic [111:0] word;
+        int band;
+        int source;
+        int part;
+        int direction;
+        int m;
+        int twiddle;
+        int frame;
+        int weight;
+
+        for (int c = 0; c < EXTREME_CASES; c++) begin
+            band = c / 4;
+            source = SQUARE_SOURCE[band];
+            part = (c / 2) % 2;
+            direction = c % 2 == 0 ? 1 : -1;
+            for (int r = 0; r < 8; r++) begin
+                m = ((2 * band + 1) * r) % 16;
+                twiddle = part == 0 ? COSINE[m] : -SINE[m];
+                for (int p = 0; p < 8; p++) begin
+                    weight = direction * (twiddle < 0 ? -1 : 1) * (p % 2 == 0 ? 1 : -1) * PROTOTYPE[8 * p + 7 - r];
+                    frame = 8 * c + 7 - p;
+                    extreme_in[2 * frame + r / 4][12 * (r % 4) +: 12] = weight < 0 ? 12'(SAMPLE_LOW) : 12'(SAMPLE_HIGH);
+                end
+            end
+
+            // Cube of the band (terms 0, 1) and the square that lands in it (terms 2, 3), frame by frame
+            for (int n = 0; n < 8; n++) begin
+                block_bands(c, n, bands);
+                for (int i = 0; i < 8; i++)
+                    frame_bands[n][i] = bands[i];
+                basis_terms(bands[2 * band], bands[2 * band + 1], band, z);
+                terms[n][0] = z[2];
+                terms[n][1] = z[3];
+                basis_terms(bands[2 * source], bands[2 * source + 1], source, z);
+                terms[n][2] = z[0];
+                terms[n][3] = z[1];
+            end
+
+            // Committed taps against frames 7 and 6. I of y is gI zI - gQ zQ, Q of y is gI zQ + gQ zI.
+            for (int b = 0; b < 2; b++) begin
+                for (int t = 0; t < 2; t++) begin
+                    committed[b][t][0] = opposing_tap(part == 0 ? terms[7 - t][2 * b] : terms[7 - t][2 * b + 1],
+                                                      direction);
+                    committed[b][t][1] = opposing_tap(part == 0 ? -terms[7 - t][2 * b + 1] : terms[7 - t][2 * b],
+                                                      direction);
+                end
+            end
+            for (int br = 0; br < 8; br++)
+                extreme_words[8 * c + br] = '0;
+            for (int t = 0; t < 2; t++) begin
+                extreme_words[8 * c + 2 * band + 1][32 * t +: 32] = {16'(committed[0][t][0] * 256),
+                                                                     16'(committed[0][t][1] * 256)};
+                extreme_words[8 * c + 2 * source][32 * t +: 32] = {16'(committed[1][t][0] * 256),
+                                                                   16'(committed[1][t][1] * 256)};
+            end
+
+            // Presented words: band samples, and in the target band the rounded difference
+            for (int n = 0; n < 8; n++) begin
+                for (int k = 0; k < 4; k++)
+                    word[28 * k +: 28] = {14'(frame_bands[n][2 * k]), 14'(frame_bands[n][2 * k + 1])};
+                correction_i = 0;
+                correction_q = 0;
+                for (int b = 0; b < 2; b++) begin
+                    acc_i = 0;
+                    acc_q = 0;
+                    for (int t = 0; t < 2 && t <= n; t++) begin
+                        acc_i += committed[b][t][0] * terms[n - t][2 * b] - committed[b][t][1] * terms[n - t][2 * b + 1];
+                        acc_q += committed[b][t][0] * terms[n - t][2 * b + 1] + committed[b][t][1] * terms[n - t][2 * b];
+                    end
+                    correction_i += round_shift(acc_i, 4);
+                    correction_q += round_shift(acc_q, 4);
+                end
+                word[28 * band +: 28] = {14'(round_shift(16 * frame_bands[n][2 * band] - correction_i, 4)),
+                                         14'(round_shift(16 * frame_bands[n][2 * band + 1] - correction_q, 4))};
+                extreme_out[8 * c + n] = word;
+            end
+        end
+    endtask
+
+    task automatic test_saturation();
+        logic [31:0] status;
+        logic [27:0] field;
+        logic [31:0] command;
+        int value;
+        int largest;
+        string line;
+        string needs_clamp [$];
+
+        // Each block from a core reset with its own taps in the held bank, so that its first frame meets
+        // empty delay lines and the taps are committed before it. The clear bit of another band is written
+        // while the block flows, and STATUS is read once its last frame is out.
+        stream_stop();
+        drain(2000);
+        build_extreme_stream();
+        load_bank(GAIN_ZERO, SET_ZERO);
+        select_gain(GAIN_ZERO);
+        for (int c = 0; c < EXTREME_CASES; c++) begin
+            for (int br = 0; br < 8; br++)
+                if (extreme_words[8 * c + br] !== (c == 0 ? set_word(SET_ZERO, br) : extreme_words[8 * c - 8 + br]))
+                    tap_store_write(word_address(GAIN_ZERO, br), extreme_words[8 * c + br]);
+            pulse_core_reset(CORE_RESET_MIN);
+            wait_bank(GAIN_ZERO);
+            extreme_base = 8 * c;
+            stream_start(SOURCE_EXTREME, 8, 0);
+            write_ok(ADDR_COMMAND, 32'h1 << (COMMAND_CLEAR_SHIFT + (c / 4 + 1) % 4));
+            drain(2000);
+            read_status(status);
+        end
+        load_bank(GAIN_ZERO, SET_ZERO);
+        stream_stop();
+
+        largest = 0;
+        line = "";
+        for (int c = 0; c < EXTREME_CASES; c++) begin
+            field = extreme_out[8 * c + 7][28 * (c / 4) +: 28];
+            value = (c / 2) % 2 == 0 ? int'($signed(field[27:14])) : int'($signed(field[13:0]));
+            line = {line, $sformatf(" %0d", value)};
+            if (value > largest || -value > largest)
+                largest = value < 0 ? -value : value;
+        end
+        note($sformatf("strongest frames, bands 0 to 3 in I high, I low, Q high, Q low:%s", line));
+
+        // ADC idle. Writing the zero bank back into the held bank sets stale, which only a load clears, so
+        // no clear bit may start a load or a pass.
+        wait_status(STATUS_STALE, STATUS_STALE, 100, "stale after a write into the held bank");
+        for (int b = 0; b <= 4; b++) begin
+            command = b < 4 ? 32'h1 << (COMMAND_CLEAR_SHIFT + b) : COMMAND_CLEAR_ALL;
+            write_ok(ADDR_COMMAND, command);
+            ticks(40);
+            read_status(status);
+            if ((status & (STATUS_STALE | STATUS_LOAD_ACTIVE | STATUS_PASS_ACTIVE)) != STATUS_STALE)
+                fail($sformatf("COMMAND %02h with the ADC idle: STATUS %08h", command, status));
+        end
+
+        // Reload and pass still act with every clear bit set
+        write_ok(ADDR_COMMAND, COMMAND_CLEAR_ALL | COMMAND_RELOAD);
+        wait_bank(GAIN_ZERO);
+        wait_status(STATUS_STALE, 0, 100, "stale after a reload with the clear bits");
+        pulse_core_reset(CORE_RESET_MIN);
+        wait_bank(GAIN_ZERO);
+        expect_set(SET_ZERO);
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        write_ok(ADDR_COMMAND, COMMAND_CLEAR_ALL | COMMAND_PASS);
+        wait_status(STATUS_PASS_ACTIVE, STATUS_PASS_ACTIVE, 400, "pass with the clear bits");
+        stream_start(SOURCE_BLOCK, 256, 0);
+        drain(2000);
+        finish_pass();
+        expect_pass_count(1, 0, "pass with the clear bits");
+
+        // These need a clamp, which no input can give at TAPS 2. They are run on the combiner and the
+        // register block alone, by eco/flags_tb.sv.
+        needs_clamp.push_back("flag set by a clamp of each band, in I and in Q, high and low");
+        needs_clamp.push_back("no flag for a value that reaches 8191 or -8192 without a clamp");
+        needs_clamp.push_back("no flag for a clamp outside a presented frame");
+        needs_clamp.push_back("clear of each flag alone, with a clamp of another band between the read and the clear (E2)");
+        needs_clamp.push_back("clear meeting a clamp of the same band on one edge");
+        needs_clamp.push_back("clear and core reset with the ADC idle after a clamped frame (E1)");
+        needs_clamp.push_back("core reset in mid-traffic clears set flags, AXI reset alone keeps them");
+        foreach (needs_clamp[i])
+            note($sformatf("not reachable at the ports, no input clamps (strongest frames %0d, bound %0d): %s",
+                           largest, CORRECTED_BOUND, needs_clamp[i]));
+    endtask
+
+    // ------------------------------------------------------------------------------------------
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -2389,12 +2989,16 @@ module heq_tb;
                        period_ns, axi_phase == 0 ? "even" : "odd", taps));
         if (config_words[1] != WORKLOAD_FRAMES || config_words[2] != SET_COUNT || config_words[3] != CAPTURE_COUNT)
             fail("tests/cases do not match the bench; run model/gen_cases.py");
+        if (taps != CLAMP_FREE_TAPS)
+            fail($sformatf("saturation flags are judged at TAPS %0d only, the vectors have TAPS %0d", CLAMP_FREE_TAPS,
+                           taps));
 
         case (test_name)
             "workload":   test_workload();
             "gaps":       test_gaps();
             "lms": begin
                 test_lms();
+                test_basis_input();
                 test_projection();
             end
             "projection": test_projection();
@@ -2404,7 +3008,10 @@ module heq_tb;
             "reset_core": test_reset_core();
             "reset_axi":  test_reset_axi();
             "reset_min":  test_reset_min();
-            "registers":  test_registers();
+            "registers": begin
+                test_registers();
+                test_saturation();
+            end
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 if [[ $# -ne 2 ]]; then
-    echo "usage: sg2/set_term_faults.sh RTL_FOLDER LOG" >&2
+    echo "usage: tb/set_term_faults.sh RTL_FOLDER LOG" >&2
     exit 2
 fi
 if [[ ! -f $1/heq_combiner.v ]]; then
@@ -22,7 +22,7 @@ exec > >(tee "$log") 2>&1
 # The folder as given must pass, or the faults below prove nothing.
 echo "set_term_faults on $rtl"
 status=0
-output=$(eco/flags_unit.sh "$rtl" "$work/given.log" 2>&1) || status=$?
+output=$(tb/flags_unit.sh "$rtl" "$work/given.log" 2>&1) || status=$?
 if [[ $status -ne 0 ]]; then
     echo "$output"
     echo "set_term_faults: FAIL, the unit bench fails on the folder as given"
@@ -51,7 +51,7 @@ fault() {
         missed=$((missed + 1))
         return
     fi
-    output=$(eco/flags_unit.sh "$work/$name" "$work/$name.log" "$@" 2>&1) || status=$?
+    output=$(tb/flags_unit.sh "$work/$name" "$work/$name.log" "$@" 2>&1) || status=$?
     if [[ $status -eq 0 ]]; then
         echo "set_term_faults: flags_unit passes $name"
         missed=$((missed + 1))

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Unit testbench of the saturation flags, on heq_combiner and heq_regs of ECO 1
+// Unit testbench of the saturation flags, on heq_combiner and heq_regs
 module flags_tb;
 
     // TAPS as heq sets it on heq_regs
@@ -119,11 +119,30 @@ module flags_tb;
     wire          capture_request;
     wire  [9:0]   capture_address;
 
+    wire          adapt_reset;
+    wire          access_reset;
+    wire          response_reset;
+    wire          start_hold;
+    wire          slave_hold;
+
+    heq_reset_delay u_reset_delay (
+        .clk            (clk),
+        .reset          (reset),
+        .adapt_reset    (adapt_reset),
+        .access_reset   (access_reset),
+        .response_reset (response_reset),
+        .start_hold     (start_hold),
+        .slave_hold     (slave_hold)
+    );
+
     heq_regs #(
         .TAPS (TAPS)
     ) u_regs (
         .clk               (clk),
         .reset             (reset),
+        .access_reset      (access_reset),
+        .response_reset    (response_reset),
+        .start_hold        (start_hold),
         .scan_en           (scan_en),
         .axi_reset         (axi_reset),
         .request           (request),

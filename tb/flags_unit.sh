@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Unit testbench of the saturation flags (eco/flags_tb.sv) on an RTL folder, with Icarus
+# Unit testbench of the saturation flags (tb/flags_tb.sv) on an RTL folder, with Icarus
 set -euo pipefail
 
 if [[ $# -lt 2 ]]; then
-    echo "usage: eco/flags_unit.sh RTL_FOLDER LOG [+test=NAME] [+seed=N]" >&2
+    echo "usage: tb/flags_unit.sh RTL_FOLDER LOG [+test=NAME] [+seed=N]" >&2
     exit 2
 fi
 rtl=$(realpath "$1")
@@ -24,14 +24,14 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 exec > >(tee "$log") 2>&1
 
-# heq_combiner and heq_regs, the modules they instantiate, and the clock gate cell
+# heq_combiner and heq_regs with its reset delays, the modules they instantiate, and the clock gate cell
 sources=()
-for module in heq_combiner heq_regs heq_clock_gate heq_frame_delay; do
+for module in heq_combiner heq_regs heq_reset_delay heq_clock_gate heq_frame_delay; do
     sources+=("$rtl/$module.v")
 done
 
 echo "flags_unit on $rtl"
-if ! compile "$work/flags.vvp" -s flags_tb eco/flags_tb.sv "${sources[@]}" "${cell_models[@]}"; then
+if ! compile "$work/flags.vvp" -s flags_tb tb/flags_tb.sv "${sources[@]}" "${cell_models[@]}"; then
     echo "flags_unit: FAIL, the bench did not compile"
     exit 1
 fi

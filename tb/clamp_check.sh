@@ -1,22 +1,18 @@
 #!/usr/bin/env bash
-# Clamp comparison of eco/heq_eco1_band.v against the combiner's rounded clamp, over every
-# 19-bit difference, and the same bench with a wrong constant, which must fail. Given an RTL
-# folder, the set term of its combiner instead, and faulty copies of it, which must fail.
+# Clamp comparison of an RTL folder's combiner, its flag term against its rounded clamp over
+# every 19-bit difference, and the same on faulty copies of it, which must fail
 set -euo pipefail
 
-if [[ $# -lt 1 || $# -gt 2 ]]; then
-    echo "usage: eco/clamp_check.sh LOG [RTL_FOLDER]" >&2
+if [[ $# -ne 2 ]]; then
+    echo "usage: tb/clamp_check.sh LOG RTL_FOLDER" >&2
     exit 2
 fi
 log=$(realpath -m "$1")
-rtl=""
-if [[ $# -eq 2 ]]; then
-    if [[ ! -d $2 ]]; then
-        echo "clamp_check: no RTL folder $2" >&2
-        exit 1
-    fi
-    rtl=$(realpath "$2")
+if [[ ! -d $2 ]]; then
+    echo "clamp_check: no RTL folder $2" >&2
+    exit 1
 fi
+rtl=$(realpath "$2")
 cd "$(dirname "$0")/.."
 
 for tool in iverilog vvp; do
@@ -31,31 +27,13 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 exec > >(tee "$log") 2>&1
 
-# ECO 1's band term
-if [[ -z $rtl ]]; then
-    iverilog -g2012 -o "$work/right" eco/clamp_check.sv eco/heq_eco1_band.v
-    vvp -n "$work/right"
-
-    # One step off at the top: the bench must report the difference 131,063.
-    iverilog -g2012 -P clamp_check.HIGH=131063 -o "$work/wrong" eco/clamp_check.sv eco/heq_eco1_band.v
-    if vvp -n "$work/wrong" > "$work/wrong.log" 2>&1; then
-        cat "$work/wrong.log"
-        echo "clamp_check: FAIL, the bench passed a wrong constant"
-        exit 1
-    fi
-    grep -m 1 "mismatch" "$work/wrong.log"
-    echo "clamp_check: a wrong constant fails, as it must"
-    exit 0
-fi
-
-# Combiner of the RTL folder
 source checks/sim_common.sh
 
 # Status 0 when the bench passes, 1 when it reports a mismatch, 2 when it cannot run
 combiner_bench() {
     local name=$1
     local folder=$2
-    if ! compile "$work/$name.vvp" -s combiner_clamp_check eco/combiner_clamp_check.sv \
+    if ! compile "$work/$name.vvp" -s combiner_clamp_check tb/combiner_clamp_check.sv \
             "$folder/heq_combiner.v" "$folder/heq_frame_delay.v" "$folder/heq_clock_gate.v" "${cell_models[@]}"; then
         echo "clamp_check: the bench did not compile on $folder"
         return 2
