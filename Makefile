@@ -114,19 +114,19 @@ check: $(BUILD)/$(CHECK_STAGE).odb
 ci: check image
 
 # The test command of CI
-# The model tests and the function sign-offs of the base, of ECO 1 and of speed grade 2 read
-# only the sources, so they run beside the flow, and the checks and the early sign-off of the placed
-# database run side by side. The model and the function sign-offs are kept off the flow's
+# The model tests, the function sign-offs of the base and of speed grade 2 and the unit benches of
+# the saturation flags read only the sources, so they run beside the flow, and the checks and the
+# early sign-off of the placed database run side by side. The model and the function sign-offs are kept off the flow's
 # cores, because the placer's result has changed when another job shared its cores.
 # FUNCTION_CPUS= lifts that pinning.
 FUNCTION_CPUS ?= 8-14
 FUNCTION_PIN := $(if $(FUNCTION_CPUS),taskset -c $(FUNCTION_CPUS))
 
-.PHONY: model-tests function-signoff early-signoff
+.PHONY: model-tests function-signoff flags-unit early-signoff
 
 test:
 	$(MAKE) --jobs=8 --keep-going --output-sync=target --no-print-directory \
-		model-tests function-signoff eco1-function sg2-function sg2-early ci early-signoff
+		model-tests function-signoff flags-unit sg2-function sg2-early ci early-signoff
 
 model-tests:
 	$(FUNCTION_PIN) python3 model/tone_tests.py
@@ -135,12 +135,19 @@ function-signoff:
 	$(FUNCTION_PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/function
 
+# The top level cannot make the combiner clamp, so the flags' unit bench runs on the combiner and
+# the register block, and on faulty copies of the set term, each of which must fail. The clamp
+# check does the same for the clamp over every difference that the combiner can form.
+flags-unit: tb/flags_tb.sv tb/flags_unit.sh tb/set_term_faults.sh tb/clamp_check.sh tb/combiner_clamp_check.sv
+	@mkdir -p build/unit
+	$(FUNCTION_PIN) tb/set_term_faults.sh rtl build/unit/set_term_faults.log
+	$(FUNCTION_PIN) tb/clamp_check.sh build/unit/clamp_check.log rtl
+
 early-signoff: $(BUILD)/place.odb
 	$(PIN) signoff run signoff/$(DESIGN).toml --early $<
 
 include flow/backend.mk
 include checks/checks.mk
-include flow/eco1.mk
 include flow/sg2.mk
 
 # Our own checks on a level's final database: the clock, scan, SLVT, slice and floorplan
@@ -156,16 +163,29 @@ final-checks: $(BUILD)/final.odb $(BUILD)/synth.v
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# Full sign-off from a clean checkout: every stage of the base to GDS and the views, the
-# signoff command, which records its figures in runs/signoff.csv, then our own checks, the
-# same for ECO 1 on the base's final database, and the same for speed grade 2. The target
-# fails if any level or check did.
-signoff: $(BUILD)/final.gds views
+# Full sign-off from a clean checkout: every stage to GDS and the views, the signoff command,
+# which records its figures in runs/signoff.csv, and our own checks, for the base on CPUS with
+# THREADS and for speed grade 2 beside it on SG2_CPUS with SG2_THREADS. Each level repeats its
+# results only at its own thread count. Detailed routes take turns (build/route.lock), since two
+# at once would not fit in memory. The target fails if any level or check did.
+SG2_CPUS ?= 8-11
+SG2_THREADS ?= 4
+
+.PHONY: libs signoff-base
+
+libs: $(LIBS)
+
+signoff-base: $(BUILD)/final.gds views
 	status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml --record || status=1; \
 	$(MAKE) final-checks || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	$(MAKE) signoff-sg2 || status=1; \
+	exit $$status
+
+signoff: libs
+	status=0; \
+	$(MAKE) signoff-base & base=$$!; \
+	$(MAKE) signoff-sg2 CPUS=$(SG2_CPUS) THREADS=$(SG2_THREADS) || status=1; \
+	wait $$base || status=1; \
 	exit $$status
 
 clean:

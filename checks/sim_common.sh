@@ -8,11 +8,19 @@ cell_models=(
 )
 
 # The kit's SRAM models declare an edge path without a data source, which Icarus rejects.
-# Their specify blocks hold only zero delays and checks, so the copies leave them out.
+# Their specify blocks hold only zero delays and checks, so the copies leave them out. With a
+# second argument the copies start with every word zero, for a run in which power-up content,
+# which is data, must not be taken for a reset fault.
 sram_models() {
     local work=$1
+    local zero=${2:-}
+    local start=''
+    if [[ -n $zero ]]; then
+        start='/^ *reg *\[BITS-1:0\] *mem *\[0:WORD_DEPTH-1\];/a\
+   integer word; initial for (word = 0; word < WORD_DEPTH; word = word + 1) mem[word] = 0;'
+    fi
     for ram in fakeram_256x128 fakeram_256x64; do
-        sed '/^ *specify/,/^ *endspecify/d' "$models/$ram.v" > "$work/$ram.v"
+        sed -e '/^ *specify/,/^ *endspecify/d' -e "$start" "$models/$ram.v" > "$work/$ram.v"
         echo "$work/$ram.v"
     done
 }

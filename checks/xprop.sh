@@ -10,7 +10,7 @@ work=$3
 log=$4
 mkdir -p "$work" "$(dirname "$log")"
 exec > >(tee "$log") 2>&1
-rams=$(sram_models "$work")
+rams=$(sram_models "$work" zero)
 simulation_netlist "$netlist" > "$work/netlist_sim.v"
 
 failed=0

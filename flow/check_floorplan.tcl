@@ -23,7 +23,14 @@ foreach inst [$floorplan_block getInsts] {
 set core [$floorplan_block getCoreArea]
 set utilization [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
 puts [format "utilization at floorplan %.2f%%" [expr {100 * $utilization}]]
-if {abs($utilization - $core_utilization) > 0.005} {
+
+# An outline fixed at RTL freeze is held by its row count, since RTL changed after the freeze
+# moves the utilization and not the outline.
+if {[info exists fixed_core_rows]} {
+    set rows [expr {round(double([$core dy]) / [dbu $row_height])}]
+    puts "core rows $rows, fixed at $fixed_core_rows"
+    if {$rows != $fixed_core_rows} { fail "core of $rows rows, fixed at $fixed_core_rows" }
+} elseif {abs($utilization - $core_utilization) > 0.005} {
     fail [format "utilization %.2f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 foreach {name box} [list core [$block getCoreArea] die [$block getDieArea]] {

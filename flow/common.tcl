@@ -66,7 +66,10 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set synth_delay 700
 
 # Floorplan targets
+# The outline was fixed at RTL freeze by the 1.5:1 rule at 48% on the frozen netlist: 490 rows
+# (132.30 um) by 198.45 um of core. Later RTL changes keep it, so the utilization moves instead.
 set core_utilization 0.48
+set fixed_core_rows 490
 set core_aspect 1.5
 set site asap7sc7p5t
 set row_height 0.270

@@ -6,15 +6,15 @@ SG2_LOGS := $(SG2)/logs
 SG2_MAKE := $(MAKE) --no-print-directory LEVEL=heq_sg2
 
 # The grade's own patch holds the pipeline stages that its timing needs. The trial at 800 ps
-# needed none (runs/sg2-trial.rst), so the grade's RTL is release 1.3's and there is no patch.
+# needed none (runs/sg2-trial.rst), so the grade's RTL is rtl/ and there is no patch.
 SG2_PATCH := $(wildcard sg2/heq_sg2.patch)
 
-.PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-pictures sg2-unit sg2-clamp sg2-function sg2-early sg2-mutants \
+.PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-pictures sg2-function sg2-early sg2-mutants \
 	signoff-sg2
 
 # Sources
-# rtl/ and tb/ with ECO 1's patch and then the grade's, and a design file at the grade's periods
-$(SG2)/src.sha: eco/eco1.patch $(SG2_PATCH) $(sort $(wildcard rtl/*.v)) tb/heq_tb.sv design.json FORCE
+# rtl/ and tb/ with the grade's patch, and a design file at the grade's periods
+$(SG2)/src.sha: $(SG2_PATCH) $(sort $(wildcard rtl/*.v)) tb/heq_tb.sv design.json FORCE
 	@mkdir -p $(@D) $(SG2_LOGS)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -23,7 +23,6 @@ $(SG2)/design.json: $(SG2)/src.sha
 	rm -rf $(SG2_SRC)
 	mkdir -p $(SG2_SRC)
 	cp -r rtl tb $(SG2_SRC)/
-	patch -s -d $(SG2_SRC) -p1 --no-backup-if-mismatch < eco/eco1.patch
 	$(if $(SG2_PATCH),patch -s -d $(SG2_SRC) -p1 --no-backup-if-mismatch < $(SG2_PATCH))
 	sed -e 's#"rtl/#"$(SG2_SRC)/rtl/#' -e 's#"tb/#"$(SG2_SRC)/tb/#' \
 		-e 's#"period_ns": 0.889#"period_ns": 0.800#' -e 's#"target_ns": 0.889#"target_ns": 0.800#' \
@@ -62,19 +61,8 @@ sg2-pictures: $(SG2)/design.json
 	convert $(SG2)/reports/final.png -resize 800x -colors 64 runs/sg2-final.png
 
 # Function
-# The grade is judged by release 1.3's bench on its own design file. The top level cannot
-# make the combiner clamp, so the flags' unit bench runs on the grade's combiner and
-# register block too.
-# sg2/set_term_faults.sh runs the unit bench on the grade's sources and then on faulty copies
-# of the set term, each of which must fail, and the clamp check does the same for the clamp
-# over every difference that the combiner can form.
-sg2-unit: $(SG2)/design.json eco/flags_tb.sv eco/flags_unit.sh sg2/set_term_faults.sh
-	$(FUNCTION_PIN) sg2/set_term_faults.sh $(SG2_SRC)/rtl $(SG2_LOGS)/set_term_faults.log
-
-sg2-clamp: $(SG2)/design.json eco/clamp_check.sh eco/combiner_clamp_check.sv
-	$(FUNCTION_PIN) eco/clamp_check.sh $(SG2_LOGS)/clamp_check.log $(SG2_SRC)/rtl
-
-sg2-function: $(SG2)/design.json sg2-unit sg2-clamp
+# The grade is judged by the bench on its own design file, at its periods.
+sg2-function: $(SG2)/design.json
 	$(FUNCTION_PIN) signoff run signoff/heq_sg2.toml --only lock,design,bench --out build/signoff/sg2_function
 
 # The grade's constraints against its limits, on its synthesized netlist, since CI places
