@@ -10,8 +10,9 @@ stood and is settled in the specification. A review of the signed-off design bef
 five more (L1 to L5). The plan's sections for later releases were reviewed in the same way, which
 gave E1 to E5 for release 1.2 (spare cells and ECO 1 in metal only) and H1 to H5 for release 1.3
 (ECO 1 in all layers). G1 to G3 come from the review of release 1.2 as it landed, J1 to J7 from
-the review of the release 1.4 plan (speed grade 2 at 1.25 GHz) and I1 to I3 from the review of
-release 1.3 as it landed.
+the review of the release 1.4 plan (speed grade 2 at 1.25 GHz), I1 to I3 from the review of
+release 1.3 as it landed and K1 to K3 from faults of release 1.3's function, which release 1.4
+mends in the RTL of both levels.
 
 Bench tests are runs of the top-level testbench tb/heq_tb.sv, selected with the plusarg
 ``+test=NAME``. The runs are workload, gaps, lms, periodic, bank, writeback, reset_core, reset_axi,
@@ -498,4 +499,56 @@ from an empty build folder).
        estimated (+9.7 ps of hold).
      - a copy of the ECO route stage without its detailed route on run 16's database, and
        runs/eco1_hold_before.tcl
+
+.. list-table:: Faults of release 1.3's function
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The block is quiet at gain A with its bank committed and the ADC streaming. From cycle 0
+       ``agc_gain`` alternates between A and A + 1 every 6 cycles, and a TAP_CMD read is
+       handshaken in cycle 50 with a STATUS read behind it. Every gain change restarted the bank
+       load, and register accesses were kept off the tap store port while any load was wanted, so
+       neither transfer was answered in 3,000 cycles, although any gain in any cycle is legal.
+     - high
+     - A waiting register access goes ahead of a load that would begin, and a load that would
+       restart stops for it and begins again in the next cycle. The access waits at most for one
+       running write-back and the rest of one load. The TAP_CMD is now answered on edge 12 after
+       its handshake.
+     - ``test=bank`` (tap_read_under_gain_changes: answer within 40 cycles, the word read, the
+       STATUS read after it; tap_write_at_load_stop: the write performed in the stop cycle, by its
+       BVALID edge, for stops in cycles 2 to 7)
+   * - K2
+     - A TAP_CMD write presented in cycle F - 1 or F, with ``core_rst_n`` falling in cycle F for 8
+       to 14 cycles, completes its handshake on edge 3 or 4, because the ready outputs are
+       registered. The tap store port and the capture buffer read were already in reset, so the
+       write, a TAP_CMD read and a CAP_CMD read (with frozen 1) were answered SLVERR with no
+       effect, against the rule that no port accepts a transfer while the logic behind it is in
+       reset.
+     - high
+     - heq_reset_delay resets heq_adapt 2 cycles after core_reset, the access paths and the
+       register block 7 cycles after it and the response register 8, and the AXI side accepts
+       nothing until all have ended (first handshake on edge 13 after the rise). In cycles 2 to 4
+       no load, pass or write-back begins. Every transfer accepted on edges 1 to 4 is performed
+       and answered as without a reset. The minimum reset length stays 8 cycles.
+     - ``test=reset_core`` in both runs (commands_into_core_reset on edges 2 to 4 with resets of
+       8 to 14 cycles, and core reset in every cycle of a write, a read and a capture read)
+   * - K3
+     - The basis generators took the band value's top 10 bits by truncation, which the
+       requirements' requantization rule (round to nearest, ties away from zero, then saturate)
+       does not allow. With zero taps and random input, 64 to 73 of 192 capture words held basis
+       terms that only truncation gives, for example (I, Q) = (-2097, 234) gave a square of
+       (34, -7) where rounding gives (33, -8).
+     - medium
+     - The input is sat10(rnd(band, 4)). The multipliers keep the truncated bits, and the
+       rounding's share of each product is added as a correction term in the sum stage, so the
+       latency and the multiplier stage stay as they were. The plan, the model, the vectors and
+       the bench's own basis model change with it.
+     - ``test=lms`` (test_basis_input: 192 capture words against the model, 81 of which differ
+       under truncation), the capture and workload vectors
 

@@ -9,38 +9,33 @@ bands leave on the east edge. The AXI4-Lite slave, the AGC's gain index, both cl
 and the scan ports are on the north edge, and nothing connects on the south edge. Signals are
 routed on M2 to M7 inside the block, and M8 and M9 carry its own power grid.
 
-Release 1.3 hands off ECO 1, which is version 2 of the interface specification. It is release
-1.2's base (run 15, commit 1b30edc) with the sticky saturation flags added in all layers: new cells
-in free sites, every base cell in its place and the wires of every untouched net kept. Its database
-is build/heq_eco1/final.odb, and its views are in build/heq_eco1/views/ with the same files as the
-base's (see `Views`_): LEF, netlist, Liberty at SS and FF, SPEF at SS and FF, SDC of ``func`` and
-``shift``, GDS, slice map and scan chains. ``make eco1-views`` writes them from that database and
-reads each one back, as ``make views`` does for the base. The chip must take every view from there
-and not from build/heq/views/, which matters most for the timing models and the SPEF, because the
-new cells and wires change both. The release's cell count and its timing, power, clock and IR
-figures are in runs/release-1.3.rst.
+Release 1.4 hands off the block laid out whole from one RTL, which holds the sticky saturation
+flags of version 2 of the interface specification (made as ECO 1 in release 1.3) and the mends of
+three faults that release 1.3 showed. Its database is build/heq/final.odb and its views are in
+build/heq/views/ (see `Views`_): LEF, netlist, Liberty at SS and FF, SPEF at SS and FF, SDC of
+``func`` and ``shift``, GDS, slice map and scan chains. Speed grade 2, the same RTL at 1.25 GHz, is
+build/heq_sg2/final.odb with its views in build/heq_sg2/views/. The release's figures are in
+runs/release-1.4.rst.
 
-.. table:: What release 1.3 changes for the chip
+.. table:: What release 1.4 changes for the chip
 
-   ==================  ============================  ==================================================
-   item                release 1.2 base, version 1   release 1.3, version 2
-   ==================  ============================  ==================================================
-   ID (0x000)          0x4845_5112                   0x4845_5122, version field [7:4] = 2
-   STATUS bits 27:24   read 0                        sat[3:0], bit 24 + b is the sticky saturation
-                                                     flag of band b
-   COMMAND bits 5:2    ignored                       bit 2 + b clears the saturation flag of band b,
-                                                     alone or with the others
-   core scan chains    8 of 582 flops, 7 of 581      12 of 582 flops, 3 of 581
-   views               build/heq/views/              build/heq_eco1/views/
-   ==================  ============================  ==================================================
+   ======================================  ==============================  ================================
+   item                                    release 1.3                     release 1.4
+   ======================================  ==============================  ================================
+   TAP_CMD while ``agc_gain`` changes      can wait as long as the gain    waits at most for one write-back
+   faster than a bank load completes       keeps changing                  and the rest of one load
+   TAP_CMD or CAP_CMD accepted on edges    SLVERR, no effect               performed, OKAY
+   1 to 4 after ``core_rst_n`` falls
+   first handshake after ``core_rst_n``    edge 5                          edge 13
+   rises
+   basis generator input                   band >>> 4                      sat10(rnd(band, 4))
+   views                                   build/heq_eco1/views/           build/heq/views/
+   ======================================  ==============================  ================================
 
-The pins, the constraints, the clocks and the scan ports stay the same. The four flag flops
-lengthen four core chains from 581 to 582 flops, so the longest chain still takes 582 shift cycles.
-Each flop passes on the inverse of its state (see `Scan`_), so those four chains no longer invert
-from ``scan_in`` to ``scan_out``. The ECO's heq_scan_chains.txt names them. With two taps the
-combiner cannot clamp, so in this block the flags read 0 for every input at the ports (interface
-specification, Saturation flags). ECO 1 uses none of the spare cells, so all 944 are left for a
-later change.
+The pins, the constraints, the clocks, the ID and the register map stay the same. The rounded basis
+input changes the corrected band values by a few LSBs against release 1.3, as the model gives them.
+With two taps the combiner cannot clamp, so in this block the flags read 0 for every input at the
+ports (interface specification, Saturation flags). None of the 944 spare cells is used.
 
 The function, the registers and the behaviour at the ports are specified in the *Pintlehook-HEQ
 design plan* and the *Pintlehook-HEQ interface* specification. The figures in the rest of these

@@ -207,7 +207,10 @@ TAP_CMD
    restart gives way to it (see `Tap store`_), so the access waits at most for one running write-back
    and the rest of one bank load, whatever ``agc_gain`` does. With the port free, a write is
    performed in cycle 2 counted from the TAP_CMD handshake, and the store word changes on edge 3.
-   With the port free, a read is done in cycle 4 counted from the handshake.
+   With the port free, a read is done in cycle 4 counted from the handshake. The core raises its
+   response on the edge that writes the store word, or that loads TAP_DATA0..3 for a read, and
+   BVALID rises on the first ``axi_clk`` edge after it. With the port free, a write handshaken on
+   edge 0 has BVALID on edge 4.
 
 CAP_CMD
    read copies word CAP_ADDR.index of the capture buffer of band CAP_ADDR.band into CAP_DATA0 and
@@ -378,7 +381,9 @@ A load that would begin or restart while an AXI access waits gives the port to i
                                                             next cycle
    AXI access and a load that would restart                 the load stops, the AXI access takes the port in that cycle,
                                                             and the load begins again in the next cycle, from its first
-                                                            word and for the gain then current
+                                                            word and for the gain then current. A load restarts in the
+                                                            cycle after the one in which ``agc_gain`` changes, or in the
+                                                            cycle that begins on the edge that performs a reload
    AXI access and a write-back                              the AXI access waits until the write-back has committed
    AXI write to the held bank, no pass running              performed, stale set, no pass starts until a load completes
    AXI write to the held bank during a pass, before         the pass is discarded, the write is performed, stale set

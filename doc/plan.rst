@@ -648,8 +648,10 @@ even number of rows and the width to the site grid, which gives 198.45 x 132.30 
 die adds 8 rows above and below and 1.5 times that at the sides, so it is 1.5:1 as well. The macros
 take 16% of the core. Scan flops, which replace the plain flops after the floorplan, and the cells
 that the clock tree and the repairs add bring the routed utilization to about 55%. A later RTL
-change needs a reason from a report, a review finding or a failing test, and it reopens this
-outline.
+change needs a reason from a report, a review finding or a failing test. The outline stays as
+frozen: release 1.4's RTL, which takes in ECO 1's flags and the mends of the bank loader's port
+order, the delayed core resets and the rounded basis input, fills 49.0% of the same core at the
+floorplan (12,870 um2), and flow/common.tcl fixes the 490 rows.
 
 Floorplan
 ---------
@@ -836,8 +838,10 @@ more than one flop.
 Release 1.3: ECO 1 in all layers
 --------------------------------
 
-Release 1.3 makes ECO 1, the sticky saturation flags of the interface specification's version 2,
-as a change in all layers on release 1.2's base. New cells take free sites beside the logic they
+Release 1.3 made ECO 1, the sticky saturation flags of the interface specification's version 2,
+as a change in all layers on release 1.2's base. From release 1.4 on, the flags are part of rtl/
+and each level is laid out whole, so the ECO's scripts described here run only at commit b011894,
+the last at which make builds ``heq_eco1``. New cells take free sites beside the logic they
 serve, every base cell keeps its place and master, and every net that the change does not touch
 keeps its wire. The RTL and testbench change stays in eco/eco1.patch, and sign-off proves the
 ECO's netlist equivalent to the patched RTL. The metal-only attempts stay as release 1.2's record
@@ -854,7 +858,8 @@ core reset, the STATUS read bits and ID bit 4. In both modules an input whose na
 is the inverse of the base net it names (a flop's QN or an inverse decode), and ``reset_n`` is the
 inverse of core_reset, which clears the flags ahead of a set. eco/clamp_check.sh compares the band
 term with the combiner's rounded clamp over every 19-bit difference, and then runs the same bench
-with the upper constant at 131,063, which must fail.
+with the upper constant at 131,063, which must fail (at that commit; tb/clamp_check.sh now checks
+the combiner's own set term).
 
 flow/eco1_synth.tcl maps both modules with the base's cell settings. flow/eco1_cells.tcl then
 builds the change in the base's final database, and every new cell's name starts with ``eco1_``:
@@ -905,9 +910,9 @@ mode is the base's. The targets are the base's except for 28.0 mW of logic power
 1.3's 23.39 mW scaled by the frequency with 2.0 mW for faster cells and a smaller Vt recovery, and
 68,000 cells after routing without the spares.
 
-The grade's sources are made by make in build/heq_sg2/src: rtl/ and tb/ with eco/eco1.patch, and
-a patch of the grade's own for any pipeline stage that its timing needs. rtl/, eco/eco1.patch and
-the testbench stay as released, so ``heq`` and ``heq_eco1`` build as before. The same flow scripts
+The grade's sources are made by make in build/heq_sg2/src: rtl/ and tb/, with a patch of the
+grade's own for any pipeline stage that its timing needs. Since release 1.4 both levels share
+rtl/, so a mend reaches both. The same flow scripts
 build the grade with ``LEVEL=heq_sg2``, which selects the build folder, the sources, the
 constraints and flow/heq_sg2.tcl, whose settings override flow/common.tcl (ABC's target of 630 ps
 and the fixed outline). A stage rebuilds for the base only when one of its own inputs changes.
@@ -926,10 +931,10 @@ by 198.45 um (47.95%), the base's core. The die is therefore the base's, 204.93 
 27,998 um2, with the base's macro arrangement, pin sides and pin order. flow/heq_sg2.tcl fixes the
 490 rows from the freeze on.
 
-The grade is judged by release 1.3's testbench, the bench part of eco/eco1.patch included, on its
-own design file with the grade's periods, so that the power check runs the workload at 800 ps.
-Since the top level cannot make the combiner clamp, the flags' unit testbench and the clamp check
-run on the grade's combiner and register block too.
+The grade is judged by the testbench on its own design file with the grade's periods, so that the
+power check runs the workload at 800 ps. Since the top level cannot make the combiner clamp, the
+flags' unit testbench and the clamp check run on the combiner and register block of rtl/, which
+both levels share.
 
 The grade's first full pass (runs/sg2-first-pass.rst) went through the base's stages unchanged and
 ended at +12.1 ps of setup at SS and +10.9 ps of hold at FF in sign-off, with 63,968 cells without

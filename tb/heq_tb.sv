@@ -123,6 +123,11 @@ module heq_tb;
     localparam int TOGGLE_HANDSHAKE      = 50;
     localparam int TOGGLE_RESPONSE_LIMIT = 40;
 
+    // TAP_CMD write against a load that stops for it, in cycles from the write's handshake. The load
+    // begins in cycle 0, so it still runs in cycle 7, when it reads its eighth word.
+    localparam int LOAD_STOP_FIRST = 2;
+    localparam int LOAD_STOP_LAST  = 7;
+
     // Ports
     logic         core_clk = 1'b0;
     logic         axi_clk = 1'b0;
@@ -1510,7 +1515,7 @@ module heq_tb;
 
     // ------------------------------------------------------------------------------------------
     // bank: commits at every phase of the stream (R6), gain A to B to A at every cycle of a load (R5),
-    // TAP_CMD while the gain changes faster than a load completes
+    // TAP_CMD while the gain changes faster than a load completes, and a TAP_CMD write that stops a load
 
     // TAP_CMD read of a word outside banks A and A + 1 while agc_gain alternates between them every
     // TOGGLE_PERIOD cycles from cycle 0, with a STATUS read queued behind it. Each change restarts the
@@ -1617,6 +1622,102 @@ module heq_tb;
         settle_sets();
     endtask
 
+    // TAP_CMD write timed by its BVALID. With `stop` above 0, agc_gain moves to A + 1 in the cycle before
+    // the handshake, so a load begins in cycle 0, and back to A in cycle stop - 1, so the load would
+    // restart in cycle `stop` and stops for the waiting write instead. The store word changes on the edge
+    // that ends the cycle in which the write is performed. We take the response to be raised on that
+    // edge, as with the port free, so BVALID rises on the first axi_clk edge after it. A write performed
+    // one cycle late moves BVALID only when it should have been performed on the axi_clk phase, hence
+    // stop cycles of both parities.
+
+    function automatic longint axi_edge_after(input longint core_edge);
+        return ((core_edge + 1) % 2 == axi_phase) ? core_edge + 1 : core_edge + 2;
+    endfunction
+
+    task automatic tap_write_answered(input int branch, input int stop, output string outcome);
+        logic [127:0] word;
+        longint seen;
+        longint handshake;
+        longint answered;
+        longint performed;
+        longint expected;
+        int response;
+        bit done;
+        string what;
+
+        word = {$urandom, $urandom, $urandom, $urandom};
+        for (int i = 0; i < 4; i++)
+            write_ok(ADDR_TAP_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+        write_ok(ADDR_TAP_ADDR, {24'h0, word_address(GAIN_SCRATCH, branch)});
+
+        seen = -1;
+        answered = -1;
+        done = 1'b0;
+        axi_step();
+        fork
+            begin
+                axi_write(ADDR_TAP_CMD, TAP_CMD_WRITE, response, 1'b1);
+                done = 1'b1;
+            end
+            begin
+                // BVALID rose on the edge that began the first cycle in which it is high
+                while (!done) begin
+                    tick();
+                    if (answered < 0 && s_axi_bvalid)
+                        answered = cycle;
+                end
+            end
+            begin
+                // AWREADY is high in the cycle before the handshake edge
+                if (stop > 0) begin
+                    #0.1;
+                    while (!(s_axi_awvalid && s_axi_awready)) begin
+                        axi_step();
+                        #0.1;
+                    end
+                    seen = cycle + 1;
+                    select_gain(GAIN_A_NEXT);
+                    while (cycle < seen + stop - 1)
+                        tick();
+                    select_gain(GAIN_A);
+                end
+            end
+        join
+
+        handshake = accept_cycle;
+        performed = handshake + (stop > 0 ? stop : TAP_WRITE_CYCLE);
+        expected = axi_edge_after(performed + 1);
+        what = stop > 0 ? $sformatf("TAP_CMD write waiting for a load that would restart in cycle %0d", stop) :
+                          "TAP_CMD write with the store port free";
+        if (stop > 0 && seen != handshake)
+            fail($sformatf("%s: handshake seen on edge %0d, taken on edge %0d", what, seen, handshake));
+        if (response != OKAY)
+            fail($sformatf("%s: response %0d", what, response));
+        else if (answered != expected)
+            fail($sformatf("%s: BVALID on edge %0d, expected on edge %0d (performed in cycle %0d, store word changed on edge %0d)",
+                           what, answered - handshake, expected - handshake, performed - handshake,
+                           performed + 1 - handshake));
+        outcome = $sformatf(" %0d:%0d", stop, answered - handshake);
+
+        wait_bank(GAIN_A);
+        check_bank_word(GAIN_SCRATCH, branch, word, what);
+    endtask
+
+    task automatic tap_write_at_load_stop();
+        string outcome;
+        string outcomes;
+
+        tap_write_answered(0, 0, outcome);
+        outcomes = outcome;
+        for (int stop = LOAD_STOP_FIRST; stop <= LOAD_STOP_LAST; stop++) begin
+            tap_write_answered(stop, stop, outcome);
+            outcomes = {outcomes, outcome};
+        end
+        note($sformatf("TAP_CMD write BVALID edge from its handshake, by cycle of the load stop (0 with the port free):%s",
+                       outcomes));
+        settle_sets();
+    endtask
+
     task automatic test_bank();
         int target;
         int completed;
@@ -1667,6 +1768,7 @@ module heq_tb;
         end
 
         tap_read_under_gain_changes();
+        tap_write_at_load_stop();
         stream_stop();
         drain(2000);
     endtask
