@@ -506,21 +506,20 @@ Resets
 ``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pin, bounded by a maximum
 delay of 889 ps to their synchronizers. Each goes through a two-flop synchronizer (``heq_sync``) in
 its own domain and then acts as a synchronous reset, core_reset and axi_reset. No flop has an
-asynchronous reset, because the ASAP7 scan flop has none. Each side sees the other side's synchronized
-reset as an ordinary synchronous signal. The AXI side stops accepting as soon as it sees
-core_reset, which can take one ``axi_clk`` cycle, and its ready outputs are registered, so it can
-still accept a transfer on the fourth core edge after the pin falls. The core performs each such
+asynchronous reset, because the ASAP7 scan flop has none. Each side sees the other side's
+synchronized reset as an ordinary synchronous signal. The AXI side stops accepting as soon as it
+sees core_reset, which can take one ``axi_clk`` cycle, and its ready outputs are registered, so it
+can still accept a transfer on the fourth core edge after the pin falls. The core performs each such
 transfer as it would without a reset. For that, ``heq_reset_delay`` makes delayed copies of
-core_reset, and the logic behind the transfers leaves operation in three steps. The bank loader,
-the LMS engine and the tap registers go first, a few cycles late, so that STATUS, PASS_COUNT and the
+core_reset, and the logic behind the transfers leaves operation in three steps. The bank loader, the
+LMS engine and the tap registers go first, a few cycles late, so that STATUS, PASS_COUNT and the
 frozen test of CAP_CMD still read their state from before the reset, and until then no load, pass or
-write-back begins. The
-tap store and capture buffer access paths and the register block follow once the last accepted
-access is done, and the register block's response register once the AXI side has taken the last
-answer. The AXI side accepts nothing more until every copy has ended, and it ends a request with
-SLVERR only once the response register is in reset. The delays and the edges at the ports are in
-the interface specification (Clock crossing). Both clocks must run during reset, and SRAM contents
-are not cleared by either reset.
+write-back begins. The tap store and capture buffer access paths and the register block follow once
+the last accepted access is done, and the register block's response register once the AXI side has
+taken the last answer. The AXI side accepts nothing more until every copy has ended, and it ends a
+request with SLVERR only once the response register is in reset. The delays and the edges at the
+ports are in the interface specification (Clock crossing). Both clocks must run during reset, and
+SRAM contents are not cleared by either reset.
 
 .. table:: What each reset clears
 

@@ -1,19 +1,19 @@
 name,figure,value
 heq,bench_latency_cycles,23
 heq,bench_samples_per_cycle,4
-heq,cell_area_um2,9647.98
+heq,cell_area_um2,9925.89
 heq,core_area_um2,26254.9
 heq,die_area_um2,27997.5
 heq,excepted_endpoints,24
 heq,exceptions,7
-heq,hold_slack_ns,0.00977
+heq,hold_slack_ns,0.011829
 heq,max_delays_ns,0.889
 heq,period_ns,0.889
-heq,power_mw,69.1329
-heq,setup_slack_ns,0.020957
-heq,synth_cells,61008
-heq,timed_endpoints,47371
-heq,wire_length_um,366292
+heq,power_mw,70.0344
+heq,setup_slack_ns,0.019522
+heq,synth_cells,62679
+heq,timed_endpoints,48234
+heq,wire_length_um,374451
 heq_eco1,bench_latency_cycles,23
 heq_eco1,bench_samples_per_cycle,4
 heq_eco1,cell_area_um2,9661.2
