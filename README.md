@@ -36,8 +36,13 @@ to K3):
 
 Both levels were laid out again from an empty build folder (runs 20 and 21). `signoff run
 signoff/heq.toml --record` on run 20's final database gave `SIGNOFF PASS heq: 28 passed`, and every
-own check passed on it. Run 21, speed grade 2 on the same RTL at 800 ps, reached the ECO stage: placement met setup at SS with +3.9 ps, but the clock tree ended at -12.7 ps, the global route at -27.1 ps (0 overflow) and the detailed route, on extracted parasitics, at -12.7 ps with +2.5 ps of hold, the worst paths in the basis generators' sum stage, which now adds the rounding terms. Its ECO stage had not ended when this release landed, so the grade has no final database and no sign-off run here, and signoff/pending lists its setup slack. Neither level has had its `--release` run or a rebuild by one
-`make signoff` on a fresh clone.
+own check passed on it. Run 21, speed grade 2 on the same RTL at 800 ps, reached the ECO stage:
+placement met setup at SS with +3.9 ps, but the clock tree ended at -12.7 ps, the global route at
+-27.1 ps (0 overflow) and the detailed route, on extracted parasitics, at -12.7 ps with +2.5 ps of
+hold, the worst paths in the basis generators' sum stage, which now adds the rounding terms. Its ECO
+stage had not ended when this release landed, so the grade has no final database and no sign-off run
+here, and signoff/pending lists its setup slack. Neither level has had its `--release` run or a
+rebuild by one `make signoff` on a fresh clone.
 
 ## Targets and results
 
@@ -65,7 +70,15 @@ and from our own checks on the same database. Speed grade 2's come from the stag
 
 ## Open items
 
-- Speed grade 2 is not signed off in this release. Run 21 laid it out from the mended RTL as far as the ECO stage (above), and the last figure measured is -12.7 ps of setup at SS after the detailed route. The worst paths end in the basis generators' sum stage (`sum_power`), whose adder now takes the rounding's two correction terms. At the clock tree its worst path ran through 11 full-adder carry stages of `power_high` before the final sum, so a flat sum of the shifted half products, which lets synthesis build one carry-save tree, is the change to try first; a standalone synthesis of the module at 630 ps gave that stage 36 ps more slack than the current form (ideal clocks, no wires, and other stages moved by up to 30 ps either way, which is ABC's noise). The release of the grade needs its run to end and `signoff run signoff/heq_sg2.toml` to pass.
+- Speed grade 2 is not signed off in this release. Run 21 laid it out from the mended RTL as far as
+  the ECO stage (above), and the last figure measured is -12.7 ps of setup at SS after the detailed
+  route. The worst paths end in the basis generators' sum stage (`sum_power`), whose adder now takes
+  the rounding's two correction terms. At the clock tree its worst path ran through 11 full-adder
+  carry stages of `power_high` before the final sum, so a flat sum of the shifted half products,
+  which lets synthesis build one carry-save tree, is the change to try first; a standalone synthesis
+  of the module at 630 ps gave that stage 36 ps more slack than the current form (ideal clocks, no
+  wires, and other stages moved by up to 30 ps either way, which is ABC's noise). The release of the
+  grade needs its run to end and `signoff run signoff/heq_sg2.toml` to pass.
 - Neither level has been rebuilt by one `make signoff` from a fresh clone or run with `--release`
   for this release. Run 20 and run 21 started from an empty build folder on the stage inputs of
   commit 583ff1b, but speed grade 2's ECO stage was started by hand without the route lock while
