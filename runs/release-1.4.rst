@@ -121,8 +121,8 @@ overlapped (each takes about 23 GB).
    clock tree        +7.4 ps / +2.6 ps, 65,821      -12.7 ps / +4.5 ps, 66,201
    global route      +4.2 ps / +5.2 ps, 0 overflow  -27.1 ps / +5.0 ps, 0 overflow
    detailed route    +11.5 ps / +2.3 ps, 0 viol.    -12.7 ps / +2.5 ps, 0 viol.
-   ECO               +19.1 ps / +10.3 ps            not ended at landing
-   Vt swap           +19.5 ps / +11.8 ps            not reached
+   ECO               +19.1 ps / +10.3 ps            -12.5 ps / +1.5 ps
+   Vt swap           +19.5 ps / +11.8 ps            not ended at landing
    ================  =============================  =============================
 
 Setup is at SS and hold at FF, on placement estimates up to the clock tree, on the global route's
@@ -180,6 +180,7 @@ heq_basis at ABC's 630 ps target, timed with ideal clocks and no wires, put the 
 +166.3 ps for a variant that writes each sum flat over the shifted half products, so that
 synthesis can build one carry-save tree. Other stages moved by up to 30 ps either way between
 these three syntheses, which is the noise of ABC's mapping, so the variant is the change to try
-first and was not laid out here. Run 21's ECO stage had repaired 766 cells and was in its
-detailed route when this release landed, so the grade has no final database and no sign-off in
-this release.
+first and was not laid out here. Run 21's ECO stage changed 766 cells on 1,819 nets and ended at
+-12.5 ps of setup and +1.5 ps of hold (74 minutes at 4 threads), so its repair moved the sum stage
+by only 0.2 ps. The threshold-voltage stage was running when this release landed, and the grade
+has no sign-off in this release.

@@ -31,7 +31,7 @@ The record of each run is the file named in the last column.
    18    2026-12-26  2       placement  +2.5     0        -9.1       n/a       n/a  9,098     61,142  sg2-trial.rst
    19    2026-12-26  2       Vt swap    +12.1    0        +10.9      0         0    9,617     63,968  sg2-first-pass.rst
    20    2026-12-26  2       Vt swap    +19.5    0        +11.8      0         0    9,926     66,460  release-1.4.rst
-   21    2026-12-26  2       det. rt.   -12.7    n/a      +2.5       0         0    n/a       66,201  release-1.4.rst
+   21    2026-12-26  2       ECO        -12.5    n/a      +1.5       0         0    n/a       66,201  release-1.4.rst
    ====  ==========  ======  =========  =======  =======  =========  ========  ===  ========  ======  ==========================
 
 Overflow counts start at global routing and DRC counts at detailed routing (the router's own
@@ -51,9 +51,9 @@ both levels of release 1.3 with one ``make signoff`` from an empty build folder 
 final DEFs byte for byte. Run 18 is speed grade 2's trial placement at 800 ps (``heq_sg2``), and run 19 the grade's first
 full pass to GDS with 4 threads, whose slack is sign-off's at 800 ps and whose cells leave the
 spares out. Runs 20 and 21 laid out release 1.4's mended RTL from an empty build folder, the base
-at 889 ps to sign-off (its cells include the spares) and speed grade 2 at 800 ps as far as its
-detailed route, whose slack is the ECO stage's reading of the extracted layout and whose cells are
-counted after the clock tree.
+at 889 ps to sign-off (its cells include the spares) and speed grade 2 at 800 ps through its ECO
+stage, whose slack is that stage's reading of the extracted layout and whose cells are counted
+after the clock tree.
 
 Mutant draws with other seeds, and the bench checks that their survivors led to, are in
 mutant-draws.rst.

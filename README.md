@@ -19,8 +19,8 @@ the block in the chip. Runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.4: the base (`heq`) is signed off on the mended RTL; speed grade 2 (`heq_sg2`) is
-laid out but not yet signed off.** The RTL now holds ECO 1's sticky saturation flags (ID version 2)
+**Release 1.4: the base (`heq`) is signed off on the mended RTL; speed grade 2 (`heq_sg2`)
+misses setup by 12.5 ps and is not signed off.** The RTL now holds ECO 1's sticky saturation flags (ID version 2)
 and mends three faults of release 1.3's function (runs/release-1.4.rst, doc/design_review.rst K1
 to K3):
 
@@ -36,26 +36,26 @@ to K3):
 
 Both levels were laid out again from an empty build folder (runs 20 and 21). `signoff run
 signoff/heq.toml --record` on run 20's final database gave `SIGNOFF PASS heq: 28 passed`, and every
-own check passed on it. Run 21, speed grade 2 on the same RTL at 800 ps, reached the ECO stage:
-placement met setup at SS with +3.9 ps, but the clock tree ended at -12.7 ps, the global route at
--27.1 ps (0 overflow) and the detailed route, on extracted parasitics, at -12.7 ps with +2.5 ps of
-hold, the worst paths in the basis generators' sum stage, which now adds the rounding terms. Its ECO
-stage had not ended when this release landed, so the grade has no final database and no sign-off run
-here, and signoff/pending lists its setup slack. Neither level has had its `--release` run or a
-rebuild by one `make signoff` on a fresh clone.
+own check passed on it. Run 21, speed grade 2 on the same RTL at 800 ps, misses setup: placement met
+setup at SS with +3.9 ps, but the clock tree ended at -12.7 ps, the global route at -27.1 ps (0
+overflow), the detailed route, on extracted parasitics, at -12.7 ps, and the ECO, which changed 766
+cells, at -12.5 ps with +1.5 ps of hold. The worst paths are in the basis generators' sum stage,
+which now adds the rounding terms. The grade's later stages were still running when this release
+landed, so it has no sign-off run here, and signoff/pending lists its setup slack. Neither level has
+had its `--release` run or a rebuild by one `make signoff` on a fresh clone.
 
 ## Targets and results
 
 The base's figures come from run 20 (runs/release-1.4.rst), built from an empty folder with the
 stage inputs of commit 583ff1b, from `signoff run signoff/heq.toml --record` on its final database
 and from our own checks on the same database. Speed grade 2's come from the stage reports of run
-21, which had not reached its final database when this release landed.
+21 up to its ECO stage.
 
 | target | specification | `heq`, run 20 | `heq_sg2`, run 21 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | not run (ECO stage not ended) |
-| worst setup slack, `func`, SS / TT / FF | at least 0 (889 ps; 800 ps for the grade), 27 ps uncertainty, 5% OCV | +19.5 / +246.8 / +289.8 ps; `shift` +532.5 ps at SS | -12.7 ps at SS after the detailed route, before the ECO |
-| worst hold slack, both modes, SS / TT / FF | at least 0, 8 ps uncertainty | +29.5 / +17.5 / +11.8 ps | +2.5 ps at FF after the detailed route |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | not run; setup missed by 12.5 ps |
+| worst setup slack, `func`, SS / TT / FF | at least 0 (889 ps; 800 ps for the grade), 27 ps uncertainty, 5% OCV | +19.5 / +246.8 / +289.8 ps; `shift` +532.5 ps at SS | -12.5 ps at SS after the ECO (-12.7 after the detailed route) |
+| worst hold slack, both modes, SS / TT / FF | at least 0, 8 ps uncertainty | +29.5 / +17.5 / +11.8 ps | +1.5 ps at FF after the ECO |
 | throughput; latency, pin to pin | 4 samples per cycle; at most 28 cycles | 4.00; 23 cycles | 4.00; 23 cycles (bench at 800 ps) |
 | insertion at SS; skew at SS and FF | at most 350 ps; within 80 ps | `core_clk` 204.8-245.0 ps, `axi_clk` 222.6-236.0 ps; 40.2 and 32.5 ps | mean 244.7 ps `core_clk`, 247.6 ps `axi_clk` after the clock tree; final not measured |
 | static IR drop, VDD / VSS | within 2% | 1.586% / 1.494% | not measured |
@@ -70,15 +70,16 @@ and from our own checks on the same database. Speed grade 2's come from the stag
 
 ## Open items
 
-- Speed grade 2 is not signed off in this release. Run 21 laid it out from the mended RTL as far as
-  the ECO stage (above), and the last figure measured is -12.7 ps of setup at SS after the detailed
-  route. The worst paths end in the basis generators' sum stage (`sum_power`), whose adder now takes
-  the rounding's two correction terms. At the clock tree its worst path ran through 11 full-adder
-  carry stages of `power_high` before the final sum, so a flat sum of the shifted half products,
-  which lets synthesis build one carry-save tree, is the change to try first; a standalone synthesis
-  of the module at 630 ps gave that stage 36 ps more slack than the current form (ideal clocks, no
-  wires, and other stages moved by up to 30 ps either way, which is ABC's noise). The release of the
-  grade needs its run to end and `signoff run signoff/heq_sg2.toml` to pass.
+- Speed grade 2 is not signed off in this release. Run 21 laid it out from the mended RTL, and its
+  ECO stage ended at -12.5 ps of setup at SS (+1.5 ps of hold), so the grade misses setup by 12.5
+  ps. The worst paths end in the basis generators' sum stage (`sum_power`), whose adder now takes
+  the rounding's two correction terms, and the ECO's repair moved them by only 0.2 ps. At the clock
+  tree the worst path ran through 11 full-adder carry stages of `power_high` before the final sum,
+  so a flat sum of the shifted half products, which lets synthesis build one carry-save tree, is
+  the change to try first. A standalone synthesis of the module at 630 ps gave that stage 36 ps
+  more slack than the current form (ideal clocks, no wires; other stages moved by up to 30 ps
+  either way, which is ABC's noise). The change is in rtl/, so both levels must be laid out again,
+  and the grade's release needs `signoff run signoff/heq_sg2.toml` to pass.
 - Neither level has been rebuilt by one `make signoff` from a fresh clone or run with `--release`
   for this release. Run 20 and run 21 started from an empty build folder on the stage inputs of
   commit 583ff1b, but speed grade 2's ECO stage was started by hand without the route lock while
