@@ -85,6 +85,9 @@ and from our own checks on the same database. Speed grade 2's come from the stag
   commit 583ff1b, but speed grade 2's ECO stage was started by hand without the route lock while
   the base's ECO ran (it was held before its detailed route until the base's ended, so the two
   routes did not overlap), and then `make` went on.
+- `.ci/run` on a fresh clone of commit 66961b9 with an empty HOME passed in 2,318 s (38.6 min),
+  with the function runs on cores 12 to 14 while speed grade 2's layout used 8 to 11, against the
+  aim of 20 minutes. The bench now takes about 5 minutes of the function sign-off on three cores.
 - Two mutants of the new logic survive the bench. `~reset` stuck at 1 in the bank loader's
   `load_superseded` only moves a waiting TAP_CMD from cycle 5 to cycle 4 of a core reset, which the
   specification leaves free, and `start_hold` stuck at 0 lets a request start only while the access
