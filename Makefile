@@ -168,8 +168,8 @@ final-checks: $(BUILD)/final.odb $(BUILD)/synth.v
 # THREADS and for speed grade 2 beside it on SG2_CPUS with SG2_THREADS. Each level repeats its
 # results only at its own thread count. Detailed routes take turns (build/route.lock), since two
 # at once would not fit in memory. The target fails if any level or check did.
-SG2_CPUS ?= 8-11
-SG2_THREADS ?= 4
+SG2_CPUS ?= 8-14
+SG2_THREADS ?= 7
 
 .PHONY: libs signoff-base
 

@@ -910,11 +910,11 @@ mode is the base's. The targets are the base's except for 28.0 mW of logic power
 68,000 cells after routing without the spares.
 
 The grade's sources are made by make in build/heq_sg2/src: rtl/ and tb/, with a patch of the
-grade's own for any pipeline stage that its timing needs. Since release 1.4 both levels share
-rtl/, so a mend reaches both. The same flow scripts
-build the grade with ``LEVEL=heq_sg2``, which selects the build folder, the sources, the
-constraints and flow/heq_sg2.tcl, whose settings override flow/common.tcl (ABC's target of 630 ps
-and the fixed outline). A stage rebuilds for the base only when one of its own inputs changes.
+grade's own (sg2/heq_sg2.patch) for what its timing needs from the RTL. Since release 1.4 both
+levels share rtl/, so a mend reaches both. The same flow scripts build the grade with
+``LEVEL=heq_sg2``, which selects the build folder, the sources, the constraints and
+flow/heq_sg2.tcl, whose settings override flow/common.tcl (ABC's target of 630 ps and the fixed
+outline). A stage rebuilds for the base only when one of its own inputs changes.
 
 The trial placement at 800 ps (runs/sg2-trial.rst) decided the stages. Release 1.3's sources,
 synthesized for 630 ps, met setup after placement at SS with +2.5 ps, with scan flops, clock gates,
@@ -941,6 +941,15 @@ the spares, 15.6% SLVT, 27.20 mW of logic power and 1.65% of IR drop, so no path
 change. Its spares are the base's clusters. Spare flops with room on a chain beside the combiner,
 the output registers and the register block, as release 1.3 showed they are needed, change the
 clock tree stage's scripts and so come with a rebuild of both released levels.
+
+Release 1.4's mends reach the grade through rtl/. The basis rounding adds its correction terms in
+the sum stage, and laid out at 800 ps that stage missed setup by 12.5 ps (run 21). Its sums were
+written as ``power_high`` and ``square_high``, adders of the high half products that synthesis
+builds apart from the rest, and ABC mapped the carry chain of ``power_high`` into the design's
+longest path (641 ps, over its 630 ps target). The grade's patch therefore writes each sum as one
+expression of the shifted half products and combines the square's and the power's corrections in
+the product stage, where they share the multipliers' cycle. It adds no stage and changes no
+result (runs/release-1.4.rst). The base keeps rtl/'s form, which meets 889 ps.
 
 Timing budgets
 --------------

@@ -5,8 +5,8 @@ SG2_SRC := $(SG2)/src
 SG2_LOGS := $(SG2)/logs
 SG2_MAKE := $(MAKE) --no-print-directory LEVEL=heq_sg2
 
-# The grade's own patch holds the pipeline stages that its timing needs. The trial at 800 ps
-# needed none (runs/sg2-trial.rst), so the grade's RTL is rtl/ and there is no patch.
+# The grade's own patch holds what its timing needs from the RTL. It writes the basis generators'
+# sums flat (runs/release-1.4.rst), which adds no stage and changes no result.
 SG2_PATCH := $(wildcard sg2/heq_sg2.patch)
 
 .PHONY: sg2-src sg2-synth sg2-place sg2-check sg2-cts sg2 sg2-views sg2-pictures sg2-function sg2-early sg2-mutants \
