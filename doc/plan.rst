@@ -945,11 +945,12 @@ clock tree stage's scripts and so come with a rebuild of both released levels.
 Release 1.4's mends reach the grade through rtl/. The basis rounding adds its correction terms in
 the sum stage, and laid out at 800 ps that stage missed setup by 12.5 ps (run 21). Its sums were
 written as ``power_high`` and ``square_high``, adders of the high half products that synthesis
-builds apart from the rest, and ABC mapped the carry chain of ``power_high`` into the design's
-longest path (641 ps, over its 630 ps target). The grade's patch therefore writes each sum as one
-expression of the shifted half products and combines the square's and the power's corrections in
-the product stage, where they share the multipliers' cycle. It adds no stage and changes no
-result (runs/release-1.4.rst). The base keeps rtl/'s form, which meets 889 ps.
+builds apart from the rest, and ABC's longest path was 641 ps, over its 630 ps target, so the
+target bound nowhere. The grade's patch therefore writes each sum as one expression of the shifted
+half products and combines the square's and the power's corrections in the product stage, where
+they share the multipliers' cycle. It adds no stage and changes no result (runs/release-1.4.rst).
+ABC's longest path is then 630.88 ps, in the filter bank. The base keeps rtl/'s form, which meets
+889 ps.
 
 Timing budgets
 --------------

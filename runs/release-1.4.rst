@@ -1,13 +1,15 @@
-===================================================
-Release 1.4: the mended RTL at both grades (run 20)
-===================================================
+=========================================================
+Release 1.4: the mended RTL at both grades (runs 20 to 22)
+=========================================================
 
 Release 1.3's function had three faults that only an RTL change could mend. A gain index that
 changes faster than a bank load completes held every AXI transfer, a TAP_CMD or CAP_CMD accepted
 after core_reset had risen was refused with SLVERR, and the basis generators truncated their input
 where the requirements ask for rounding. The mends go into rtl/, which now also holds ECO 1's
 saturation flags, and both levels (``heq`` at 889 ps and ``heq_sg2`` at 800 ps) were laid out
-again from it in run 20. ECO 1's scripts and patch stay in the tree and run at commit b011894.
+again from it in runs 20 and 21. Speed grade 2 missed setup in its basis sum stage, and run 22 laid
+it out once more with a patch of its own that writes those sums flat. ECO 1's scripts and patch
+stay in the tree and run at commit b011894.
 
 The faults and their mends
 --------------------------
@@ -122,7 +124,7 @@ overlapped (each takes about 23 GB).
    global route      +4.2 ps / +5.2 ps, 0 overflow  -27.1 ps / +5.0 ps, 0 overflow
    detailed route    +11.5 ps / +2.3 ps, 0 viol.    -12.7 ps / +2.5 ps, 0 viol.
    ECO               +19.1 ps / +10.3 ps            -12.5 ps / +1.5 ps
-   Vt swap           +19.5 ps / +11.8 ps            not ended at landing
+   Vt swap           +19.5 ps / +11.8 ps            stopped
    ================  =============================  =============================
 
 Setup is at SS and hold at FF, on placement estimates up to the clock tree, on the global route's
@@ -180,7 +182,115 @@ heq_basis at ABC's 630 ps target, timed with ideal clocks and no wires, put the 
 +166.3 ps for a variant that writes each sum flat over the shifted half products, so that
 synthesis can build one carry-save tree. Other stages moved by up to 30 ps either way between
 these three syntheses, which is the noise of ABC's mapping, so the variant is the change to try
-first and was not laid out here. Run 21's ECO stage changed 766 cells on 1,819 nets and ended at
+first. Run 21's ECO stage changed 766 cells on 1,819 nets and ended at
 -12.5 ps of setup and +1.5 ps of hold (74 minutes at 4 threads), so its repair moved the sum stage
-by only 0.2 ps. The threshold-voltage stage was running when this release landed, and the grade
-has no sign-off in this release.
+by only 0.2 ps. Its threshold-voltage stage was stopped, and run 21 has no sign-off run.
+
+Speed grade 2's patch (run 22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ABC's own report in run 21's synthesis put its longest path at 641.49 ps, over the grade's 630 ps
+target, so the target did not bind anywhere: synthesized again at targets of 590 and 560 ps, the
+grade's netlist came out byte for byte as run 21's. The delay that ABC could not reach came from
+the basis sums, whose high half products were added apart (``power_high`` and ``square_high``)
+and then shifted into the rest, so synthesis built two carry chains in series. The grade's own
+patch (sg2/heq_sg2.patch, applied by make to the grade's copy of rtl/) writes each sum as one
+expression of the shifted half products, and the square's and the power's two correction terms are
+combined in the product stage, beside the multipliers. It adds no stage, and the product stage
+holds two 12-bit combined corrections in place of two 11-bit ones (8 more flops over the four
+slices, 8,952 on the chains against the base's 8,944). It changes no result: a SAT miter of the two forms of the three sums (yosys ``sat -prove``, every product and
+correction free) found them equal, and failed on a copy whose power bias was 255 instead of 256.
+That miter ran in a scratch folder and is not part of the tree; the grade's bench, which compares
+every output with the model bit for bit, passes on the patched sources (``make sg2-function``,
+design 14 of 14 and bench 16 of 16, on a fresh clone of commit 3806157).
+
+A standalone synthesis of heq_basis, timed at 800 ps with ideal clocks and no wires, gave the
+worst ``sum_power`` endpoint these slacks:
+
+.. table::
+
+   ================================  ==========  ==========  ==========
+   form of the sums                  ABC 630 ps  ABC 590 ps  ABC 560 ps
+   ================================  ==========  ==========  ==========
+   rtl/ (run 21)                     +130.5      +160.1      +185.6
+   flat sums only                    +166.3      n/a         n/a
+   flat sums, corrections combined   +206.0      +206.6      +260.7
+   ================================  ==========  ==========  ==========
+
+With the patch, ABC's longest path is 630.88 ps and runs in the filter bank's adder tree, so the
+target binds again. The last form was laid out as run 22 on an empty build folder with
+``make signoff-sg2 CPUS=0-6 THREADS=7`` (stages to the clock tree first, from 22:19 UTC). Its
+placement shared cores 0 to 6 for 40 minutes with two runs that had been stopped by make but not
+their OpenROAD processes. A second clone ran the same stages alone on cores 7 to 13 and wrote a
+placed database equal to run 22's byte for byte, so the sharing changed nothing. The flat-sums-only
+form was started beside it and stopped during placement.
+
+.. table::
+
+   ================  =============================  =============================
+   stage             ``heq_sg2``, run 21            ``heq_sg2``, run 22 (patch)
+   ================  =============================  =============================
+   synthesis         62,684 cells                   62,813 cells
+   placement         +3.9 ps / -9.2 ps, 63,036      +3.7 ps / -9.1 ps, 63,086
+   clock tree        -12.7 ps / +4.5 ps, 66,201     +4.3 ps / +4.8 ps, 66,247
+   global route      -27.1 ps / +5.0 ps, 0 overflow -18.1 ps / +4.6 ps, 0 overflow
+   detailed route    -12.7 ps / +2.5 ps, 0 viol.    -7.6 ps / -2.1 ps, 0 viol.
+   ECO               -12.5 ps / +1.5 ps             +1.4 ps / +11.1 ps
+   Vt swap           stopped                        +1.3 ps / +11.4 ps
+   ================  =============================  =============================
+
+After run 22's detailed route the basis generators' worst endpoint had +19.0 ps
+(``product_uw_high``, the multipliers' stage), and the sum stage +19.4 ps. Only two endpoints were
+under 0, ``response_data[22]`` and ``[20]`` of the register read (-7.6 ps, from
+``request_address[3]``), and the ECO stage's repair lifted them.
+
+Sign-off of speed grade 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-sg2 CPUS=0-6 THREADS=7`` built run 22 to GDS and its views and ran ``signoff run
+signoff/heq_sg2.toml --record`` on it (02:03 to 02:48 UTC). Every check passed except slack, which
+failed only because signoff/pending still held run 21's setup row and nothing failed under it any
+longer. With that row removed, the same command on the same database passed (02:16 to 03:02 UTC,
+cores 7 to 13):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 573 s
+   PASS  ir           2 of 2 items passed, 1791 s
+   PASS  mutants      2 of 2 items passed, 2323 s
+   figures: ... cell_area_um2=10001 wire_length_um=3.7148e+05 power_mw=75.888 period_ns=0.8
+   setup_slack_ns=0.001286 hold_slack_ns=0.011446 timed_endpoints=48295
+   SIGNOFF PASS heq_sg2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table::
+
+   =======================================  =======================  =======================
+   figure                                   first pass (run 19)      release 1.4 (run 22)
+   =======================================  =======================  =======================
+   setup, ``func``, SS / TT / FF (ps)       +12.1 at SS              +1.3 / +205.4 / +247.6
+   hold, both modes, SS / TT / FF (ps)      +10.9 at FF              +28.1 / +16.8 / +11.4
+   static IR drop, VDD / VSS                1.65%                    1.651% / 1.551%
+   logic power on the workload (mW)         27.20                    28.43
+   cells after routing, spares excluded     63,968                   66,194
+   SLVT share                               15.6%                    15.7%
+   insertion at SS, max; skew SS / FF (ps)  n/a                      255.1; 44.8 / 29.1
+   =======================================  =======================  =======================
+
+The worst setup path runs from ``u_adapt.u_lms.u_projection.x_sum`` into the projection's
+``common_product[22]_reg``, one of the Gauss multipliers, and the worst hold path at FF is a scan
+hop into ``slice[0].u_basis.cube_sum_i[5]_reg``. The two mutant survivors are the base's. Our own
+checks (``make final-checks``, run by the same make command) passed on the database: clock trees in
+both modes, the scan shift through all 16 chains (848 cycles), the four-state simulation on the RTL
+and the netlist, the SLVT share (10,546 of 67,138), the slices (640 of 640) and the floorplan (core
+of 490 rows, 8,952 scan flops, 59 unused spare flops).
+
+The grade's logic power, 28.43 mW, is 0.43 mW over the plan's 28.0 mW. It is the sum of the cells'
+power in sign-off's power report (45.89 mW for cells and SRAMs, of it 17.46 mW the SRAMs' own
+Liberty figure); the command's total of 75.89 mW adds 6 mW for each SRAM. The grade's budget was
+set from release 1.3's function, and the mends and ECO 1's flags add logic: the base rose by 1,620
+cells and 0.87 mW, and the grade by 2,226 cells and 1.23 mW over run 19. The Vt swap kept 11,253
+swaps, about as many as run 19's 10,847, and the SLVT share is the same, so the excess is the added
+logic. No check of ours holds this figure, so it is listed in the README and not in
+signoff/pending.
+
+``runs/sg2-final.png`` is run 22's routed layout, drawn by flow/image.tcl from its final database.

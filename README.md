@@ -8,7 +8,8 @@ where its harmonic lands. An LMS engine adapts the taps of the active gain state
 and software reaches the registers, the tap store and the capture buffers over AXI4-Lite. The block
 is hardened flat in ASAP7 with our own Yosys and OpenROAD flow: about 65,500 cells after
 the clock tree and routing, and five SRAMs (one 256x128 tap store, four 256x64 capture buffers).
-Speed grade 2 is the same RTL at 1.25 GHz.
+Speed grade 2 is the same RTL at 1.25 GHz, with a patch of its own that writes the basis
+generators' sums flat.
 
 ![Routed layout of heq (run 20): tap store and capture buffers on the south edge, ADC pins west, channelizer pins east](runs/final.png)
 
@@ -19,10 +20,9 @@ the block in the chip. Runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.4: the base (`heq`) is signed off on the mended RTL; speed grade 2 (`heq_sg2`)
-misses setup by 12.5 ps and is not signed off.** The RTL now holds ECO 1's sticky saturation flags (ID version 2)
-and mends three faults of release 1.3's function (runs/release-1.4.rst, doc/design_review.rst K1
-to K3):
+**Release 1.4: the base (`heq`) and speed grade 2 (`heq_sg2`) are signed off on the mended RTL.**
+The RTL now holds ECO 1's sticky saturation flags (ID version 2) and mends three faults of release
+1.3's function (runs/release-1.4.rst, doc/design_review.rst K1 to K3):
 
 - A waiting register access goes ahead of a bank load that would begin, and a load that would
   restart stops for it, so a gain index that changes faster than a load completes no longer holds
@@ -34,57 +34,57 @@ to K3):
 - The basis generators round their input to 10 bits, ties away from zero, then saturate, as every
   other requantization does, and the model and the vectors follow.
 
-Both levels were laid out again from an empty build folder (runs 20 and 21). `signoff run
-signoff/heq.toml --record` on run 20's final database gave `SIGNOFF PASS heq: 28 passed`, and every
-own check passed on it. Run 21, speed grade 2 on the same RTL at 800 ps, misses setup: placement met
-setup at SS with +3.9 ps, but the clock tree ended at -12.7 ps, the global route at -27.1 ps (0
-overflow), the detailed route, on extracted parasitics, at -12.7 ps, and the ECO, which changed 766
-cells, at -12.5 ps with +1.5 ps of hold. The worst paths are in the basis generators' sum stage,
-which now adds the rounding terms. The grade's later stages were still running when this release
-landed, so it has no sign-off run here, and signoff/pending lists its setup slack. Neither level has
-had its `--release` run or a rebuild by one `make signoff` on a fresh clone.
+The base was laid out again from an empty build folder in run 20. `signoff run signoff/heq.toml
+--record` on its final database gave `SIGNOFF PASS heq: 28 passed`, the same database later passed
+`--release` (`SIGNOFF PASS heq: 29 passed`), and every own check passed on it. Speed grade 2 laid
+out from the same RTL (run 21) missed setup by 12.5 ps in the basis generators' sum stage, which
+now adds the rounding's correction terms. Its own patch (sg2/heq_sg2.patch) writes those sums as
+one expression of the shifted half products, which lets ABC meet its 630 ps target, and run 22 laid
+the grade out with it from an empty build folder: `signoff run signoff/heq_sg2.toml --record` gave
+`SIGNOFF PASS heq_sg2: 28 passed` with +1.3 ps of setup at SS, and our own checks passed on
+the same database. The grade's logic power on the workload, 28.43 mW, is 0.43 mW over the plan's
+28.0 mW (Open items).
 
 ## Targets and results
 
 The base's figures come from run 20 (runs/release-1.4.rst), built from an empty folder with the
 stage inputs of commit 583ff1b, from `signoff run signoff/heq.toml --record` on its final database
-and from our own checks on the same database. Speed grade 2's come from the stage reports of run
-21 up to its ECO stage.
+and from our own checks on the same database. Speed grade 2's come from run 22, built from an
+empty folder with the stage inputs of commit 3806157 and 7 threads, from `signoff run
+signoff/heq_sg2.toml --record` and from our own checks on its final database.
 
-| target | specification | `heq`, run 20 | `heq_sg2`, run 21 |
+| target | specification | `heq`, run 20 | `heq_sg2`, run 22 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | not run; setup missed by 12.5 ps |
-| worst setup slack, `func`, SS / TT / FF | at least 0 (889 ps; 800 ps for the grade), 27 ps uncertainty, 5% OCV | +19.5 / +246.8 / +289.8 ps; `shift` +532.5 ps at SS | -12.5 ps at SS after the ECO (-12.7 after the detailed route) |
-| worst hold slack, both modes, SS / TT / FF | at least 0, 8 ps uncertainty | +29.5 / +17.5 / +11.8 ps | +1.5 ps at FF after the ECO |
-| throughput; latency, pin to pin | 4 samples per cycle; at most 28 cycles | 4.00; 23 cycles | 4.00; 23 cycles (bench at 800 ps) |
-| insertion at SS; skew at SS and FF | at most 350 ps; within 80 ps | `core_clk` 204.8-245.0 ps, `axi_clk` 222.6-236.0 ps; 40.2 and 32.5 ps | mean 244.7 ps `core_clk`, 247.6 ps `axi_clk` after the clock tree; final not measured |
-| static IR drop, VDD / VSS | within 2% | 1.586% / 1.494% | not measured |
-| SLVT share | at most 28% of cells | 9.8% (6,537 of 66,460) | 18.9% after placement; final not measured |
-| bit slices | 95% within 2 um after repair and clock tree | 640 of 640 on the final database | 640 of 640 after the clock tree |
-| scan | 16 chains, full scan, shift simulation | 82 `axi_clk` flops on one chain, 590 on three core chains and 591 on twelve; shift simulation passes | as the base after placement; shift simulation not run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`), 29 passed (`--release`) | SIGNOFF PASS, 28 passed (`--record`) |
+| worst setup slack, `func`, SS / TT / FF | at least 0 (889 ps; 800 ps for the grade), 27 ps uncertainty, 5% OCV | +19.5 / +246.8 / +289.8 ps; `shift` +532.5 ps at SS | +1.3 / +205.4 / +247.6 ps; `shift` +462.6 ps at SS |
+| worst hold slack, both modes, SS / TT / FF | at least 0, 8 ps uncertainty | +29.5 / +17.5 / +11.8 ps | +28.1 / +16.8 / +11.4 ps |
+| throughput; latency, pin to pin | 4 samples per cycle; at most 28 cycles | 4.00; 23 cycles | 4.00; 23 cycles |
+| insertion at SS; skew at SS and FF | at most 350 ps; within 80 ps | `core_clk` 204.8-245.0 ps, `axi_clk` 222.6-236.0 ps; 40.2 and 32.5 ps | `core_clk` 218.7-255.1 ps, `axi_clk` 242.6-263.6 ps; 44.8 and 29.1 ps |
+| static IR drop, VDD / VSS | within 2% | 1.586% / 1.494% | 1.651% / 1.551% |
+| SLVT share | at most 28% of cells | 9.8% (6,537 of 66,460) | 15.7% (10,546 of 67,138) |
+| bit slices | 95% within 2 um after repair and clock tree | 640 of 640 on the final database | 640 of 640 on the final database |
+| scan | 16 chains, full scan, shift simulation | 82 `axi_clk` flops on one chain, 590 on three core chains and 591 on twelve; shift simulation passes | 82 `axi_clk` flops on one chain, 591 on ten core chains and 592 on five; shift simulation passes |
 | outline | 1.5:1, fixed at RTL freeze, die 27,997 to 27,998 um2 | 204.93 x 136.62 um (27,997.5 um2), 49.0% at the floorplan | the same outline |
-| size | about 50,000 placed cells | 65,516 after routing without the 944 spares (66,460 with them), 28% over the estimate | 66,201 after the clock tree, spares included |
-| power on the workload, `func` at SS | reported | 70.03 mW, of it logic 24.26 mW and SRAMs 45.77 mW (estimate) | not measured |
-| routing, DRC, LVS | sign-off | 0 router violations, opens or shorts; drc and lvs pass | detailed route with 0 violations; drc and lvs not run |
-| function | bench, coverage, mutants | pass: bench 16 of 16, coverage, mutants (two survivors, see Open items) | bench 16 of 16 at 800 ps |
+| size | about 50,000 placed cells; the grade at most 68,000 after routing without the spares | 65,516 after routing without the 944 spares (66,460 with them), 28% over the estimate | 66,194 after routing without the 944 spares (67,138 with them) |
+| power on the workload, `func` at SS | reported; the grade's logic at most 28.0 mW | 70.03 mW, of it logic 24.26 mW and SRAMs 45.77 mW (estimate) | 75.89 mW, of it logic 28.43 mW (over by 0.43 mW) and SRAMs 47.46 mW (estimate) |
+| routing, DRC, LVS | sign-off | 0 router violations, opens or shorts; drc and lvs pass | 0 router violations; drc and lvs pass |
+| function | bench, coverage, mutants | pass: bench 16 of 16, coverage, mutants (two survivors, see Open items) | pass: bench 16 of 16 at 800 ps, coverage, mutants (the same two survivors) |
 
 ## Open items
 
-- Speed grade 2 is not signed off in this release. Run 21 laid it out from the mended RTL, and its
-  ECO stage ended at -12.5 ps of setup at SS (+1.5 ps of hold), so the grade misses setup by 12.5
-  ps. The worst paths end in the basis generators' sum stage (`sum_power`), whose adder now takes
-  the rounding's two correction terms, and the ECO's repair moved them by only 0.2 ps. At the clock
-  tree the worst path ran through 11 full-adder carry stages of `power_high` before the final sum,
-  so a flat sum of the shifted half products, which lets synthesis build one carry-save tree, is
-  the change to try first. A standalone synthesis of the module at 630 ps gave that stage 36 ps
-  more slack than the current form (ideal clocks, no wires; other stages moved by up to 30 ps
-  either way, which is ABC's noise). The change is in rtl/, so both levels must be laid out again,
-  and the grade's release needs `signoff run signoff/heq_sg2.toml` to pass.
-- Neither level has been rebuilt by one `make signoff` from a fresh clone or run with `--release`
-  for this release. Run 20 and run 21 started from an empty build folder on the stage inputs of
-  commit 583ff1b, but speed grade 2's ECO stage was started by hand without the route lock while
-  the base's ECO ran (it was held before its detailed route until the base's ended, so the two
-  routes did not overlap), and then `make` went on.
+- Speed grade 2's logic power on the workload is 28.43 mW at SS in run 22, 0.43 mW over the 28.0
+  mW that the plan allows it. That budget was set from release 1.3's function (run 19 measured
+  27.20 mW), and the mends and ECO 1's flags add logic that raised the base by 0.87 mW too. The Vt
+  swap recovered about as much as in run 19 (11,253 swaps against 10,847), at the same SLVT share.
+  `signoff` measures only the total (75.89 mW with the SRAMs' 6 mW each), and no check of ours
+  holds the logic figure, which is the sum of the cells' power in its power report.
+- Neither level has been rebuilt by one `make signoff` from a fresh clone for this release. The
+  base passed `--release` on run 20's database. Run 22 was built with `make signoff-sg2 CPUS=0-6
+  THREADS=7`, whose signoff run failed only on the pending row of run 21's setup miss, which
+  nothing failed under any longer; with the row removed, `signoff run signoff/heq_sg2.toml
+  --record` passed on the same database. Run 22's placement shared its cores for 40 minutes with
+  two runs whose OpenROAD processes had outlived their make; a second clone ran the same stages
+  alone and wrote the same placed database byte for byte.
 - `.ci/run` on a fresh clone of commit 66961b9 with an empty HOME passed in 2,318 s (38.6 min),
   with the function runs on cores 12 to 14 while speed grade 2's layout used 8 to 11, against the
   aim of 20 minutes. The bench now takes about 5 minutes of the function sign-off on three cores.
@@ -92,22 +92,22 @@ and from our own checks on the same database. Speed grade 2's come from the stag
   `load_superseded` only moves a waiting TAP_CMD from cycle 5 to cycle 4 of a core reset, which the
   specification leaves free, and `start_hold` stuck at 0 lets a request start only while the access
   and response resets already hold everything it could change (runs/release-1.4.rst).
-- The cell count, 65,516 after routing without the spares, is 28% over the size estimate of about
+- The base's cell count, 65,516 after routing without the spares, is 28% over the size estimate of about
   50,000 even at TAPS = 2, the smallest that the plan accepts, and 1,620 over release 1.3's.
   Logic power on the workload is 24.26 mW, 0.87 mW over release 1.3's, from ECO 1's flags laid out
   with the rest, the delayed resets and the basis rounding terms.
 - The early run on speed grade 2's synthesized netlist fails the false path to `scan_out` for
   matching no path, while `signoff help early` says that with unstitched chains it does not judge
   whether exceptions match a path. signoff/pending lists it as a `tool:` row; it was tried again on
-  run 21's netlist with the same result. The grade's full run on its routed database judges the
-  exceptions.
+  run 21's netlist and on run 22's (signoff 1.6d) with the same result. The grade's full run on its
+  routed database judges the exceptions.
 - Spare flops with room on a chain beside the combiner, the output registers and the register
   block are still missing; a used spare flop can join only the three 590-flop core chains.
 - The SRAMs are black boxes with a typical-only timing view, used at every corner with a 10%
   derate, and no layout. Hold and setup through them, their power (45.77 of 70.03 mW) and the IR
   drop that rests on that power are estimates (doc/integration.rst).
-- The drc check draws 59 of the die's 294 windows a run; run 20 was judged on the default draw
-  only.
+- The drc check draws 59 of the die's 294 windows a run; runs 20 and 22 were judged on the default
+  draw only.
 - The `duplicates` tool lists the port lists of the unit benches against the RTL they instantiate,
   and the older pairs of the flow (the scan restitch against the clock tree and placement stitch
   scripts) that earlier releases left as released.
@@ -139,7 +139,7 @@ constraints and flow/heq_sg2.tcl. `make picture-final` and `make sg2-pictures` r
 pictures.
 
 `make signoff` builds both levels to GDS and their hand-off views, the base on `CPUS` with
-`THREADS` and the grade beside it on `SG2_CPUS` with `SG2_THREADS` (default 8-11 and 4), with the
+`THREADS` and the grade beside it on `SG2_CPUS` with `SG2_THREADS` (default 8-14 and 7), with the
 detailed routes taking turns (build/route.lock). For each level it runs `signoff run
 signoff/NAME.toml --record`, which records the command's figures in runs/signoff.csv, and then our
 own checks, which the command does not make (`make final-checks`): insertion delay and skew
