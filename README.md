@@ -20,7 +20,9 @@ the block in the chip. Runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.4: the base (`heq`) and speed grade 2 (`heq_sg2`) are signed off on the mended RTL.**
+**Release 1.4: the base (`heq`) and speed grade 2 (`heq_sg2`) each give SIGNOFF PASS on the mended
+RTL, from runs of their own; one `make signoff` from a fresh clone has not been run, and the
+grade's logic power is 0.43 mW over the plan's limit.**
 The RTL now holds ECO 1's sticky saturation flags (ID version 2) and mends three faults of release
 1.3's function (runs/release-1.4.rst, doc/design_review.rst K1 to K3):
 
@@ -74,10 +76,12 @@ signoff/heq_sg2.toml --record` and from our own checks on its final database.
 
 - Speed grade 2's logic power on the workload is 28.43 mW at SS in run 22, 0.43 mW over the 28.0
   mW that the plan allows it. That budget was set from release 1.3's function (run 19 measured
-  27.20 mW), and the mends and ECO 1's flags add logic that raised the base by 0.87 mW too. The Vt
-  swap recovered about as much as in run 19 (11,253 swaps against 10,847), at the same SLVT share.
-  `signoff` measures only the total (75.89 mW with the SRAMs' 6 mW each), and no check of ours
-  holds the logic figure, which is the sum of the cells' power in its power report.
+  27.20 mW), and the mends and ECO 1's flags add logic that raised the base by 0.87 mW too. Only
+  1.22 mW of the 28.43 is leakage (1.05 mW of it in SLVT cells), so a Vt swap cannot recover the
+  excess; the rest is internal and switching power, which only less or smaller logic or more clock
+  gating would lower. `signoff` measures only the total (75.89 mW with the SRAMs' 6 mW each), and
+  no check of ours holds the logic figure, which is the sum of the cells' power in its power
+  report. The grade therefore misses this one target of the plan.
 - Neither level has been rebuilt by one `make signoff` from a fresh clone for this release. The
   base passed `--release` on run 20's database. Run 22 was built with `make signoff-sg2 CPUS=0-6
   THREADS=7`, whose signoff run failed only on the pending row of run 21's setup miss, which
