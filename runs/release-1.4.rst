@@ -291,7 +291,9 @@ set from release 1.3's function, and the mends and ECO 1's flags add logic: the 
 cells and 0.87 mW, and the grade by 2,226 cells and 1.23 mW over run 19. The Vt swap kept 11,253
 swaps, about as many as run 19's 10,847, and the SLVT share is the same. Of the 28.43 mW, 17.40 mW
 is internal power, 9.81 mW switching and 1.22 mW leakage (1.05 mW of it in SLVT cells), so no Vt
-swap can recover the excess. No check of ours holds this figure, so it is listed in the README and
-not in signoff/pending.
+swap can recover the excess. A scratch try of ``repair_timing -recover_power`` on the routed
+database, which would downsize cells with slack, crashed with signal 11 in the global router's
+callback of ``swapMaster`` before it changed a cell. No check of ours holds this figure, so it is
+listed in the README and not in signoff/pending.
 
 ``runs/sg2-final.png`` is run 22's routed layout, drawn by flow/image.tcl from its final database.

@@ -81,7 +81,9 @@ signoff/heq_sg2.toml --record` and from our own checks on its final database.
   excess; the rest is internal and switching power, which only less or smaller logic or more clock
   gating would lower. `signoff` measures only the total (75.89 mW with the SRAMs' 6 mW each), and
   no check of ours holds the logic figure, which is the sum of the cells' power in its power
-  report. The grade therefore misses this one target of the plan.
+  report. The grade therefore misses this one target of the plan. A scratch try of OpenROAD's
+  `repair_timing -recover_power` on run 22's routed database crashed (signal 11 in the global
+  router's callback of `swapMaster`), so no downsizing was measured.
 - Neither level has been rebuilt by one `make signoff` from a fresh clone for this release. The
   base passed `--release` on run 20's database. Run 22 was built with `make signoff-sg2 CPUS=0-6
   THREADS=7`, whose signoff run failed only on the pending row of run 21's setup miss, which
