@@ -297,3 +297,8 @@ callback of ``swapMaster`` before it changed a cell. No check of ours holds this
 listed in the README and not in signoff/pending.
 
 ``runs/sg2-final.png`` is run 22's routed layout, drawn by flow/image.tcl from its final database.
+
+``signoff run signoff/heq_sg2.toml --release`` on the same database (02:57 to 03:43 UTC, cores 0 to
+6) gave ``SIGNOFF PASS heq_sg2: 29 passed``, the record check included, and ``signoff run
+signoff/heq.toml --release`` on run 20's database (00:22 to 01:08 UTC, cores 7 to 13) gave
+``SIGNOFF PASS heq: 29 passed``.

@@ -43,9 +43,9 @@ out from the same RTL (run 21) missed setup by 12.5 ps in the basis generators' 
 now adds the rounding's correction terms. Its own patch (sg2/heq_sg2.patch) writes those sums as
 one expression of the shifted half products, which lets ABC meet its 630 ps target, and run 22 laid
 the grade out with it from an empty build folder: `signoff run signoff/heq_sg2.toml --record` gave
-`SIGNOFF PASS heq_sg2: 28 passed` with +1.3 ps of setup at SS, and our own checks passed on
-the same database. The grade's logic power on the workload, 28.43 mW, is 0.43 mW over the plan's
-28.0 mW (Open items).
+`SIGNOFF PASS heq_sg2: 28 passed` with +1.3 ps of setup at SS, `--release` passed too (29 passed),
+and our own checks passed on the same database. The grade's logic power on the workload, 28.43 mW,
+is 0.43 mW over the plan's 28.0 mW (Open items).
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ signoff/heq_sg2.toml --record` and from our own checks on its final database.
 
 | target | specification | `heq`, run 20 | `heq_sg2`, run 22 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`), 29 passed (`--release`) | SIGNOFF PASS, 28 passed (`--record`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`), 29 passed (`--release`) | SIGNOFF PASS, 28 passed (`--record`), 29 passed (`--release`) |
 | worst setup slack, `func`, SS / TT / FF | at least 0 (889 ps; 800 ps for the grade), 27 ps uncertainty, 5% OCV | +19.5 / +246.8 / +289.8 ps; `shift` +532.5 ps at SS | +1.3 / +205.4 / +247.6 ps; `shift` +462.6 ps at SS |
 | worst hold slack, both modes, SS / TT / FF | at least 0, 8 ps uncertainty | +29.5 / +17.5 / +11.8 ps | +28.1 / +16.8 / +11.4 ps |
 | throughput; latency, pin to pin | 4 samples per cycle; at most 28 cycles | 4.00; 23 cycles | 4.00; 23 cycles |
@@ -85,7 +85,7 @@ signoff/heq_sg2.toml --record` and from our own checks on its final database.
   `repair_timing -recover_power` on run 22's routed database crashed (signal 11 in the global
   router's callback of `swapMaster`), so no downsizing was measured.
 - Neither level has been rebuilt by one `make signoff` from a fresh clone for this release. The
-  base passed `--release` on run 20's database. Run 22 was built with `make signoff-sg2 CPUS=0-6
+  base passed `--release` on run 20's database and the grade on run 22's. Run 22 was built with `make signoff-sg2 CPUS=0-6
   THREADS=7`, whose signoff run failed only on the pending row of run 21's setup miss, which
   nothing failed under any longer; with the row removed, `signoff run signoff/heq_sg2.toml
   --record` passed on the same database. Run 22's placement shared its cores for 40 minutes with
