@@ -428,10 +428,10 @@ Phases
    entry names a branch br and a bin m (0 to 255) of a 256-point DFT. The source band is b = br >> 1,
    the order o = br & 1 and the destination d the band of br in the harmonic map. The error e[n] is
    (out_I[13:2], out_Q[13:2]) from buffer d and the regressor z[n] is the basis term of order o from
-   buffer b. The entry's BIN register is read as the entry begins. Buffers d and b are read
-   together, and each frame takes two cycles, the error in the first slot and the regressor in the
-   second, because the two projections share three multipliers. With
-   k = (m n) mod 256 and the twiddles Wc[k] = round(1024 cos(2 pi k / 256)) and
+   buffer b. The entry's BIN register and the valid bits that choose it are read two cycles
+   before the entry begins. Buffers d and b are read together, and each frame takes two cycles, the
+   error in the first slot and the regressor in the second, because the two projections share three
+   multipliers. With k = (m n) mod 256 and the twiddles Wc[k] = round(1024 cos(2 pi k / 256)) and
    Ws[k] = round(1024 sin(2 pi k / 256)), both 12-bit signed::
 
       E_I = sum over n of e_I*Wc[k] + e_Q*Ws[k]      E_Q = sum over n of e_Q*Wc[k] - e_I*Ws[k]
@@ -918,11 +918,12 @@ outline). A stage rebuilds for the base only when one of its own inputs changes.
 
 The trial placement at 800 ps (runs/sg2-trial.rst) decided the stages. Release 1.3's sources,
 synthesized for 630 ps, met setup after placement at SS with +2.5 ps, with scan flops, clock gates,
-OCV and uncertainty, against +5.1 ps for the base at 889 ps. No class missed by more than 5% of
-the period, so no unit gets a stage. The grade's RTL is frozen at commit cdd94be as release 1.3's
-RTL with no patch of its own, its latency stays 23 cycles, and every cycle that the bench pins is
-where it was. A change to the grade's RTL from here on needs a reason from a report, a review
-finding or a failing test.
+OCV and uncertainty, against +5.1 ps for the base at 889 ps. No class missed by more than 5% of the
+period, so no unit gets a stage. The grade's RTL is rtl/ with sg2/heq_sg2.patch, which writes each
+basis sum as one expression of the shifted half products and combines the square's and the power's
+corrections in the product stage. It adds no stage and changes no result, so the latency stays 23
+cycles and every cycle that the testbench pins is where it was. A change to the grade's RTL from
+here on needs a reason from a report, a review finding or a failing test.
 
 The outline follows the specification's rule from the frozen netlist. Its 8,376.6 um2 of cells and
 4,213.4 um2 of SRAMs need 26,229 um2 of core at 48%, which the floorplan script rounds to 490 rows
@@ -937,20 +938,10 @@ both levels share.
 
 The grade's first full pass (runs/sg2-first-pass.rst) went through the base's stages unchanged and
 ended at +12.1 ps of setup at SS and +10.9 ps of hold at FF in sign-off, with 63,968 cells without
-the spares, 15.6% SLVT, 27.20 mW of logic power and 1.65% of IR drop, so no path calls for an RTL
-change. Its spares are the base's clusters. Spare flops with room on a chain beside the combiner,
-the output registers and the register block, as release 1.3 showed they are needed, change the
-clock tree stage's scripts and so come with a rebuild of both released levels.
-
-Release 1.4's mends reach the grade through rtl/. The basis rounding adds its correction terms in
-the sum stage, and laid out at 800 ps that stage missed setup by 12.5 ps (run 21). Its sums were
-written as ``power_high`` and ``square_high``, adders of the high half products that synthesis
-builds apart from the rest, and ABC's longest path was 641 ps, over its 630 ps target, so the
-target bound nowhere. The grade's patch therefore writes each sum as one expression of the shifted
-half products and combines the square's and the power's corrections in the product stage, where
-they share the multipliers' cycle. It adds no stage and changes no result (runs/release-1.4.rst).
-ABC's longest path is then 630.88 ps, in the filter bank. The base keeps rtl/'s form, which meets
-889 ps.
+the spares, 15.6% SLVT, 27.20 mW of logic power and 1.65% of IR drop. Its spares are the base's
+clusters. Spare flops with room on a chain beside the combiner, the output registers and the
+register block, as release 1.3 showed they are needed, change the clock tree stage's scripts and so
+come with a rebuild of both released levels.
 
 Timing budgets
 --------------
