@@ -151,8 +151,9 @@ include checks/checks.mk
 include flow/sg2.mk
 
 # Our own checks on a level's final database: the clock, scan, SLVT, slice and floorplan
-# checks, and the four-state simulation of the RTL and the synthesized netlist. Every check
-# runs even when one before it fails.
+# checks, the four-state simulation of the RTL and the synthesized netlist, and for a level
+# with a logic power limit the logic power in its last sign-off run's power report. Every
+# check runs even when one before it fails.
 final-checks: $(BUILD)/final.odb $(BUILD)/synth.v
 	status=0; \
 	$(MAKE) check-clocks || status=1; \
@@ -161,6 +162,7 @@ final-checks: $(BUILD)/final.odb $(BUILD)/synth.v
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_vt.log checks/vt_share.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_slices_final.log flow/check_slices.tcl || status=1; \
 	CHECK_STAGE=final $(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
+	$(if $(LOGIC_POWER_LIMIT_MW),$(MAKE) check-power || status=1;) \
 	exit $$status
 
 # Full sign-off from a clean checkout: every stage to GDS and the views, the signoff command,

@@ -752,7 +752,10 @@ cts-first-try.rst, cts-second-try.rst and route-first-pass.rst):
    the depth of the registers. Each clock port gets a BUFx12 beside its pin.
 5. Each tree buffer except the two pin buffers is moved to the centre of its loads, the deepest
    first. The builder keeps its branch points off the macros, and those of the west half had
-   collapsed onto the tap store's east edge, 60 ps late.
+   collapsed onto the tap store's east edge, 60 ps late. A tree buffer whose only load is another
+   buffer then stands on that buffer, two stages on one spot, so it goes and the buffer takes its
+   input net. The builder's net repair leaves such pairs, and one made a branch of speed grade 2
+   the latest by 23 ps, which set the balance's target for every register.
 6. Loads more than 65 um from their driver get a buffer at their centre and evenly spaced
    repeaters back to it.
 7. Every register is brought within 30 ps of the latest arrival at SS by SLVT BUFx4 delay

@@ -552,6 +552,32 @@ foreach inst [lsort -command {apply {{a b} {
 puts "clock tree: $moved buffers moved to the centre of their loads"
 detailed_placement
 
+# Buffer pairs
+# The builder's net repair can hang a buffer behind a branch point that then drives
+# nothing else, and once both stand at the centre of their loads the pair is two stages
+# on one spot. In speed grade 2's run 22 a BUFx16f behind a level-3 branch point made
+# its 1,208 registers the latest, by 23 ps, and the balance brought every other register
+# up to them with 333 delay buffers, 1.4 mW on the workload (the base's run 20 took 189).
+# A tree buffer whose only load is another buffer therefore goes, and that buffer takes
+# its input net. The pin buffers, whose single load is a trunk's length away, stay.
+set merged 0
+foreach inst [dict keys [clock_tree_depths]] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_pin_* [$inst getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {[llength [$output getBTerms]]} continue
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr merged
+}
+puts "clock tree: $merged buffers in series with a single buffer load removed"
+
 set max_clock_wire 65.0
 set added 0
 foreach net [clock_tree_nets] { incr added [shorten_clock_net $net] }
