@@ -302,3 +302,60 @@ listed in the README and not in signoff/pending.
 6) gave ``SIGNOFF PASS heq_sg2: 29 passed``, the record check included, and ``signoff run
 signoff/heq.toml --release`` on run 20's database (00:22 to 01:08 UTC, cores 7 to 13) gave
 ``SIGNOFF PASS heq: 29 passed``.
+
+Speed grade 2's logic power
+---------------------------
+
+Sign-off's power run lists every instance in ``power/instances.tsv`` and names the clock network
+in ``power/clocks.log``. Summed by sign-off's own groups, run 22's 28.43 mW against run 19's 27.20
+mW (runs/sg2-first-pass.rst) is:
+
+.. table::
+
+   ==============  ==========  ==========  ======
+   group           run 19      run 22      change
+   ==============  ==========  ==========  ======
+   clock network   6.00 mW     7.03 mW     +1.03
+   sequential      8.65 mW     8.60 mW     -0.05
+   combinational   12.56 mW    12.80 mW    +0.24
+   logic           27.20 mW    28.43 mW    +1.23
+   ==============  ==========  ==========  ======
+
+The mends' logic (delayed resets, rounding terms, the loader's stop logic) shows in the
+combinational group at +0.24 mW; the clock network carries most of the rise. Run 22's clock tree
+stage had placed 333 SLVT BUFx4 balance buffers (1.43 mW on the workload), against 189 in the
+base's run 20. A scratch copy of flow/cts.tcl, cut before the balance and run on run 22's placed
+database with 7 threads, wrote each register's clock arrival at SS and its path up the tree. All
+1,208 registers over 255 ps hung below one BUFx16f (``wire13107``) that the tree builder's net
+repair had put behind the level-3 branch point ``clkbuf_3_0__f_core_clk``, whose only load it was.
+Once the buffers stand at the centre of their loads (step 5 of the plan's clock tree), that pair
+is two stages on one spot, and its branch arrived 23.1 ps after the latest other register (277.9
+against 254.8 ps). The balance brings every register within 30 ps of the latest, so the whole
+core tree was delayed to meet that branch.
+
+flow/cts.tcl now removes a tree buffer whose only load is another buffer, after the move. The
+same scratch run of the mended script on run 22's placed database (cores 0 to 6, 7 threads):
+
+.. table::
+
+   ===================================  ===============  ===============
+   clock tree stage, speed grade 2      run 22           mended script
+   ===================================  ===============  ===============
+   buffer pairs removed                 n/a              1
+   balance target at SS                 277.9 ps         258.7 ps
+   balance buffers (rounds 1, 2, 3)     230, 84, 19      64, 29, 11
+   mean insertion ``core_clk`` at SS    258.8 ps         240.9 ps
+   worst setup at SS, hold at FF        +4.3, +4.8 ps    +4.4, +4.1 ps
+   placed cells                         66,247           65,974
+   ===================================  ===============  ===============
+
+On the base's run 20 placed database (cores 7 to 13, 7 threads) the script finds no
+pair, and the clock tree database it writes is byte for byte run 20's.
+
+checks/logic_power.py holds the figure: it sums the non-SRAM instances of sign-off's power report,
+checks that the report's cells and parasitics are the SS corner's, and fails above a limit.
+``make check-power`` runs it with the plan's 28.0 mW for speed grade 2 and ``make final-checks``
+runs it for the grade. It printed ``FAIL: logic power 28.43 mW is over the limit of 28.00 mW`` on
+run 22's report and passed run 20's (24.26 mW, run by hand at 28.0 mW, since the base has no limit
+of its own). It also failed on a copy with a field that is not a number, on one whose script reads
+the FF Liberty, on a folder without the table and on a table without the SRAMs.

@@ -151,8 +151,10 @@ signoff/NAME.toml --record`, which records the command's figures in runs/signoff
 own checks, which the command does not make (`make final-checks`): insertion delay and skew
 (checks/clock_tree.tcl), a scan shift through every chain (checks/scan_shift.sh), a four-state
 start-up simulation on the RTL and the synthesized netlist (checks/xprop.sh), the SLVT share
-(checks/vt_share.tcl), the bit-slice placement (flow/check_slices.tcl) and the floorplan targets
-(flow/check_floorplan.tcl). The target fails if any level or check did. A rebuild repeats a run
+(checks/vt_share.tcl), the bit-slice placement (flow/check_slices.tcl), the floorplan targets
+(flow/check_floorplan.tcl) and, for speed grade 2, the logic power on the workload against the
+plan's 28.0 mW (checks/logic_power.py, `make check-power`), which it reads from the power report
+of the level's last `signoff run`. The target fails if any level or check did. A rebuild repeats a run
 exactly only with the same commit, tools, platform and thread count.
 
 ECO 1 (release 1.3) was made on release 1.2's database by flow/eco1.mk with eco/eco1.patch,
