@@ -153,7 +153,7 @@ to 7):
    =======================================  =======================  =======================
    figure                                   release 1.3 (run 16)     release 1.4 (run 20)
    =======================================  =======================  =======================
-   setup, ``func``, SS / TT / FF (ps)       +15.5 / +150.2 / +217.5  +19.5 / +246.8 / +289.8
+   setup, ``func``, SS / TT / FF (ps)       +15.5 / +150.2 / +217.5  +19.5 / +164.7 / +239.7
    hold, both modes, SS / TT / FF (ps)      +29.9 / +17.5 / +9.9     +29.5 / +17.5 / +11.8
    static IR drop, VDD / VSS                1.5837% / 1.4922%        1.5857% / 1.4941%
    logic power on the workload (mW)         23.39                    24.26
@@ -267,7 +267,7 @@ cores 7 to 13):
    =======================================  =======================  =======================
    figure                                   first pass (run 19)      release 1.4 (run 22)
    =======================================  =======================  =======================
-   setup, ``func``, SS / TT / FF (ps)       +12.1 at SS              +1.3 / +205.4 / +247.6
+   setup, ``func``, SS / TT / FF (ps)       +12.1 at SS              +1.3 / +127.5 / +183.2
    hold, both modes, SS / TT / FF (ps)      +10.9 at FF              +28.1 / +16.8 / +11.4
    static IR drop, VDD / VSS                1.65%                    1.651% / 1.551%
    logic power on the workload (mW)         27.20                    28.43
@@ -293,8 +293,8 @@ swaps, about as many as run 19's 10,847, and the SLVT share is the same. Of the 
 is internal power, 9.81 mW switching and 1.22 mW leakage (1.05 mW of it in SLVT cells), so no Vt
 swap can recover the excess. A scratch try of ``repair_timing -recover_power`` on the routed
 database, which would downsize cells with slack, crashed with signal 11 in the global router's
-callback of ``swapMaster`` before it changed a cell. No check of ours holds this figure, so it is
-listed in the README and not in signoff/pending.
+callback of ``swapMaster`` before it changed a cell. No check of ours held this figure then; the
+next section adds one and finds the cause.
 
 ``runs/sg2-final.png`` is run 22's routed layout, drawn by flow/image.tcl from its final database.
 
@@ -359,3 +359,78 @@ runs it for the grade. It printed ``FAIL: logic power 28.43 mW is over the limit
 run 22's report and passed run 20's (24.26 mW, run by hand at 28.0 mW, since the base has no limit
 of its own). It also failed on a copy with a field that is not a number, on one whose script reads
 the FF Liberty, on a folder without the table and on a table without the SRAMs.
+
+Run 23: one make signoff from a fresh clone
+-------------------------------------------
+
+``git clone`` of the working repository at commit a47779f into an empty folder, ``build`` linked to
+an empty folder, and ``make signoff`` with its defaults: the base on cores 0 to 7 with 8 threads,
+speed grade 2 on cores 8 to 14 with 7 threads, detailed routes and ECOs taking turns through the
+route lock. It ran from 05:40 to 11:42 UTC, and its log holds no error from make. The clone has no
+lock folder beside it, so the command's lock check was not applicable there (``27 passed``);
+``--release`` ran from the working tree, where it applies.
+
+Both levels' synthesized netlists are byte for byte those of runs 20 and 22. The base's placed and
+clock tree databases are byte for byte run 20's, and so are its route and ECO logs but for run
+times; its sign-off figures equal run 20's. The grade's placed database is byte for byte run 22's,
+and its clock tree stage is the scratch run's above.
+
+.. table::
+
+   ===========================  ======================  ======================
+   stage (setup SS / hold FF)   ``heq``                 ``heq_sg2``
+   ===========================  ======================  ======================
+   clock tree                   +7.4 / +2.6 ps          +4.4 / +4.1 ps
+   global route (0 overflow)    +4.2 / +5.2 ps          -17.8 / +5.1 ps
+   detailed route (0 viol.)     +11.5 / +2.3 ps         -29.8 / +1.5 ps
+   ECO                          +19.1 / +10.3 ps        +1.4 / +9.3 ps
+   Vt swap                      +19.5 / +11.8 ps        +1.2 / +11.9 ps
+   ===========================  ======================  ======================
+
+``make signoff`` ran ``signoff run signoff/NAME.toml --record`` on each final database and then
+our own checks (``make final-checks``):
+
+.. table::
+
+   ==========================================  =======================  =======================
+   figure                                      ``heq``                  ``heq_sg2``
+   ==========================================  =======================  =======================
+   sign-off in the clone (``--record``)        PASS, 27 passed          PASS, 27 passed
+   setup, ``func``, SS / TT / FF (ps)          +19.5 / +164.7 / +239.7  +1.2 / +131.5 / +185.6
+   setup, ``shift``, SS (ps)                   +532.5                   +483.7
+   hold, both modes, SS / TT / FF (ps)         +29.5 / +17.5 / +11.8    +29.1 / +17.7 / +11.9
+   static IR drop, VDD / VSS                   1.586% / 1.494%          1.648% / 1.552%
+   power on the workload, total (mW)           70.03                    75.10
+   of it clock / sequential / combinational    5.86 / 7.39 / 11.01      6.24 / 8.58 / 12.81
+   logic power, checks/logic_power.py (mW)     24.26 (no limit)         27.64 (limit 28.0), PASS
+   insertion at SS, ``core_clk`` (ps)          204.8 to 245.0           201.0 to 235.9
+   insertion at SS, ``axi_clk`` (ps)           222.6 to 236.0           222.8 to 244.0
+   skew at SS / FF (ps)                        40.2 / 32.5              43.0 / 27.0
+   SLVT share                                  6,537 of 66,460 (9.8%)   10,335 of 66,852 (15.5%)
+   cells after routing without the spares      65,516                   65,908
+   scan chains (flops)                         82, 3 x 590, 12 x 591    82, 10 x 591, 5 x 592
+   ==========================================  =======================  =======================
+
+Every own check passed on both databases: the clock trees in both modes, the scan shift through the
+16 chains (847 cycles for the base, 848 for the grade), the four-state simulation on the RTL and
+the netlist, the SLVT share, the slices (640 of 640) and the floorplan, and the grade's logic
+power. The grade's worst setup path runs from ``u_adapt.u_lms.u_projection.x_sum[1]_reg`` into
+``common_product[22]_reg``, as in run 22. Its clock network fell from run 22's 7.03 mW to 6.24 mW
+with 104 balance buffers (0.43 mW) instead of 333 (1.43 mW); the sequential and combinational
+groups stayed within 0.02 mW of run 22's. The TT and FF setup figures are the ``worst max`` rows
+of sign-off's timing tables (timing/func/CORNER/sta.tsv). Earlier versions of this record and of
+the README gave runs 20 and 22 as +246.8 / +289.8 and +205.4 / +247.6 ps at TT / FF, which are not
+those rows; the rows read +164.7 / +239.7 and +127.5 / +183.2 ps in both runs' sign-off folders, and
+the tables above now give them. The release 1.3 column was not read again.
+
+``signoff run signoff/heq.toml --release`` from the working tree, with ``build`` linked to run 23's
+folder, ran on cores 0 to 7 from 10:42 to 11:28 UTC and gave ``SIGNOFF PASS heq: 29 passed``.
+``signoff run signoff/heq_sg2.toml --release`` the same way, from 11:36 to 12:13 UTC on cores 0 to 7
+and from 11:44 on cores 0 to 14, gave ``SIGNOFF PASS heq_sg2: 29 passed``.
+
+The early run on the grade's synthesized netlist (``signoff run signoff/heq_sg2.toml --early``, the
+netlist of run 23, signoff 1.6d) again failed the false path to ``scan_out`` for matching no path,
+which signoff/pending keeps as a ``tool:`` row.
+
+``runs/final.png`` and ``runs/sg2-final.png`` are run 23's routed layouts, drawn by flow/image.tcl
+from its final databases; the base's is pixel for pixel run 20's.

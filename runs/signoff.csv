@@ -31,16 +31,16 @@ heq_eco1,timed_endpoints,47391
 heq_eco1,wire_length_um,368469
 heq_sg2,bench_latency_cycles,23
 heq_sg2,bench_samples_per_cycle,4
-heq_sg2,cell_area_um2,10000.5
+heq_sg2,cell_area_um2,9970.24
 heq_sg2,core_area_um2,26254.9
 heq_sg2,die_area_um2,27997.5
 heq_sg2,excepted_endpoints,24
 heq_sg2,exceptions,7
-heq_sg2,hold_slack_ns,0.011446
+heq_sg2,hold_slack_ns,0.011884
 heq_sg2,max_delays_ns,0.8
 heq_sg2,period_ns,0.8
-heq_sg2,power_mw,75.888
-heq_sg2,setup_slack_ns,0.001286
+heq_sg2,power_mw,75.0967
+heq_sg2,setup_slack_ns,0.001218
 heq_sg2,synth_cells,62808
 heq_sg2,timed_endpoints,48295
-heq_sg2,wire_length_um,371483
+heq_sg2,wire_length_um,370963
